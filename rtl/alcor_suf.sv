@@ -28,7 +28,6 @@ module alcor_suf
 
   // AXI4-LITE
   input  logic [11:0] s_axil_awaddr,
-  input  logic [2:0]  s_axil_awprot,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
   input  logic [31:0] s_axil_wdata,
@@ -39,7 +38,6 @@ module alcor_suf
   output logic        s_axil_bvalid,
   input  logic        s_axil_bready,
   input  logic [11:0] s_axil_araddr,
-  input  logic [2:0]  s_axil_arprot,
   input  logic        s_axil_arvalid,
   output logic        s_axil_arready,
   output logic [31:0] s_axil_rdata,
