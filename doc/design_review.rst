@@ -1,0 +1,116 @@
+Alcor-SUF design review
+=======================
+
+The plan was reviewed against the requirements before design work, each finding worked through a concrete case, and the plan was fixed. R0 was found before the review. A second review of the fixed plan found S1 to S4, which the interface note now settles. Serious findings would have given wrong results, lost data or a missed target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 33 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R0
+     - Seven SRAMs in one row on the south edge need about 3.7 mm, while a 2.2:1 outline at 52% is about 3.0 mm wide.
+     - serious
+     - Each seed SRAM moves into its tile, on the tile's south edge with pins facing north. The kernel and result SRAMs form one row on the die's south edge, pins facing the tiles.
+     - floorplan check script (macro orientation, pin sides, outline ratio)
+   * - R1
+     - Four sums of one tile complete in one beat (seeds eta 1, phi 0 to 3 in beat 14), but the seed SRAM takes one write per cycle, so three sums of every odd row were lost.
+     - serious
+     - A four-entry write queue in front of each seed SRAM, at 3 cycles of latency.
+     - test=workload, test=burst
+   * - R2
+     - Reusing a position with no gap put the new event's valid-bit clear on the same edge as the old event's last register-file write. If the write won, sweep-1 updates read the old event's energy.
+     - serious
+     - No valid bits. The slot word tells whether a neighbour holds this event's value, and the last slot writes only the result path.
+     - test=workload, random data at 64 cycles per event, bit-exact against the model
+   * - R3
+     - R is unsigned Q1.11, but the product was a signed 19x12 multiply, so R = 0x800 read as -1.0 and every seed with R of 1.0 or more gave 0.
+     - serious
+     - D times the zero-extended R, a signed 19x13 product.
+     - model tests, test=corner (R = 0x800, 0xA00, 0xFFF against negative and positive D)
+   * - R4
+     - D = S - (P >> 9) floored the neighbour sum and raised E by up to 2 LSB (S = 10, K = 384, E = 1, R = 2048 gave 10 for an exact 9.25).
+     - serious
+     - D = S - ((P + 256) >> 9), which keeps the 19x12 reciprocal multiply. The specification states the 1 LSB bound against the real-valued formula.
+     - model test of the bound on random inputs
+   * - R5
+     - The enable both stalled the pipeline and stopped idle tiles, so an isolated event froze with slot 63 in L1 to L4, and its last two beats and ``tlast`` waited for the next event.
+     - serious
+     - An empty slot is a bubble with valid 0. The enable falls only for a kernel access. A tile stops its clocks only when F to L4, exchange and result registers are empty.
+     - test=latency, isolated events and an end with one event in flight
+   * - R6
+     - Events admitted less than 64 cycles apart are in sweep 4 together, so the second event's results become final while the first is still streaming.
+     - serious
+     - Each result SRAM takes a word in any cycle, with a write pointer per position. Events leave in admission order, one at a time, cut-through only for the one streaming.
+     - test=burst, back-to-back events with random output back-pressure
+   * - R7
+     - Each side of the register crossing cleared its held address and data with its own reset. A fabric reset during a write could write 0 to offset 0, and a compute reset could answer OKAY with zero data.
+     - serious
+     - Resets clear only the request and acknowledge flags, never held address, data, strobes or read data.
+     - test=reset_transfer
+   * - R8
+     - Kernel writes were taken only while idle and without the stall that reads get, and a 48-bit word written as two halves could be torn by an event starting between them.
+     - serious
+     - The word is staged in KWORD_LO and KWORD_HI and written whole in one SRAM cycle behind a one-cycle stall. Only a write to a set in use is refused with SLVERR.
+     - test=ksets, writes to a free set and to a set in use while running
+   * - R9
+     - A compute reset during output left the result frame open, and the readout took the next event's beats as part of it.
+     - minor
+     - The interface note states that a compute reset cuts the open frame short, and that the readout is reset with the compute domain.
+     - test=reset_compute
+   * - R10
+     - The SRAM access time at the slow corner was taken as 5.1 to 5.4 ns, and the kit gives 5.07 to 5.57 ns.
+     - minor
+     - Figure corrected. DOUT still goes straight into a register at the pins, which leaves about 1.1 ns for wire and skew.
+     - sign-off setup at the slow corner, SRAM read paths
+   * - R11
+     - The 6.3 ns stage budget left out the scan flop's 0.46 ns clock-to-output and 0.35 ns setup and the 0.3 ns skew inside a tile. About 5.85 ns remains, and L2 with its final adder was estimated at 5.88 ns.
+     - serious
+     - Budget re-derived at 5.8 ns. L2 ends in carry-save form, L3 reduces D times R to two rows, and the final 31-bit add moves into L4 with the hybrid adder.
+     - placed tile, slow corner per loop stage
+   * - R12
+     - A 700 x 1,000 um tile at 52% left 2% for growth instead of the 18% that taps, tree and repair add, and a 790 um tile made the die 2.5:1.
+     - serious
+     - The outline follows the first synthesis with 18% growth, the die width is set for 2.2:1, and growth goes into tile height (about 720 x 1,100 um, die about 3,000 x 1,370 um).
+     - floorplan check script (utilization, outline ratio)
+   * - R13
+     - The 4.6 ns insertion was only a cap, but the link and readout blocks are balanced to 4.6 ns, so a port register clocked at 3.9 ns loses 0.7 ns of its port budget.
+     - serious
+     - Every flop and SRAM at 4.1 to 4.6 ns, port registers at 4.3 to 4.6 ns, skew within 0.5 ns.
+     - flat timing script, insertion and skew per sink group with port registers apart
+   * - R14
+     - One clock gate per register-file word drives 16 flops, against the kit's fanout limit of 8.
+     - minor
+     - A clock gate per half word, 192 per tile.
+     - sign-off electrical check of ``alcor_tile``
+   * - R15
+     - One event per 64 cycles has no margin, and each kernel access costs a cycle.
+     - minor
+     - The throughput run makes no register access, and the specification states the cost.
+     - test=workload, figure cycles_per_event
+   * - S1
+     - An asynchronous assertion of the compute reset could move the kernel SRAM's address or enables inside their setup and hold window and damage stored words, and the plan did not say whether the table survives.
+     - serious
+     - The kernel port logic takes the compute reset with synchronous assertion, and the SRAM pin registers have no asynchronous clear. The table survives a compute reset.
+     - test=reset_compute (table read back after the reset), sign-off timing of the kernel pin registers
+   * - S2
+     - The kernel-set guard missed an event still being received. With the link paused after beat 10 and KSET changed, writes to the paused event's set were accepted.
+     - serious
+     - A set is in use from the acceptance of beat 0 until the last kernel read or the drop. A write decided in the cycle of a beat 0 with that set is refused.
+     - test=registers
+   * - S3
+     - A kernel access during the last sweep could hold a tile's result valid for two cycles, and ``result_out`` would write the result twice.
+     - serious
+     - Each tile's result valid is high for exactly one cycle per result, and ``result_out`` runs through the stall.
+     - test=registers
+   * - S4
+     - A missing ``tlast`` on beat 26 could be read two ways.
+     - minor
+     - Frames are delimited by ``tlast``. Beat 26 without ``tlast`` drops the frame and discards through the next ``tlast``, with one error counted.
+     - test=frames
+
+The first review recomputed and found sound the SRAM sizes, the pin counts and layers on every edge, the SRAM read paths, the three port budgets, the clock tree depth under the fanout limit, the distribution of the kernel word and enable, the 1.5% + 1.5% IR-drop split, the range of D, the store depths, the exchange distances (13 and 45 cycles against the 8 allowed), the equivalence of the update order with sequential Gauss-Seidel, and the latency of about 218 cycles against 280.

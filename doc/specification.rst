@@ -1,0 +1,467 @@
+Alcor-SUF specification
+=======================
+
+Alcor-SUF unfolds calorimeter showers for one 4 (eta) x 16 (phi) trigger region of the trigger ASIC. Each event brings 108 tower energies on a 64-bit AXI4-Stream. A window unit in the top forms the 3x3 sum S of each of the 64 seeds, four identical tiles run four Gauss-Seidel sweeps over their 4x4 seeds with a cell-sharing kernel, and the 64 unfolded energies leave on a 32-bit AXI4-Stream. The block sustains one event per 64 cycles of the 7.5 ns compute clock, which is 2.08 M events/s against a trigger accept rate of 1 MHz.
+
+We harden it in IHP SG13G2 as two levels, ``alcor_tile`` (four instances) and the top ``alcor_suf``, with seven SRAMs. What is seen at the ports and in the registers is given in the interface note (Alcor-SUF interface), and is not repeated here.
+
+Data flow
+---------
+
+An event is a frame of 6 rows (eta -1 to 4) by 18 columns (phi -1 to 16), the region with a one-tower border. We number rows 0 to 5 and columns 0 to 17. Tower n = 18 x row + column travels in beat n / 4, lane n % 4, so an event takes 27 beats, and frames are delimited as the interface note describes (section Tower stream).
+
+Seed (e, p), with e = 0 to 3 and p = 0 to 15, has S = the sum of the towers in rows e to e + 2 and columns p to p + 2, saturated at 65535. Tile t owns phi 4t to 4t + 3. Within it a seed has local column c = p - 4t and local row r = e, and its seed store address is {event[3:0], c[1:0], r[1:0]}, where event is the seed-store slot (0 to 15).
+
+Eta-major order lets the window unit finish a row of 16 sums every 4.5 beats. Four sums of one tile can complete in the same beat (seeds eta 1, phi 0 to 3 all complete in beat 14), and a seed SRAM takes one write per cycle, so each tile has a four-entry write queue in front of its seed store. The queue drains in 4 cycles, before the tile's next group of sums.
+
+The kernel set of an event is CTRL.KSET in the cycle in which its beat 0 is accepted. Each event gives one result frame of 32 beats, two energies a beat, in the order of the last sweep (interface note, section Result stream). Results leave as soon as they are final.
+
+Arithmetic
+----------
+
+The kernel table holds one 48-bit word per kernel set k and eta ring q, at address {k[1:0], q[5:0]}. Local row r of every tile uses ring q = (RING_BASE + r) mod 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [8:0]
+     - K of the phi-1 neighbour
+     - Q0.9, unsigned
+   * - [17:9]
+     - K of the phi+1 neighbour
+     - Q0.9, unsigned
+   * - [26:18]
+     - K of the eta-1 neighbour
+     - Q0.9, unsigned
+   * - [35:27]
+     - K of the eta+1 neighbour
+     - Q0.9, unsigned
+   * - [47:36]
+     - R, reciprocal of the diagonal
+     - Q1.11, unsigned, 0 to 4095/2048
+
+One update of a seed computes, in integers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+     - Range
+   * - P
+     - sum of K x E over the four neighbours, exact (Q18.9)
+     - 27 bits, unsigned
+     - 0 to 133,953,540
+   * - D
+     - S - ((P + 256) >> 9)
+     - 19 bits, signed
+     - -261,628 to 65,535
+   * - D x R
+     - D times {1'b0, R}
+     - 31 bits, signed
+     - magnitude below 2^30
+   * - E
+     - clamp(0, 65535, (D x R + 1024) >>> 11)
+     - 16 bits, unsigned
+     - 0 to 65535
+
+A neighbour outside the region, or one that holds no value of this event yet, reads 0. This is how the initial E = 0 of every seed is expressed, so nothing is cleared between events. Four sweeps are run, and E after sweep 4 is the result.
+
+The neighbour sum is rounded half up to an integer before the multiply, because the reciprocal multiplier is 19 x 12 bits. This makes E differ from the real-valued formula. D is within 0.5 of the exact difference S - sum K x E, and R is below 2, so D x R is within 1 of the exact product, and E is within 1 LSB of clamp(0, 65535, round-half-up((S - sum K x E) x R)) for the same inputs. The bound holds per update. Flooring the sum instead would bias E upward by up to 2 LSB (S = 10, K = 384/512, E = 1, R = 1.0 gives 10 against an exact 9.25). The model computes the integer formula bit-exact and checks the bound on random inputs.
+
+The extremes of D follow from S = 0 with all four K = 511 and E = 65535, which gives (133,953,540 + 256) >> 9 = 261,628, and from S = 65535 with P = 0. Both lie inside the signed 19-bit range. The largest product magnitude is 261,628 x 4095 = 1,071,366,660, below 2^30, so 31 signed bits hold it. R must be zero-extended, because R = 1.0 (0x800) read as signed would be -1.0.
+
+Update order
+------------
+
+Each event has 64 slots per seed position, i = 0 to 63, with sweep = i / 16, c = (i / 4) % 4 and r = i % 4. The slot word carries the sweep as 0 to 3, while this text counts sweeps 1 to 4. Slot 0 is marked first and slot 63 last. All four tiles run in lockstep and update the same local seed (c, r) in the same slot, so each sweep is column-major within the tile (c outer, r inner).
+
+Four events are interleaved in positions 0 to 3. The sequencer gives each position every fourth cycle, and a position runs one event, issuing slot i of that event in its i-th turn. A stall cycle does not advance the rotation.
+
+This schedule is exactly sequential Gauss-Seidel in the order (sweep, c, r, tile), so the model is a plain loop in that order. The seeds that the four tiles update in one slot are four columns apart and never neighbours, so their order within the slot does not matter. For every other pair of neighbours, the one earlier in the sequential order has already been updated in this sweep, and the one later holds the previous sweep's value, or 0 in sweep 1. The read rules below give exactly those values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Inside the tile
+     - Across the tile edge
+   * - eta-1 (r - 1)
+     - this sweep, 0 at r = 0
+     -
+   * - eta+1 (r + 1)
+     - previous sweep (0 in sweep 1), 0 at r = 3
+     -
+   * - phi-1 (c - 1)
+     - this sweep
+     - at c = 0, the west halo, tile t-1's column 3 of the previous sweep (0 in sweep 1, always 0 in tile 0)
+   * - phi+1 (c + 1)
+     - previous sweep (0 in sweep 1)
+     - at c = 3, the east halo, tile t+1's column 0 of this sweep (always 0 in tile 3)
+
+With ETA_ROWS = 3 the upper row bound is r = 2.
+
+There are no valid bits. Whether a neighbour holds a value of this event follows from the slot word alone, and entries left by an earlier event in the same position are never read, even when the position is reused with no gap. The slot marked last writes only the result path and not the register file.
+
+Edge exchange
+~~~~~~~~~~~~~
+
+Every tile sends its column 0 results of every sweep west, to tile t-1's east halo, where tile t-1 reads them at c = 3 of the same sweep, 12 slots later. It sends its column 3 results of sweeps 1 to 3 east, to tile t+1's west halo, where tile t+1 reads them at c = 0 of the next sweep, 4 slots later. The last sweep's column 3 values are not sent, so no exchange write can land in a position that a new event has taken. Each value carries its position and row.
+
+A value is written at the end of the producer's L4. The next slot of the same position reads the register file in L1 one cycle later, so a reader 4 slots later is in L1 13 cycles after the write, and a reader 12 slots later 45 cycles after it. The exchange path is allowed 8 cycles. We register it on both sides of every tile edge (out register at the end of L4, in register at the neighbour one edge later) and write the halo entry on the following edge, so a halo value is readable two cycles after the producer's own copy. All these registers load only in cycles in which the tiles advance.
+
+Tile pipeline
+-------------
+
+Each position advances one update every 4 cycles, so the update loop has exactly four stages, and a new value must be readable by its event's next update 4 cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I
+     - input registers for the slot word, kernel word, enable and seed write bus, loaded every cycle
+   * - F
+     - seed SRAM read of S (address sampled at the edge from I to F), slot control, kernel word, neighbour selects and read mask registered, DOUT registered at the end of F
+   * - L1
+     - four 96:1 register-file reads, zero where the neighbour holds no value of this event
+   * - L2
+     - four 16x9 products and S reduced to D in carry-save form, carry of the low 9 bits resolved
+   * - L3
+     - carry-save D times the zero-extended R reduced to two rows, rounding constant 1024 included
+   * - L4
+     - final 31-bit add, shift by 11, clamp, register-file write, exchange and result registers loaded at the end of the cycle
+
+Slot X writes the register file at the end of its L4, and slot X + 1 of the same position is in L1 in the next advancing cycle and reads the register file directly. No bypass is needed.
+
+L2 is the tightest stage. The kit has no full-adder cell, so compressors are built from XOR2 (about 0.28 ns each at the slow corner). Radix-4 Booth recoding of K and 4:2 compressors keep L2 to an estimated 4 ns. The inputs of the final adder in L4 arrive with a skewed profile, so we use the hybrid final adder (ripple near the LSB, Kogge-Stone in the middle, carry-select near the MSB) where the stock adder misses.
+
+The register file holds 4 positions x 24 entries of 16 bits (96 entries, 1,536 flops), built from standard cells. Within a position, own seed (c, r) is entry 4c + r, west halo row r is entry 16 + r and east halo row r entry 20 + r. It has four read ports and three write ports (own result, west halo, east halo), and each entry has exactly one writer. Each half word of 8 flops has its own clock gate, enabled when that entry is written, because the kit's fanout limit is 8. That is 192 clock gates per tile.
+
+ETA_ROWS (3 or 4, planned 4) is a package constant. It sets the rows per tile, the register-file depth (4 x 6 x ETA_ROWS) and the event interval (16 x ETA_ROWS cycles). Every figure in this specification is for ETA_ROWS = 4.
+
+Stall
+~~~~~
+
+The tile's advance signal is the enable held in its I register. A kernel-table access makes the sequencer send one slot word with valid 0 and enable 0. While that word sits in I, advance is 0, and every stage register, the register file, the exchange registers and the result registers of all four tiles hold at the next edge, so the tiles stay in step and the four-cycle loop keeps its spacing.
+
+The seed SRAM is read only when I holds a valid slot with enable 1. Its DOUT holds when it is not read, so a stall between F and L1 keeps S correct. ``result_valid`` is high for exactly one cycle per result, in the cycle after the result register loads, even when a stall follows. ``result_out`` keeps running through the stall.
+
+Clock gating
+~~~~~~~~~~~~
+
+A slot with nothing to do is a bubble with valid 0 and enable 1, never a stall. A tile gates the clocks of its stage registers with advance, and also when a stage neither holds nor receives a valid slot. F to L4, the exchange registers and the result registers therefore go quiet only once they are empty, and the last updates of an event never wait for the next event. Clock gates are a wrapper around ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``tower_in``
+     - stream input register beside the west pins, frame check, back-pressure while the seed store is full
+   * - ``window``
+     - two row buffers (36 towers), vertical 3-row sums per column then horizontal sums, four saturated sums per beat at most, a four-entry write queue and a write bus per tile, registered in the top and again in the tile
+   * - ``sequencer``
+     - admission, slot issue, kernel SRAM reads, broadcast of the slot word, kernel word and enable to the four tiles
+   * - ``result_out``
+     - result SRAM writes, readout of the oldest event, output skid buffer
+   * - ``regs``
+     - AXI4-Lite target and the register crossing, register file of the interface note, kernel accesses
+
+The sequencer admits the oldest complete event in the seed store into position p in p's turn, when p is free and the result store has a free event slot, so events are admitted in arrival order. A seed-store slot is freed after the tiles have read its slot 63, and a result-store slot after its 32nd beat has left. A kernel set is in use from the acceptance of beat 0 of an event with that set until that event's last kernel read, or until its frame is dropped.
+
+The sequencer runs two stages ahead of the tiles. In S0 it decides the issue and loads the kernel SRAM address register at the pins. In S1 the SRAM is read, and DOUT is registered at the pins together with the slot word and the enable, delayed to match. These registers drive all four tiles, which register them again in I, so kernel word, slot word and enable travel together. Fanout of the enable inside a tile starts from its own I register.
+
+``result_out`` writes the results of tiles 0 and 1 for one slot as one word into result SRAM 0, and those of tiles 2 and 3 into result SRAM 1, at address {result slot[3:0], k[3:0]}. Events admitted less than 64 cycles apart are in sweep 4 together, so the write pointer is kept per position and each result SRAM takes a word in any cycle. Events leave in admission order, one at a time. The oldest event streams cut-through, and word k of both SRAMs gives beats 2k and 2k + 1, read no earlier than the cycle after it was written. Later events wait in the store. A compute reset in mid-event cuts the open frame short, as the interface note states.
+
+``regs`` serves one AXI4-Lite access at a time on ``axil_clk``. Every register lives in the compute domain, and each access crosses by one four-phase request/acknowledge handshake. The fabric side holds address, data and strobes, the compute side holds read data and response, and both are taken only under the synchronized flag of the other side. Resets clear only the request and acknowledge flags, never the held values, so a reset of one side cannot corrupt a transfer that the other side is still capturing. A kernel word is staged in KWORD_LO and KWORD_HI and written as 48 bits in one SRAM cycle. Kernel reads and writes each stall the pipeline for one cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Size (um)
+     - Ports used
+   * - seed store, one in each tile
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - ``alcor_tile``
+     - 419.95 x 136.97
+     - A write (window unit), B read (stage F)
+   * - kernel table
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``alcor_suf``
+     - 596.48 x 118.78
+     - one port, pipeline read or register access
+   * - result store 0 and 1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``alcor_suf``
+     - 702.83 x 136.97
+     - A write (``result_out``), B read (readout)
+
+The seed store holds 16 events of 16 seeds, the kernel table 4 sets of 64 rings, and each result store 16 events of 16 words. Every SRAM sits behind a wrapper that ties the BIST inputs low and the bit masks, A_DLY and B_DLY high.
+
+The kit's access time at the slow corner is 5.07 to 5.57 ns. With 5% derate, 0.225 ns uncertainty and 0.35 ns setup, 7.5 - 0.225 - 0.35 - 1.05 x 5.57 leaves about 1.1 ns for wire and skew, so every DOUT goes straight into a register placed at the SRAM's pins, with no logic between.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.5 ns
+     - compute side, tiles, SRAMs, both streams
+   * - ``axil_clk``
+     - 14.99 ns
+     - AXI4-Lite side of ``regs``, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``axil_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 7.5 ns
+     - 14.99 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+
+The two clocks meet only in the register crossing and in the synchronizers of the resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - request flag
+     - ``axil_clk`` to ``clk``
+     - two-flop synchronizer
+   * - held address, data, strobes
+     - ``axil_clk`` to ``clk``
+     - qualified by the synchronized request
+   * - acknowledge flag
+     - ``clk`` to ``axil_clk``
+     - two-flop synchronizer
+   * - held read data and response
+     - ``clk`` to ``axil_clk``
+     - qualified by the synchronized acknowledge
+   * - compute reset, seen by the fabric side
+     - ``rst_n`` to ``axil_clk``
+     - two-flop synchronizer
+   * - ``rst_n``, ``axil_rst_n``
+     - ports to their own domains
+     - reset synchronizers
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axil_rst_n`` are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. What each reset does alone, and its minimum low time, are given in the interface note (section Resets). The tiles take ``rst_n`` from the top's compute reset synchronizer. A compute reset is seen by the fabric side through a synchronizer of its own, and accesses are answered SLVERR while it lasts.
+
+The kernel port logic is the exception. The sequencer's issue state, the kernel-access request and the registers on the kernel SRAM pins (ADDR, DIN, MEN, WEN, REN) take the compute reset with synchronous assertion, from a second synchronizer whose output is a synchronous reset, and the pin registers have no asynchronous clear. An asynchronous clear could change the SRAM's address or enables inside their setup and hold window and damage a stored word. With synchronous assertion the pins change only on clock edges, a kernel write in flight completes whole or does not happen, and MEN, WEN and REN clear on the first edges after the reset reaches them. The kernel table therefore survives a compute reset, while CTRL returns to its reset value.
+
+The interface note asks for 40 ``clk`` and 20 ``axil_clk`` cycles for either reset, which is 300 ns in both domains. Every register with an asynchronous clear is cleared at the assertion. After it, the side that is not in reset runs at most the rest of the open handshake, and both flags must be low on both sides before the reset side samples them again. The longest course is one whole four-phase handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Time
+   * - request crosses to ``clk`` (two synchronizer flops and one register)
+     - 3 ``clk``
+     - 22.5 ns
+   * - access completes, a kernel access waiting for its SRAM cycle
+     - up to 3 ``clk``
+     - 22.5 ns
+   * - acknowledge crosses to ``axil_clk``
+     - 3 ``axil_clk``
+     - 45 ns
+   * - request falls and crosses
+     - 3 ``clk``
+     - 22.5 ns
+   * - acknowledge falls and crosses
+     - 3 ``axil_clk``
+     - 45 ns
+   * - total
+     -
+     - about 157 ns
+
+Three shorter chains run inside it. The kernel port's synchronous reset takes 2 ``clk`` cycles through its synchronizer and one edge to clear the pins (22.5 ns). The fabric side sees a compute reset after 2 ``axil_clk`` cycles and answers the pending access (45 ns). After a fabric reset, a started access in the compute domain finishes and drops its acknowledge within 7 ``clk`` cycles (52.5 ns). The minimum of 300 ns covers the longest course about twice. The ports stay closed for two further cycles of their own clock after the release, while the release passes the synchronizer.
+
+Scan
+~~~~
+
+We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains, and the top has 2, one for its ``clk`` flops and one for its ``axil_clk`` flops (the chain numbering is in the interface note). ``test_mode`` bypasses every reset synchronizer, the kernel port's included, by selecting the raw port, so resets are controlled from the pins during test. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches the chains.
+
+Floorplan
+---------
+
+Areas are estimates for the synthesized netlist with scan flops, and the outline is sized from them with 18% growth for taps, clock tree and repair, so that the routed design lands at 52% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells at synthesis
+     - SRAM
+     - Core at 52% with 18% growth
+   * - ``alcor_tile``
+     - 17,000 cells, about 0.30 mm2
+     - 0.058 mm2
+     - (1.18 x 0.30 + 0.058) / 0.52 = 0.79 mm2
+   * - ``alcor_suf``, outside the tiles
+     - 11,000 cells, about 0.19 mm2
+     - 0.263 mm2
+     - (1.18 x 0.19 + 0.263) / 0.52 = 0.94 mm2
+
+The register-file flops alone (1,536 at 63.5 um2) take 0.10 mm2 of the tile.
+
+The die then needs about 4 x 0.79 + 0.94 = 4.1 mm2. At 2.2:1 that is about 3,000 x 1,370 um. The seven SRAMs side by side are 3,682 um wide, so they cannot share one row. Each seed SRAM sits in its tile, and only the top's three (2,002 um) stand in a row along the die's south edge.
+
+The die width sets the tile width. Four tiles and three 25 um channels fit in 3,000 um at about 720 um each (2,955 um in all), and the tile height follows from its area, 0.79 mm2 / 720 um = about 1,100 um. Growth is thus taken in tile height and not in the die ratio, and the band under the tiles is about 1,370 - 1,100 = 270 um tall.
+
+- Tiles abut in a row along the north edge, with 25 um plain channels between them (placement blockage, wires only).
+- In a tile, the seed SRAM sits along the south edge. The register file and update unit sit in the middle, at the height of the exchange pins.
+- The top band holds the tower pins, ``tower_in``, ``window`` and ``regs`` at the west end. The kernel SRAM sits under tile 1 with the sequencer above it. The result SRAMs sit at the east end with ``result_out`` above them.
+- Every SRAM is placed mirrored (MX), so that its pins, which the kit draws on the bottom edge, face north into the logic it serves.
+- Our own script measures utilization as (cells + SRAMs) over the tile core, and as (top cells + top SRAMs) over the top core less the tile footprints. The target is 52% at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``alcor_suf``
+     - ``alcor_tile``
+   * - west
+     - tower stream
+     - exchange with tile t-1
+   * - east
+     - result stream
+     - exchange with tile t+1
+   * - south
+     - AXI4-Lite under ``regs``, ``clk`` near the middle, resets, test
+     - seed write bus, slot word, kernel word, enable, results, clock, reset, test
+   * - north
+     - none
+     - none
+
+Each exchange pin faces its partner on the neighbouring tile across the channel.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+     - Supply pins
+   * - ``alcor_tile``
+     - Metal1 to Metal4
+     - Metal1 rails, sparse vertical Metal4 straps, horizontal Metal5 straps across the seed SRAM's Metal4 supply pins
+     - Metal5
+   * - ``alcor_suf``
+     - Metal1 to Metal5
+     - Metal1 rails in the band, Metal5 straps across the top SRAMs' Metal4 supply pins, vertical TopMetal1 straps over the whole die joining the tiles' Metal5 pins
+     - TopMetal1
+
+Nothing is drawn on TopMetal2, which belongs to the chip. The static IR-drop limit of 3% is split into 1.5% in the tile and 1.5% in the top, because a cell in a tile sees the top's drop at the tile's supply pins plus the tile's own.
+
+Budgets
+-------
+
+Setup per stage
+~~~~~~~~~~~~~~~
+
+The scan flop ``sg13g2_sdfrbpq_1`` has 0.46 ns clock-to-output and 0.35 ns setup at the slow corner. With the 0.225 ns setup uncertainty, 0.3 ns of skew inside a tile and 5% derate:
+
+   (7.5 - 0.225 - 0.35 - 0.3) / 1.05 - 0.46 = 5.85 ns
+
+We plan each stage with about 5.8 ns of logic and wire. After placement, each loop stage of the tile is to be within 0.375 ns of closing at the slow corner.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link and readout blocks on the same root are balanced to 4.6 ns, so the 4.6 ns insertion is a target as well as a cap. A port register clocked at 3.9 ns would lose 0.7 ns of its port budget against those neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks or segment
+     - Target at the slow corner
+   * - every flop and SRAM clock pin
+     - 4.1 to 4.6 ns
+   * - port registers
+     - 4.3 to 4.6 ns
+   * - ``clk`` to the tile clock pins
+     - about 2.2 ns
+   * - tile clock pin to its sinks
+     - about 2.2 ns
+   * - top's own registers
+     - delayed to match the tiles
+
+The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget.
+
+Latency
+~~~~~~~
+
+From the cycle in which an event's last input beat is accepted to its first result beat, with no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - input register
+     - 1
+   * - window sums
+     - 3
+   * - write queue, fourth sum of a tile
+     - 3
+   * - seed write bus and SRAM write
+     - 3
+   * - admission, waiting for the position's turn
+     - 0 to 4
+   * - issue to stage F (S0, S1, I)
+     - 3
+   * - slots 0 to 47, four cycles each
+     - 192
+   * - slot 48 through F and L1 to L4
+     - 5
+   * - result store write, read and output register
+     - about 6
+   * - total
+     - 216 to 220, about 218
+
+The target is 280 cycles. Waiting for the whole event before the first beat would add the 15 slots of the last sweep, 60 cycles, and reach the target with no margin, which is why results leave cut-through.
+
+Throughput
+~~~~~~~~~~
+
+An event needs 16 seeds x 4 sweeps = 64 updates in each tile. Its position gets a turn every 4 cycles, so it holds the position for 256 cycles, and four positions give one event per 64 cycles with no margin. The input needs 27 beats and the output 32 beats of those 64 cycles. Every kernel-table access stalls the pipeline for one cycle and delays every event in flight by that cycle, so n accesses during a stretch of traffic add n cycles to it. The throughput run makes no register access.

@@ -1,0 +1,118 @@
+Alcor-SUF verification
+======================
+
+The reference model in ``model/`` computes an event as a plain loop in the order (sweep, c, r, tile) with the integer arithmetic of the specification (sections Arithmetic and Update order). It is written before the RTL and is the reference for every result. The top-level testbench is written from the specification and the interface note by someone other than the RTL's author, and checks every result beat bit-exact.
+
+Model tests
+-----------
+
+``model/test_model.py`` holds these tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - bound
+     - on random inputs, E is within 1 LSB of the real-valued formula
+   * - reciprocal
+     - R = 0x800, 0xA00 and 0xFFF against negative and positive D give the unsigned result
+   * - range
+     - the extremes of D (-261,628 and 65,535) and a product below 2^30 in magnitude
+   * - order
+     - the tile form, with halos and the read rules of the section Update order, equals the plain loop on random events
+   * - frame
+     - tower placement in beats and lanes, saturated 3x3 sums, the result beat order of the interface note
+
+Bench runs
+----------
+
+The bench instantiates ``alcor_suf`` with its four tiles as they stand, so it also tests ``alcor_tile``. It has twelve runs, all under 40 seconds together and each with a watchdog. Every run checks each result beat, response and counter against the specification, and ends with BENCH PASS only when all of them matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - test=workload
+     - sustained random events at full input rate, output always ready, no register access once the kernel table is loaded. Prints ``FIGURE cycles_per_event``, and its activity gives power.
+   * - test=latency
+     - isolated events with empty stores and the output ready. Prints ``FIGURE latency_cycles``, the worst over its events. Ends with one event in flight, which must complete alone.
+   * - test=burst
+     - back-to-back events at full input rate with random output back-pressure and input pauses, both stores filled to 16 events, ``s_tower_tready`` back-pressure, frames in admission order
+   * - test=corner
+     - arithmetic corners (R of 0, 0x800, 0xA00, 0xFFF against negative and positive D, K of 0 and 511, energies 0 and 65535, saturated S, both clamps), the edge tiles, a RING_BASE that wraps past ring 63
+   * - test=frames
+     - ``tlast`` early at several beats, beat 26 without ``tlast`` and the discard through the next ``tlast``, pauses at every beat, FRAME_ERRORS and EVENTS, a clearing write that meets a drop
+   * - test=registers
+     - register map and reset values, ``wstrb``, SLVERR cases, a write and a read pending together, kernel reads and writes in mid-traffic with results still bit-exact and written once, a kernel write decided with beat 0 of its set and during a paused frame, a CTRL write that meets beat 0
+   * - test=ksets
+     - events using all four sets and several RING_BASE values, writes to free sets accepted while running and used by later events, writes to sets in use refused with the table unchanged
+   * - test=reset_compute
+     - ``rst_n`` alone at its minimum length in mid-traffic. Checks the closed stream ports, SLVERR during the reset, the open result frame cut short, the kernel table read back unchanged, and a beat and an access in the first cycle after the release.
+   * - test=reset_fabric
+     - ``axil_rst_n`` alone at its minimum length in mid-traffic. Results continue bit-exact, AXI4-Lite outputs stay low until two cycles after the release, and an access in the first cycle after it is served.
+   * - test=reset_both
+     - both resets together at the longer length, from a random state reached by random traffic and accesses, then normal operation
+   * - test=reset_transfer
+     - each reset alone and both together, asserted in each cycle of a register write, a read and a kernel write crossing the clocks. No write to a wrong address or part of a word, no OKAY with wrong data, no stale flag after the release.
+   * - test=random
+     - seeded random traffic, back-pressure, frame errors, register and kernel accesses, and resets at random times at or above the minimum length
+
+Only test=latency prints ``latency_cycles``, since the other runs create contention on purpose. Sign-off takes the two figures as ``bench_cycles_per_event`` (at most 64) and ``bench_max_latency_cycles`` (at most 280).
+
+Sign-off
+--------
+
+We rely on the installed ``signoff`` command and write no copy or test of its checks. Both levels are configured in ``signoff/``, ``alcor_tile`` first and then ``alcor_suf``, with the specification's limits in each level's locked limits file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+   * - function
+     - design, bench, coverage, mutants, gatesim (every run from three random start states and from all ones, on the synthesized and the final netlist)
+   * - logic
+     - size, equiv, rtl, structure, crossings (the schemes of the specification's section Clocks, resets and modes)
+   * - timing
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, in modes ``func`` and ``shift`` at the slow and fast corners
+   * - layout
+     - placement, macros, grid, routing, antenna, power, ir
+   * - decks
+     - drc, lvs
+   * - project
+     - lock, levels, goals, record
+
+The crossing check does not judge reset-domain crossings, pulse width or data stability. The four reset runs and test=random cover those.
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants once the bench passes and coverage from RTL freeze on. It also runs ``signoff run --early`` at both levels, the flow through global placement of ``alcor_tile``, and the floorplan check script.
+
+Own scripts
+-----------
+
+These scripts cover the targets that ``signoff`` does not measure. Until a script passes, its miss stands in ``signoff/pending`` under a key of its own with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Runs in
+   * - floorplan check
+     - utilization of 52% at each level, 25 um channels, keep-outs, pin sides, SRAM orientation, the 2.2:1 outline, scan chains, routing layers, on the placed design and the flow's settings
+     - CI
+   * - scan shift simulation
+     - a pattern shifted through each of the 10 chains in mode ``shift``, on the final netlists
+     - ``make signoff``
+   * - four-state reset simulation
+     - Icarus from an unknown state, no control output unknown after each reset
+     - ``make signoff``
+   * - flat timing
+     - both levels linked flat with their parasitics, setup and hold across the tile edges, insertion per sink group (4.1 to 4.6 ns, port registers 4.3 to 4.6 ns), skew within 0.5 ns
+     - ``make signoff``
+   * - IR drop per level
+     - the tile's and the top's static drop at the workload's power, each within 1.5% and together within 3%
+     - ``make signoff``
+
+The placed tile run reports the slow-corner setup of each loop stage (L1 to L4) apart, against the target of closing within 0.375 ns after placement.
