@@ -1,0 +1,175 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+LEVEL ?= alcor_tile
+THREADS ?= 4
+LEVELS := alcor_tile alcor_suf
+
+export DESIGN := $(LEVEL)
+export BUILD := build/$(LEVEL)
+export THREADS
+B := $(BUILD)
+
+# KIT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STD_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+include flow/outline.mk
+include flow/$(LEVEL).mk
+export SRAMS BLOCKS
+
+# MACROS
+# SRAMs come from the kit; a hardened level's views come from its own build.
+export MACRO_LEFS := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+export MACRO_LIBS_SLOW := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export MACRO_LIBS_TYP := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export MACRO_LIBS_FAST := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export BLOCK_LIBS_SLOW := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_slow.lib)
+export BLOCK_LIBS_TYP := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_typ.lib)
+export BLOCK_LIBS_FAST := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_fast.lib)
+BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST)
+
+# CONSTRAINTS
+export SDC_FUNC := constraints/$(LEVEL).func.sdc
+export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
+export RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
+STAMP := python3 flow/stamp.py
+VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
+COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
+
+.PHONY: all synth floorplan pdn place views scan cts route final check early clean FORCE
+FORCE:
+
+all:
+	$(MAKE) LEVEL=alcor_tile views
+	$(MAKE) LEVEL=alcor_suf place
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+place: $(B)/4_place.odb
+views: $(B)/views/$(LEVEL).lef
+scan: $(B)/5_scan.odb
+cts: $(B)/6_cts.odb
+route: $(B)/7_route.odb
+final: $(B)/8_final.odb
+
+# SYNTHESIS
+# A black box's body is still parsed, so the SRAMs inside it are read as kit cells too.
+export SYNTH_LIBS := $(MACRO_LIBS_SLOW) $(foreach m,$(BLOCK_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_SETTINGS := RTL_FILES SYNTH_LIBS SYNTH_BLACKBOXES SYNTH_ARGS SYNTH_KEEP_COST ABC_SCRIPT ABC_PERIOD_PS ABC_LOAD \
+                  STD_LIB_SLOW MACRO_LIBS_SLOW DONT_USE_CELLS PLAN_CELLS
+export SYNTH_BLACKBOXES SYNTH_ARGS SYNTH_KEEP_COST ABC_SCRIPT ABC_PERIOD_PS ABC_LOAD PLAN_CELLS
+
+$(B)/.stamp/1_synth: FORCE
+	@$(STAMP) $@ flow/synth.tcl flow/synth_report.py $(RTL_FILES) $(call VARS,$(SYNTH_SETTINGS))
+
+$(B)/1_synth.v: $(B)/.stamp/1_synth
+	mkdir -p $(B)/logs $(B)/reports
+	TMPDIR=/tmp yosys -q -c flow/synth.tcl -l $(B)/logs/1_synth.log
+	python3 flow/synth_report.py $(B)/reports/synth_stat.json $(LEVEL) $(PLAN_CELLS) | tee $(B)/reports/cells.txt
+
+# FLOORPLAN
+FLOORPLAN_SETTINGS := MACRO_LEFS DONT_USE_CELLS UTILIZATION GROWTH ASPECT_RATIO TILES CHANNEL TOP_MARGIN \
+                      TOP_CORE_NEED CORE_MARGIN MACRO_HALO PIN_PITCH_TRACKS
+export UTILIZATION GROWTH ASPECT_RATIO TILES CHANNEL TOP_MARGIN TOP_CORE_NEED CORE_MARGIN MACRO_HALO \
+       PIN_PITCH_TRACKS
+
+$(B)/.stamp/2_floorplan: $(B)/1_synth.v $(BLOCK_VIEWS) FORCE
+	@$(STAMP) $@ flow/floorplan.py flow/tracks.tcl $(B)/1_synth.v $(BLOCK_VIEWS) $(call VARS,$(FLOORPLAN_SETTINGS))
+
+$(B)/2_floorplan.odb: $(B)/.stamp/2_floorplan
+	$(OPENROAD_PYTHON) flow/floorplan.py 2>&1 | tee $(B)/logs/2_floorplan.log
+
+# POWER GRID
+$(B)/.stamp/3_pdn: $(B)/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/pdn.tcl flow/pdn_$(LEVEL).tcl $(COMMON) $(B)/2_floorplan.odb $(BLOCK_VIEWS)
+
+$(B)/3_pdn.odb: $(B)/.stamp/3_pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/logs/3_pdn.log
+
+# PLACEMENT
+PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN LOOP_STAGES MAX_ROUTING_LAYER
+export PLACE_DENSITY GPL_TIMING_DRIVEN LOOP_STAGES MAX_ROUTING_LAYER
+
+$(B)/.stamp/4_place: $(B)/3_pdn.odb FORCE
+	@$(STAMP) $@ flow/place.tcl flow/image.py $(COMMON) $(B)/3_pdn.odb $(BLOCK_VIEWS) $(call VARS,$(PLACE_SETTINGS))
+
+$(B)/4_place.odb: $(B)/.stamp/4_place
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/4_place.log
+	klayout -zz -r flow/image.py -rd layout_def=$(B)/4_place.def -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  -rd image=$(B)/$(LEVEL).png > $(B)/logs/4_place_image.log 2>&1
+
+# LATER STAGES
+# Each stage reads the one before it; their scripts join the flow as the design reaches them.
+$(B)/.stamp/5_scan: $(B)/4_place.odb FORCE
+	@$(STAMP) $@ flow/scan.tcl $(COMMON) $(B)/4_place.odb
+
+$(B)/5_scan.odb: $(B)/.stamp/5_scan
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/logs/5_scan.log
+
+$(B)/.stamp/6_cts: $(B)/5_scan.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(COMMON) $(B)/5_scan.odb
+
+$(B)/6_cts.odb: $(B)/.stamp/6_cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log
+
+$(B)/.stamp/7_route: $(B)/6_cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(COMMON) $(B)/6_cts.odb
+
+$(B)/7_route.odb: $(B)/.stamp/7_route
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/7_route.log
+
+$(B)/.stamp/8_final: $(B)/7_route.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(COMMON) $(B)/7_route.odb
+
+$(B)/8_final.odb: $(B)/.stamp/8_final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/8_final.log
+
+# TIMING VIEWS AND ABSTRACT
+# One corner a session, so that each view keeps its own clock-to-output. The views come from
+# the placed tile until the routed one replaces VIEW_SOURCE.
+VIEW_SOURCE ?= 4_place.odb
+export VIEW_SOURCE
+
+$(B)/.stamp/views: $(B)/$(VIEW_SOURCE) FORCE
+	@$(STAMP) $@ flow/views.tcl flow/common.tcl $(SDC_FUNC) $(B)/$(VIEW_SOURCE) --var VIEW_SOURCE=$(VIEW_SOURCE)
+
+$(B)/views/$(LEVEL).lef: $(B)/.stamp/views
+	mkdir -p $(B)/views
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_$$corner.log; \
+	done
+
+# A hardened block's views are made by its own level's run.
+ifneq ($(BLOCKS),)
+$(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef) : FORCE
+	$(MAKE) LEVEL=$(patsubst build/%/views/,%,$(dir $@)) views
+
+$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) : $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+endif
+
+# CHECKS
+check: $(B)/4_place.odb
+	openroad -python -no_splash -exit flow/check_floorplan.py $(B)/4_place.odb 2>&1 | tee $(B)/reports/check_floorplan.txt
+
+EARLY_INPUT_alcor_tile := 4_place.odb
+EARLY_INPUT_alcor_suf := 1_synth.v
+early: $(B)/$(EARLY_INPUT_$(LEVEL))
+	signoff run signoff/$(LEVEL).toml --early $(B)/$(EARLY_INPUT_$(LEVEL)) -j $(THREADS)
+
+clean:
+	rm -rf $(B)

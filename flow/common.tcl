@@ -1,0 +1,148 @@
+set build $::env(BUILD)
+set design $::env(DESIGN)
+
+# The slow corner times setup, the fast one hold; both bound slew and capacitance in repair.
+proc read_libraries {} {
+  define_corners slow fast
+  foreach lib [concat $::env(STD_LIB_SLOW) $::env(MACRO_LIBS_SLOW) $::env(BLOCK_LIBS_SLOW)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(STD_LIB_FAST) $::env(MACRO_LIBS_FAST) $::env(BLOCK_LIBS_FAST)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# A constraint that matches nothing stops the stage: OpenSTA only warns about it.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -inline -line {^.*(not found|no match|matches nothing).*$} $messages]
+  if {[llength $misses]} {
+    utl::error FLW 1 "$sdc names objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and clock faults stop the stage. Until
+# the chains are stitched, scan inputs of flops float and a tile's scan outputs have no arc;
+# those are only counted.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose
+  set messages [utl::redirectStringEnd]
+  set faults {}
+  set pending 0
+  set section ""
+  foreach line [split $messages \n] {
+    if {[regexp {^Warning: (.*)$} $line -> section]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[string match "*unconstrained endpoints*" $section] && [scan_pending $name]} {
+      incr pending
+    } else {
+      lappend faults "$section $name"
+    }
+  }
+  if {$pending} {
+    utl::info FLW 4 "$pending scan pins wait for the chains"
+  }
+  if {[llength $faults]} {
+    utl::error FLW 2 "check_setup is not clean:\n[join $faults \n]"
+  }
+}
+
+proc scan_pending {name} {
+  set escaped [string map {[ \[ ] \]} $name]
+  if {[regexp {/SC[DE]$} $name]} {
+    return [expr {[get_nets -quiet -of_objects [get_pins $escaped]] in {"" NULL}}]
+  }
+  if {[string match scan_out* $name]} {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $escaped] -filter "direction == output"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $::env(BLOCKS)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc load_design {odb} {
+  read_db $::env(BUILD)/$odb
+  read_libraries
+  read_constraints $::env(SDC_FUNC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
+}
+
+# Worst slack, total negative slack and failing endpoints of setup at one corner.
+proc report_timing_summary {scene} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [format "setup at %s: worst slack %.3f ns, total negative slack %.3f ns, %d failing endpoints" \
+    $scene $worst $total [llength $failing]]
+}
+
+# Worst setup slack of each stage of the tile's update loop, by the names of the registers
+# that end it (LOOP_STAGES: stage and pattern pairs).
+proc report_loop_stages {} {
+  set stages $::env(LOOP_STAGES)
+  if {$stages eq ""} {
+    return "no loop stages named"
+  }
+  set lines {}
+  foreach {stage pattern} $stages {
+    set pins {}
+    foreach reg [all_registers -cells] {
+      if {[regexp -nocase $pattern [get_full_name $reg]]} {
+        lappend pins {*}[get_pins -of_objects $reg -filter "direction == input && name == D"]
+      }
+    }
+    if {![llength $pins]} {
+      lappend lines "loop stage $stage: no register matches $pattern"
+      continue
+    }
+    set paths [find_timing_paths -to $pins -path_delay max -scenes slow -group_path_count 1]
+    set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    lappend lines [format "loop stage %s: %d register bits, worst setup slack %.3f ns at slow" $stage [llength $pins] $worst]
+  }
+  return [join $lines \n]
+}
+
+# Utilization as the plan defines it: standard cells and SRAMs over the core, less the
+# footprints of hardened blocks at the top.
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set srams 0.0
+  set footprints 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] in $::env(BLOCKS)} {
+      set footprints [expr {$footprints + $area}]
+    } elseif {[$master isBlock]} {
+      set srams [expr {$srams + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $footprints}]
+  return [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core less tiles %.0f um2)" \
+    [expr {100.0 * ($cells + $srams) / $free}] $cells $srams $free]
+}

@@ -1,0 +1,100 @@
+include = "signoff/alcor_suf.limits.toml"
+design = "designs/alcor_suf.json"
+
+[files]
+synth = "build/alcor_suf/1_synth.v"
+odb = "build/alcor_suf/8_final.odb"
+gds = "build/alcor_suf/8_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The seed store sits inside each tile.
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "alcor_tile"
+lef = "build/alcor_tile/views/alcor_tile.lef"
+gds = "build/alcor_tile/8_final.gds"
+lib = { slow = "build/alcor_tile/views/alcor_tile_slow.lib", typical = "build/alcor_tile/views/alcor_tile_typ.lib", fast = "build/alcor_tile/views/alcor_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/alcor_suf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alcor_suf.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops with scan flops and stitches the top's two chains and each tile's two after placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through two-flop synchronizers in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in scan the raw resets reach the registers; they are held inactive while shifting"
+
+# REGISTER CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_fabric.request_reg"]
+reason = "request flag of the register handshake, from the fabric clock to the compute clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_compute.acknowledge_reg"]
+reason = "acknowledge flag of the register handshake, from the compute clock back to the fabric clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_fabric.request_write_reg", "u_regs.u_fabric.request_address*", "u_regs.u_fabric.request_data*", "u_regs.u_fabric.request_strobe*"]
+reason = "held by the fabric side from before the request rises until the acknowledge returns, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_compute.response_error_reg", "u_regs.u_compute.response_data*"]
+reason = "held by the compute side from before the acknowledge rises until the request falls, and read only after the synchronized acknowledge"
+
+# PORT BUDGETS IN SHIFT MODE AND OF THE SCAN PORTS
+# Shift mode keeps the functional budgets of the specification at its 40 ns period.
+[[timing.port]]
+name = "s_tower_*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "m_result_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# The tester's budget on the scan ports is half the compute period.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.75]
