@@ -4,10 +4,8 @@ set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# Functional mode: scan shift off and the top's reset synchronizers in use.
+# Functional mode: scan shift off.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: test_mode off.
-set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

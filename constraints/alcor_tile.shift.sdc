@@ -6,8 +6,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # MODE
 # Shift mode: scan enable held high.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: test_mode held high.
-set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -266,9 +266,9 @@ The tile is driven by the top only. Every input comes from a register in the top
    * - ``clk``, ``rst_n``
      - in
      - Compute clock and the synchronized compute reset
-   * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
-     - Scan, two chains
+     - Scan, two chains. The tile has no reset synchronizer, so it needs no ``test_mode``.
    * - ``edge_west``, ``edge_east``
      - in
      - Static: 1 where the tile has no neighbour on that side (tile 0 west, tile 3 east). The halo on that side then reads 0.
@@ -278,7 +278,7 @@ The tile is driven by the top only. Every input comes from a register in the top
    * - ``enable``
      - in
      - 0 for one cycle per kernel access: the tile's pipeline holds for that cycle
-   * - ``slot_valid``, ``slot_position[1:0]``, ``slot_event[3:0]``, ``slot_column[1:0]``, ``slot_row[1:0]``, ``slot_sweep[1:0]``, ``slot_first``, ``slot_last``, ``kernel[47:0]``
+   * - ``slot_valid``, ``slot_position[1:0]``, ``slot_event[3:0]``, ``slot_column[1:0]``, ``slot_row[1:0]``, ``slot_sweep[1:0]``, ``slot_last``, ``kernel[47:0]``
      - in
      - The slot word: one update of one seed position, with its kernel word, in the same cycle
    * - ``west_in_*``, ``east_in_*``

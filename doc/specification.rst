@@ -78,7 +78,7 @@ The extremes of D follow from S = 0 with all four K = 511 and E = 65535, which g
 Update order
 ------------
 
-Each event has 64 slots per seed position, i = 0 to 63, with sweep = i / 16, c = (i / 4) % 4 and r = i % 4. The slot word carries the sweep as 0 to 3, while this text counts sweeps 1 to 4. Slot 0 is marked first and slot 63 last. All four tiles run in lockstep and update the same local seed (c, r) in the same slot, so each sweep is column-major within the tile (c outer, r inner).
+Each event has 64 slots per seed position, i = 0 to 63, with sweep = i / 16, c = (i / 4) % 4 and r = i % 4. The slot word carries the sweep as 0 to 3, while this text counts sweeps 1 to 4. Slot 63 is marked last. All four tiles run in lockstep and update the same local seed (c, r) in the same slot, so each sweep is column-major within the tile (c outer, r inner).
 
 Four events are interleaved in positions 0 to 3. The sequencer gives each position every fourth cycle, and a position runs one event, issuing slot i of that event in its i-th turn. A stall cycle does not advance the rotation.
 

@@ -11,7 +11,7 @@ SIDES = {
     "alcor_tile": [
         (r"west_.*", "west"),
         (r"east_.*", "east"),
-        (r"seed_.*|slot_.*|kernel.*|enable|result_.*|clk|rst_n|test_mode|scan_.*|edge_.*", "south"),
+        (r"seed_.*|slot_.*|kernel.*|enable|result_.*|clk|rst_n|scan_.*|edge_.*", "south"),
     ],
     "alcor_suf": [
         (r"s_tower_.*", "west"),

@@ -227,7 +227,7 @@ if not blocks:
     # edge of the neighbouring tile.
     south = [
         select([r"seed_.*"], used),
-        select([r"clk", r"rst_n", r"test_mode", r"scan_en", r"scan_in.*", r"scan_out.*", r"edge_.*"], used),
+        select([r"clk", r"rst_n", r"scan_en", r"scan_in.*", r"scan_out.*", r"edge_.*"], used),
         select([r"enable", r"slot_valid", r"slot_.*", r"kernel.*"], used),
         select([r"result_.*"], used),
     ]

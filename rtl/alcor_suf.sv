@@ -191,7 +191,6 @@ module alcor_suf
   logic [1:0]              slot_column;
   logic [1:0]              slot_row;
   logic [1:0]              slot_sweep;
-  logic                    slot_first;
   logic                    slot_last;
   logic [KERNEL_WIDTH-1:0] kernel;
 
@@ -218,7 +217,6 @@ module alcor_suf
     .slot_column     (slot_column),
     .slot_row        (slot_row),
     .slot_sweep      (slot_sweep),
-    .slot_first      (slot_first),
     .slot_last       (slot_last),
     .kernel          (kernel),
     .seed_free       (seed_free)
@@ -241,7 +239,6 @@ module alcor_suf
   alcor_tile u_tile0 (
     .clk               (clk),
     .rst_n             (compute_rst_n),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[1:0]),
     .scan_out          (scan_out[1:0]),
@@ -257,7 +254,6 @@ module alcor_suf
     .slot_column       (slot_column),
     .slot_row          (slot_row),
     .slot_sweep        (slot_sweep),
-    .slot_first        (slot_first),
     .slot_last         (slot_last),
     .kernel            (kernel),
     .west_in_valid     ('0),
@@ -284,7 +280,6 @@ module alcor_suf
   alcor_tile u_tile1 (
     .clk               (clk),
     .rst_n             (compute_rst_n),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:2]),
     .scan_out          (scan_out[3:2]),
@@ -300,7 +295,6 @@ module alcor_suf
     .slot_column       (slot_column),
     .slot_row          (slot_row),
     .slot_sweep        (slot_sweep),
-    .slot_first        (slot_first),
     .slot_last         (slot_last),
     .kernel            (kernel),
     .west_in_valid     (east_out_valid[0]),
@@ -327,7 +321,6 @@ module alcor_suf
   alcor_tile u_tile2 (
     .clk               (clk),
     .rst_n             (compute_rst_n),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[5:4]),
     .scan_out          (scan_out[5:4]),
@@ -343,7 +336,6 @@ module alcor_suf
     .slot_column       (slot_column),
     .slot_row          (slot_row),
     .slot_sweep        (slot_sweep),
-    .slot_first        (slot_first),
     .slot_last         (slot_last),
     .kernel            (kernel),
     .west_in_valid     (east_out_valid[1]),
@@ -370,7 +362,6 @@ module alcor_suf
   alcor_tile u_tile3 (
     .clk               (clk),
     .rst_n             (compute_rst_n),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:6]),
     .scan_out          (scan_out[7:6]),
@@ -386,7 +377,6 @@ module alcor_suf
     .slot_column       (slot_column),
     .slot_row          (slot_row),
     .slot_sweep        (slot_sweep),
-    .slot_first        (slot_first),
     .slot_last         (slot_last),
     .kernel            (kernel),
     .west_in_valid     (east_out_valid[2]),

@@ -4,7 +4,6 @@ module alcor_tile
 (
   input  logic                    clk,
   input  logic                    rst_n,            // synchronized in the top
-  input  logic                    test_mode,
   input  logic                    scan_en,
   input  logic [1:0]              scan_in,
   output logic [1:0]              scan_out,
@@ -26,7 +25,6 @@ module alcor_tile
   input  logic [1:0]              slot_column,
   input  logic [1:0]              slot_row,
   input  logic [1:0]              slot_sweep,
-  input  logic                    slot_first,
   input  logic                    slot_last,
   input  logic [KERNEL_WIDTH-1:0] kernel,
 
@@ -59,14 +57,12 @@ module alcor_tile
   // Signal prefixes name the pipeline stage that holds the register: I at the pins, F for the seed
   // read, L1 to L4 for the update loop.
 
-  // The flow stitches the scan chains, and the reset synchronizer that test_mode bypasses is in
-  // the top. Every slot of an event is decoded from its sweep, column and row, so slot_first is
-  // not needed here.
+  // The flow stitches the scan chains.
   assign scan_out = 2'b00;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_inputs;
-  assign unused_inputs = test_mode ^ scan_in[0] ^ scan_in[1] ^ slot_first;
+  logic unused_scan_in;
+  assign unused_scan_in = scan_in[0] ^ scan_in[1];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // STAGE I

@@ -30,7 +30,6 @@ module kernel_table
   output logic [1:0]              slot_column,
   output logic [1:0]              slot_row,
   output logic [1:0]              slot_sweep,
-  output logic                    slot_first,
   output logic                    slot_last,
   output logic [KERNEL_WIDTH-1:0] kernel,
 
@@ -151,7 +150,6 @@ module kernel_table
       slot_column <= '0;
       slot_row <= '0;
       slot_sweep <= '0;
-      slot_first <= 1'b0;
       slot_last <= 1'b0;
       seed_free <= 1'b0;
     end else begin
@@ -174,7 +172,6 @@ module kernel_table
       slot_sweep <= read_slot_index[5:4];
       slot_column <= read_slot_index[3:2];
       slot_row <= read_slot_index[1:0];
-      slot_first <= read_slot_valid && read_slot_index == '0;
       slot_last <= read_slot_valid && read_slot_index == 6'(LAST_INDEX);
 
       // the tiles' input register reads the seed store one cycle after this word
