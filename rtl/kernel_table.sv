@@ -47,9 +47,19 @@ module kernel_table
   logic [7:0]              command_address_held;
   logic [KERNEL_WIDTH-1:0] command_data_held;        // drives the data pins directly
   logic                    pending;
+  logic                    pin_enable;
+  logic                    pin_write;
+  logic                    pin_read;
+  logic [7:0]              pin_address;
+
+  // A compute reset clears the register side at once and may let it present a command again with
+  // cleared data, so the held command loads only while the port has no access in flight.
+  logic command_hold;
+
+  assign command_hold = pending | pin_write | !kernel_rst_n;
 
   always_ff @(posedge clk) begin
-    if (command_load) begin
+    if (command_load && !command_hold) begin
       command_write_held <= command_write;
       command_address_held <= command_address;
       command_data_held <= command_data;
@@ -67,10 +77,6 @@ module kernel_table
   assign access_pending = pending;
 
   // SRAM PINS
-  logic       pin_enable;
-  logic       pin_write;
-  logic       pin_read;
-  logic [7:0] pin_address;
 
   always_ff @(posedge clk) begin
     if (!kernel_rst_n) begin
