@@ -43,9 +43,9 @@ The bench instantiates ``alcor_suf`` with its four tiles as they stand, so it al
    * - test=corner
      - arithmetic corners (R of 0, 0x800, 0xA00, 0xFFF against negative and positive D, K of 0 and 511, energies 0 and 65535, saturated S, both clamps), the edge tiles, a RING_BASE that wraps past ring 63
    * - test=frames
-     - ``tlast`` early at several beats, beat 26 without ``tlast`` and the discard through the next ``tlast``, pauses at every beat, FRAME_ERRORS and EVENTS, a clearing write that meets a drop
+     - ``tlast`` early at several beats, beat 26 without ``tlast`` and the discard through the next ``tlast``, pauses at every beat, FRAME_ERRORS and EVENTS
    * - test=registers
-     - register map and reset values, ``wstrb``, SLVERR cases, a write and a read pending together, kernel reads and writes in mid-traffic with results still bit-exact and written once, a kernel write decided with beat 0 of its set and during a paused frame, a CTRL write that meets beat 0
+     - register map and reset values, ``wstrb``, SLVERR cases, a write and a read pending together, kernel reads and writes in mid-traffic with results still bit-exact and written once, kernel accesses during the last sweep, a kernel write to the set of a frame paused after beat 10
    * - test=ksets
      - events using all four sets and several RING_BASE values, writes to free sets accepted while running and used by later events, writes to sets in use refused with the table unchanged
    * - test=reset_compute
@@ -57,9 +57,21 @@ The bench instantiates ``alcor_suf`` with its four tiles as they stand, so it al
    * - test=reset_transfer
      - each reset alone and both together, asserted in each cycle of a register write, a read and a kernel write crossing the clocks. No write to a wrong address or part of a word, no OKAY with wrong data, no stale flag after the release.
    * - test=random
-     - seeded random traffic, back-pressure, frame errors, register and kernel accesses, and resets at random times at or above the minimum length
+     - seeded random traffic, input gaps, back-pressure, malformed frames, KSET changes between events and frames with random data
 
 Only test=latency prints ``latency_cycles``, since the other runs create contention on purpose. Sign-off takes the two figures as ``bench_cycles_per_event`` (at most 64) and ``bench_max_latency_cycles`` (at most 280).
+
+Gaps
+----
+
+These cases of the interface note are not reached by any run yet:
+
+- a FRAME_ERRORS clearing write in the same cycle as a dropped frame, and a kernel write or a CTRL write decided in the cycle in which beat 0 of an event is accepted. The crossing's delay varies by a cycle, so the bench can't place the access in one chosen cycle from the ports.
+- FRAME_ERRORS saturating at 0xFFFF and EVENTS wrapping, which need 65,535 dropped frames and 2^32 events.
+- unaligned register offsets (0x006, for example), which a run could reach and doesn't yet.
+
+The RTL's own scratch tests reached the beat-0 coincidence of the kernel-set guard, but those tests are not part of the repository.
+
 
 Sign-off
 --------
