@@ -405,6 +405,11 @@ The scan flop ``sg13g2_sdfrbpq_1`` has 0.46 ns clock-to-output and 0.35 ns setup
 
 We plan each stage with about 5.8 ns of logic and wire. After placement, each loop stage of the tile is to be within 0.375 ns of closing at the slow corner.
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's budgets are ours, not the specification's, and follow from the top's timing. Every south input comes from a top register up to 2.5 mm away. That register spends 0.46 ns from clock to output, the buffered wire about 1.6 ns, and skew up to 0.5 ns, so we give the outside 4.5 ns of the period and leave the tile 2.8 ns to its input registers at the pins. Results go to top registers as far away and get the same 4.5 ns outside. An exchange pin's partner register sits in the neighbouring tile across a 25 um channel, and each side of that edge takes half the period, 3.75 ns. All budgets count from the mean clock arrival at the tile's registers.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
