@@ -101,7 +101,7 @@ Frames are delimited by ``s_tower_tlast``:
 
 The kernel set of an event is the value of CTRL.KSET in the cycle in which its beat 0 is accepted. A dropped frame releases its set when it is dropped.
 
-``s_tower_tready`` is low while ``rst_n`` or its synchronizer holds the compute side in reset, and while the seed store holds 16 events (counting the frame being received). It may also fall for one cycle at a time when the window unit's write queues are full. A frame may pause for any number of cycles.
+``s_tower_tready`` is low while ``rst_n`` or its synchronizer holds the compute side in reset, and it holds off beat 0 of a new frame while the seed store holds 16 events, counting a frame that is still open. A frame that has started is always received to its end, so ``s_tower_tready`` never falls inside a frame outside a reset. A frame may pause for any number of cycles.
 
 Result stream
 -------------
@@ -213,7 +213,7 @@ Both resets are asserted asynchronously and released through a two-flop synchron
 
 The minimum lengths cover the synchronizers of both domains and the four-phase request and acknowledge handshake of the register crossing, so that neither side sees a stale flag of the other after the release.
 
-A register access in flight when ``rst_n`` falls is answered SLVERR. A kernel write in flight then either completes whole or does not happen, and never writes another address or a part of a word, because the registers that drive the kernel SRAM pins change only on clock edges (the specification, section Clocks, resets and modes). The first AXI4-Lite access after ``axil_rst_n`` ends, and the first stream beat after ``rst_n`` ends, are served normally.
+A register access whose response has not been presented when ``rst_n`` falls is answered SLVERR. A response already presented is held, unchanged, until its handshake. A kernel write in flight then either completes whole or does not happen, and never writes another address or a part of a word, because the registers that drive the kernel SRAM pins change only on clock edges (the specification, section Clocks, resets and modes). The first AXI4-Lite access after ``axil_rst_n`` ends, and the first stream beat after ``rst_n`` ends, are served normally.
 
 Requests that meet
 ------------------

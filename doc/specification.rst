@@ -316,7 +316,7 @@ Three shorter chains run inside it. The kernel port's synchronous reset takes 2 
 Scan
 ~~~~
 
-We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains, and the top has 2, one for its ``clk`` flops and one for its ``axil_clk`` flops (the chain numbering is in the interface note). ``test_mode`` bypasses every reset synchronizer, the kernel port's included, by selecting the raw port, so resets are controlled from the pins during test. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches the chains.
+We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains, and the top has 2, one for its ``clk`` flops and one for its ``axil_clk`` flops (the chain numbering is in the interface note). ``test_mode`` bypasses the two reset synchronizers by selecting the raw port, so resets are controlled from the pins during test. The kernel port's synchronously asserted reset comes from a plain two-flop synchronizer whose flops are on the chain and act only as a synchronous reset, so it needs no bypass. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches the chains.
 
 Floorplan
 ---------

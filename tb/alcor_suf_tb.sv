@@ -581,10 +581,24 @@ module alcor_suf_tb;
   int ready_percent = 100;
   int ready_burst = 0;
   int ready_run = 0;
+  logic [RESULT_BEATS-1:0] ready_hold_beats = '0;   // beats of every frame at which tready falls
+  int ready_hold_cycles = 6;
+  int ready_hold_left = 0;
+  int ready_held_frame = -1;
+  int ready_held_beat = -1;
 
   always @(posedge clk) begin
     #0.2;
-    if (ready_percent >= 100)
+    if (ready_hold_left == 0 && out_started && m_result_tvalid && ready_hold_beats[out_beat] &&
+        !(ready_held_frame == frames_out && ready_held_beat == out_beat)) begin
+      ready_held_frame = frames_out;
+      ready_held_beat = out_beat;
+      ready_hold_left = ready_hold_cycles;
+    end
+    if (ready_hold_left > 0) begin
+      ready_hold_left--;
+      m_result_tready = 1'b0;
+    end else if (ready_percent >= 100)
       m_result_tready = 1'b1;
     else if (ready_percent <= 0)
       m_result_tready = 1'b0;
@@ -737,6 +751,7 @@ module alcor_suf_tb;
   semaphore read_lock = new(1);
   semaphore kernel_lock = new(1);
   int response_delay_max = 0;
+  int response_wait = 0;                         // axil_clk cycles before bready or rready rises
   realtime write_accept_time = 0.0;
   realtime write_response_time = 0.0;
   realtime read_accept_time = 0.0;
@@ -796,6 +811,10 @@ module alcor_suf_tb;
       end
     end
     if (!aborted) begin
+      repeat (response_wait) begin
+        @(posedge axil_clk);
+        #0.2;
+      end
       if (response_delay_max > 0)
         repeat ($urandom_range(0, response_delay_max)) begin
           @(posedge axil_clk);
@@ -858,6 +877,10 @@ module alcor_suf_tb;
       end
     end
     if (!aborted) begin
+      repeat (response_wait) begin
+        @(posedge axil_clk);
+        #0.2;
+      end
       if (response_delay_max > 0)
         repeat ($urandom_range(0, response_delay_max)) begin
           @(posedge axil_clk);
@@ -1322,12 +1345,15 @@ module alcor_suf_tb;
       fail($sformatf("burst: STATUS with both stores full read %08h: positions %b, seed store %0d, result store %0d, sets in use %b, frame open %0d; expected 0, 16, 16, 0001, 0",
                      status, status[3:0], status[8:4], status[16:12], status[23:20], status[24]));
 
-    // release under random back-pressure, more events back to back
+    // release under random back-pressure, more events back to back; tready also falls for a few
+    // cycles when beat 27 or beat 31 of a frame is presented
     ready_percent = 50;
     ready_burst = 6;
+    ready_hold_beats = (RESULT_BEATS'(1) << 27) | (RESULT_BEATS'(1) << 31);
     for (int e = 0; e < 24; e++)
       queue_random_event(0);
     wait_all_done(12000, "burst");
+    ready_hold_beats = '0;
     ready_percent = 100;
     if (good_events != 64)
       fail($sformatf("burst: %0d events accepted, expected 64", good_events));
@@ -1766,6 +1792,37 @@ module alcor_suf_tb;
     int waited;
     int id;
     real last_start;
+
+    // a response already presented when rst_n falls is held until its handshake
+    for (int kind = 0; kind < 2; kind++) begin
+      response_wait = 24;
+      fork
+        begin
+          if (kind == 0)
+            axil_read(ADDR_ID, data, response);
+          else
+            axil_write(ADDR_CTRL, 32'h0000_0102, 4'hF, response);
+        end
+        begin
+          waited = 0;
+          while (!(kind == 0 ? s_axil_rvalid : s_axil_bvalid) && waited < 100) begin
+            @(posedge axil_clk);
+            waited++;
+          end
+          axil_wait(2);
+          pulse_reset(1'b1, 1'b0);
+        end
+      join
+      response_wait = 0;
+      if (kind == 0 && (response != OKAY || data !== ID_VALUE))
+        fail($sformatf("reset_compute: read of ID answered before rst_n fell and taken during it: %s with %08h, expected OKAY with %08h",
+                       response_name(response), data, ID_VALUE));
+      if (kind == 1 && response != OKAY)
+        fail($sformatf("reset_compute: write of CTRL answered before rst_n fell and taken during it: %s, expected OKAY",
+                       response_name(response)));
+      axil_wait(4);
+    end
+    reg_check(ADDR_CTRL, 32'd0, "CTRL after the compute reset that followed its write");
 
     load_kernel(0);
     set_ctrl(2'd0, case_ring[0]);

@@ -1,0 +1,34 @@
+Mutants on the first passing bench
+==================================
+
+``signoff run signoff/alcor_suf.toml --only bench,coverage,mutants`` on the first bench that passed all twelve runs caught 27 of 30 mutants drawn over all modules and 16 of 20 in control logic, both above the bars, and left seven survivors. Each survivor got a better test where the interface note constrains the behaviour that the mutant changes, and otherwise the reasoning below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 33
+     - ``result_out``: ``read_issue`` stuck at 1 in ``read_issue && read_last``
+     - Caught by test=burst, which now drops ``m_result_tready`` for 6 cycles when beat 27 or beat 31 of a stored frame is presented. The mutant never reads the frame's last word and the run hangs.
+   * - 92
+     - ``regs_fabric``: ``!compute_running`` stuck at 1 in the read response
+     - Caught by test=reset_compute, which now pulses ``rst_n`` while an OKAY read and write response wait for ``rready`` and ``bready``. The response must stay as presented until its handshake.
+   * - 0
+     - the kernel port's reset synchronizer, first stage stuck at 1
+     - No port effect found. The port's flags are already clear from the asynchronous side when the synchronous reset would act, and the release happens on the same edge. test=reset_transfer places a kernel write against the reset in every cycle and reads the table back.
+   * - 13
+     - tile 2: a west halo write also in a stall cycle
+     - Equivalent. The same value reaches the same entry one stall cycle early, 11 cycles before its first read.
+   * - 98
+     - ``tower_in``: bit 2 of the next beat index inverted in the ``tlast`` branch
+     - Equivalent. An exhaustive search over any ``tvalid`` and ``tlast`` sequence reached 28 state pairs with no difference at the ports.
+   * - 101
+     - tile 1: ``east_out_valid`` not reset
+     - Equivalent. The stale flag writes one west halo entry of tile 2 about 3 cycles after the release. The west halo is not read in sweep 1 and is rewritten before its first read.
+   * - 112
+     - ``tower_in``: the open-frame term of ``ready`` stuck at 0
+     - Equivalent. The store never holds 16 events while a frame is open or being discarded. An exhaustive search reached 450 state pairs with no difference.
+
+The exhaustive searches were scratch scripts over the two units' state, not part of the repository. After the new checks, ``--only bench,mutants`` caught 28 of 30 and 17 of 20, with survivors 0, 13, 98, 101 and 112. The twelve runs took 33.2 s together in that run, against the 40 s limit, and passed again with seeds 2 to 6.
