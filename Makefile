@@ -50,7 +50,7 @@ STAMP := python3 flow/stamp.py
 VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn place views scan cts route final check early clean FORCE
+.PHONY: all synth floorplan pdn place views scan cts global_route route final gds check early clean FORCE
 FORCE:
 
 all:
@@ -64,6 +64,7 @@ place: $(B)/4_place.odb
 views: $(B)/views/$(LEVEL).lef
 scan: $(B)/5_scan.odb
 cts: $(B)/6_cts.odb
+global_route: $(B)/7_global_route.odb
 route: $(B)/7_route.odb
 final: $(B)/8_final.odb
 
@@ -113,40 +114,83 @@ $(B)/4_place.odb: $(B)/.stamp/4_place
 	klayout -zz -r flow/image.py -rd layout_def=$(B)/4_place.def -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	  -rd image=$(B)/$(LEVEL).png > $(B)/logs/4_place_image.log 2>&1
 
-# LATER STAGES
-# Each stage reads the one before it; their scripts join the flow as the design reaches them.
+# SCAN
+SCAN_SETTINGS := SCAN_BAND_ROWS
+export SCAN_BAND_ROWS
+
 $(B)/.stamp/5_scan: $(B)/4_place.odb FORCE
-	@$(STAMP) $@ flow/scan.tcl $(COMMON) $(B)/4_place.odb
+	@$(STAMP) $@ flow/scan.tcl $(COMMON) $(B)/4_place.odb $(call VARS,$(SCAN_SETTINGS))
 
 $(B)/5_scan.odb: $(B)/.stamp/5_scan
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/logs/5_scan.log
 
+# CLOCK TREE
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                CTS_BUFFER_DISTANCE ELECTRICAL_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+       ELECTRICAL_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE
+
 $(B)/.stamp/6_cts: $(B)/5_scan.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(COMMON) $(B)/5_scan.odb
+	@$(STAMP) $@ flow/cts.tcl $(COMMON) $(B)/5_scan.odb $(call VARS,$(CTS_SETTINGS))
 
 $(B)/6_cts.odb: $(B)/.stamp/6_cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log
 
-$(B)/.stamp/7_route: $(B)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl $(COMMON) $(B)/6_cts.odb
+# ROUTING
+# Global routing is judged on its own before the long detailed routing starts.
+ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
+export GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
+
+$(B)/.stamp/7_global_route: $(B)/6_cts.odb FORCE
+	@$(STAMP) $@ flow/global_route.tcl $(COMMON) $(B)/6_cts.odb $(call VARS,$(ROUTE_SETTINGS))
+
+$(B)/7_global_route.odb: $(B)/.stamp/7_global_route
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log
+
+$(B)/.stamp/7_route: $(B)/7_global_route.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(COMMON) $(B)/7_global_route.odb $(call VARS,$(ROUTE_SETTINGS))
 
 $(B)/7_route.odb: $(B)/.stamp/7_route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/7_route.log
 
+# FINAL DATABASE AND GDS
 $(B)/.stamp/8_final: $(B)/7_route.odb FORCE
-	@$(STAMP) $@ flow/final.tcl $(COMMON) $(B)/7_route.odb
+	@$(STAMP) $@ flow/final.tcl $(COMMON) $(B)/7_route.odb $(call VARS,FILL_CELLS)
 
 $(B)/8_final.odb: $(B)/.stamp/8_final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/8_final.log
 
+$(B)/8_final.def $(B)/8_final.v: $(B)/8_final.odb
+
+# KLayout reads the cells' LEFs by paths relative to the DEF, so the technology file is
+# written beside it; the platform's map puts pins and their labels on the kit's datatypes.
+SRAM_GDS := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(B)/8_final.gds: $(B)/8_final.def $(B)/klayout.lyt
+	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(B)/8_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/8_gds.log
+
+gds: $(B)/8_final.gds
+
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, so that each view keeps its own clock-to-output. The views come from
-# the placed tile until the routed one replaces VIEW_SOURCE.
-VIEW_SOURCE ?= 4_place.odb
+# the routed tile with its extracted parasitics; VIEW_SOURCE=4_place.odb gives early views
+# from the placed tile.
+VIEW_SOURCE ?= 8_final.odb
 export VIEW_SOURCE
+VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(B)/8_final.spef)
 
-$(B)/.stamp/views: $(B)/$(VIEW_SOURCE) FORCE
-	@$(STAMP) $@ flow/views.tcl flow/common.tcl $(SDC_FUNC) $(B)/$(VIEW_SOURCE) --var VIEW_SOURCE=$(VIEW_SOURCE)
+$(B)/8_final.spef: $(B)/8_final.odb
+
+$(B)/.stamp/views: $(VIEW_INPUTS) FORCE
+	@$(STAMP) $@ flow/views.tcl flow/common.tcl $(SDC_FUNC) $(VIEW_INPUTS) --var VIEW_SOURCE=$(VIEW_SOURCE)
 
 $(B)/views/$(LEVEL).lef: $(B)/.stamp/views
 	mkdir -p $(B)/views

@@ -24,3 +24,29 @@ GPL_TIMING_DRIVEN := 1
 LOOP_STAGES := L1 {(^|[/.])l2_} L2 {(^|[/.])l3_} L3 {(^|[/.])l4_} \
                L4 {^regfile/.*[.]own[.]|exchange[.](east|west)_out_|result[.]result_}
 MAX_ROUTING_LAYER := Metal4
+
+# SCAN
+SCAN_BAND_ROWS := 4
+
+# CLOCK TREE
+# Leaf clusters of 8 sinks at most, for the kit's fanout limit of 8. Each of the 260 clock
+# gates' nets gets a small tree of its own, rooted in the root buffer, so that buffer is
+# small too: a 16x root and leaves took 6% more cell area for the same skew.
+CTS_ROOT_BUFFER := sg13g2_buf_8
+CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
+CTS_LEAF_BUFFER := sg13g2_buf_8
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 40
+CTS_BUFFER_DISTANCE := 100
+ELECTRICAL_MARGIN := 20
+SETUP_MARGIN := 0.05
+HOLD_MARGIN := 0.04
+SRAM_BUFFER := sg13g2_buf_4
+SRAM_BUFFER_DISTANCE := 60
+
+# ROUTING
+# Global-route capacity cut by layer: Metal2 serves most pin access, Metal4 holds the straps.
+GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15
+ANTENNA_MARGIN := 10
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+DRT_END_ITERATION := 64

@@ -70,6 +70,14 @@ proc scan_pending {name} {
   return 0
 }
 
+# Scan enable stays free in the flow, so that shift paths get hold repair as well; the modes'
+# constraints hold it by case analysis. Its tree is timed for setup alone, within one cycle
+# of the clock, because the tester settles it cycles before a capture edge.
+proc release_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk -max 0.0 [get_ports scan_en]
+}
+
 proc load_design {odb} {
   read_db $::env(BUILD)/$odb
   read_libraries
@@ -78,22 +86,42 @@ proc load_design {odb} {
   set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
 }
 
-# Worst slack, total negative slack and failing endpoints of setup at one corner.
-proc report_timing_summary {scene} {
+# Worst slack, total negative slack and failing endpoints of setup or hold at one corner.
+proc report_timing_summary {scene {check setup}} {
+  set delay [dict get {setup max hold min} $check]
   set worst ""
-  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
   set total 0.0
-  set failing [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  set failing [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
   foreach path $failing {
     set total [expr {$total + [get_property $path slack]}]
   }
-  return [format "setup at %s: worst slack %.3f ns, total negative slack %.3f ns, %d failing endpoints" \
-    $scene $worst $total [llength $failing]]
+  return [format "%s at %s: worst slack %.3f ns, total negative slack %.3f ns, %d failing endpoints" \
+    $check $scene $worst $total [llength $failing]]
+}
+
+# Clock latency at one corner, early and late derates included.
+proc report_clock_insertion {scene} {
+  utl::redirectStringBegin
+  report_clock_latency -scenes $scene -digits 3
+  return "clock latency at $scene\n[string trim [utl::redirectStringEnd]]"
+}
+
+# Spread of the late clock arrivals over the registers and macros, which is the tree's own
+# skew. The late arrival is the slow corner's.
+proc report_clock_spread {} {
+  set arrivals [lsort -real -index 0 [lmap pin [all_registers -clock_pins] {
+    list [get_property $pin arrival_max_rise] [get_full_name $pin]
+  }]]
+  lassign [lindex $arrivals 0] early early_pin
+  lassign [lindex $arrivals end] late late_pin
+  return [format "clock arrival at slow: %.3f to %.3f ns, spread %.3f ns (%s to %s)" \
+    $early $late [expr {$late - $early}] $early_pin $late_pin]
 }
 
 # Worst setup slack of each stage of the tile's update loop, by the names of the registers
@@ -123,7 +151,7 @@ proc report_loop_stages {} {
 }
 
 # Utilization as the plan defines it: standard cells and SRAMs over the core, less the
-# footprints of hardened blocks at the top.
+# footprints of hardened blocks at the top. Fill cells are left out.
 proc report_utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -133,7 +161,9 @@ proc report_utilization {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getName] in $::env(BLOCKS)} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {[$master getName] in $::env(BLOCKS)} {
       set footprints [expr {$footprints + $area}]
     } elseif {[$master isBlock]} {
       set srams [expr {$srams + $area}]

@@ -67,6 +67,14 @@ name = "result_*"
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
 name = "west_*"
 input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]

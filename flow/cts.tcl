@@ -1,0 +1,96 @@
+source flow/common.tcl
+
+load_design 5_scan.odb
+release_scan_enable
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree as well: leaf clusters hold 8 sinks at most, and
+# the root wire is buffered at a fixed spacing so that no trunk buffer drives a whole level.
+# The tree's nets keep the default rule, because repair after the tree stops on the
+# non-default one (ODB-0445). Dummy loads are left out: the spread stayed the same without
+# them, and they are cells without a function.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+detailed_placement
+
+estimate_parasitics -placement
+set report [open $build/reports/6_cts.txt w]
+puts $report "after the tree, before repair"
+puts $report "[report_timing_summary slow]"
+puts $report "[report_timing_summary fast hold]"
+puts $report "[report_clock_spread]"
+
+# PORT BUDGETS AFTER THE TREE
+# The port delays count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+release_scan_enable
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Slew and load are repaired with a margin first, because extraction reads them above the
+# placement estimate: the SRAM's address and read-data pins, with their tight limits, missed
+# by 3 to 5% without it.
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+
+# Setup at the slow corner first, then hold at both corners with a margin for routing.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# SRAM INPUTS
+# The SRAM's inputs allow 0.595 ns of slew, and routing along its crowded pin edge made their
+# nets up to half again as slow as estimated. Each input whose driver stands farther away
+# than SRAM_BUFFER_DISTANCE gets a buffer beside the pin; the delay it adds only helps hold.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set count 0
+foreach sram [[ord::get_db_block] getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
+    set pin "[$sram getName]/[[$iterm getMTerm] getName]"
+    if {$distance > $::env(SRAM_BUFFER_DISTANCE) && ![get_property [get_pins $pin] is_clock]} {
+      insert_buffer -buffer_cell $::env(SRAM_BUFFER) -load_pins [get_pins $pin] \
+        -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu + 10.0}]] \
+        -buffer_name sram_input_buffer_$count -net_name sram_input_$count
+      incr count
+    }
+  }
+}
+utl::info FLW 30 "$count SRAM inputs buffered"
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/6_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+puts $report "\nafter repair"
+puts $report "[report_timing_summary slow]"
+puts $report "[report_timing_summary slow hold]"
+puts $report "[report_timing_summary fast hold]"
+puts $report "[report_loop_stages]"
+puts $report "[report_clock_spread]"
+puts $report "[report_clock_insertion slow]"
+puts $report "[report_clock_insertion fast]"
+puts $report "[report_utilization]"
+close $report
+report_clock_skew -setup -scenes slow -digits 3 > $build/reports/6_cts_skew.txt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $build/reports/6_cts_electrical.txt
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3 > $build/reports/6_cts_setup.txt
+report_checks -path_delay min -scenes fast -digits 3 > $build/reports/6_cts_hold.txt
+puts [exec cat $build/reports/6_cts.txt]

@@ -1,0 +1,43 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_design 6_cts.odb
+release_scan_enable
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# GLOBAL ROUTING
+# Metal2 gives up most of its room to pin access, so its global capacity is cut hardest.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/7_congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas -report_file $build/reports/7_global_route_antennas.txt
+check_placement -verbose
+
+# FILL
+# Plain fill cells only: the kit's decap cells break M1.b beside some wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $build/7_global_route.odb
+
+# REPORTS
+# Timing from global-route parasitics reads pessimistic on this kit, so it guides the decision
+# to route in detail and is not repaired here.
+estimate_parasitics -global_routing
+set report [open $build/reports/7_global_route.txt w]
+puts $report "[report_timing_summary slow]"
+puts $report "[report_timing_summary slow hold]"
+puts $report "[report_timing_summary fast hold]"
+puts $report "[report_loop_stages]"
+puts $report "[report_clock_spread]"
+puts $report "[report_utilization]"
+close $report
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3 > $build/reports/7_global_route_setup.txt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $build/reports/7_global_route_electrical.txt
+puts [exec cat $build/reports/7_global_route.txt]

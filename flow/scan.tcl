@@ -1,0 +1,113 @@
+source flow/common.tcl
+
+load_design 4_place.odb
+release_scan_enable
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Flops in bands of rows, west to east in one band and east to west in the next, going
+# north or south.
+proc serpentine {flops north} {
+  set band_height [expr {round($::env(SCAN_BAND_ROWS) * 3.78 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set band [expr {$y / $band_height}]
+    if {!$north} {
+      set band [expr {-$band}]
+    }
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
+}
+
+# The western and the eastern half of the flops, equal in number.
+proc split_west_east {flops} {
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+
+# CHAIN ORDER
+# Chain 0 holds the western half of the flops and chain 1 the eastern half. Each chain runs
+# north through the outer half of its flops and back south through the inner half, so that
+# both ends lie near the scan pins on the south edge.
+lassign [split_west_east $flops] west east
+lassign [split_west_east $west] west_outer west_inner
+lassign [split_west_east $east] east_inner east_outer
+set chains [list \
+  [concat [serpentine $west_outer 1] [serpentine $west_inner 0]] \
+  [concat [serpentine $east_outer 1] [serpentine $east_inner 0]]]
+
+# STITCHING
+# The scan ports stand in the RTL with scan_out tied low; the tie cell gives way to a port
+# buffer driven by the chain's last flop, and scan_in gets a port buffer of its own.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $build/reports/scan_chains.txt w]
+foreach chain $chains index {0 1} {
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
+  foreach iterm [$scan_out getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+
+  set first [lindex $chain 0]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm A] connect $scan_in
+  [$buffer findITerm X] connect $previous
+  $buffer setLocation {*}[$first getLocation]
+  $buffer setPlacementStatus PLACED
+
+  foreach flop $chain {
+    [$flop findITerm SCD] connect $previous
+    [$flop findITerm SCE] connect $scan_enable
+    set output [$flop findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$flop getName]_scan]
+      $output connect $previous
+    }
+    puts $report "chain $index [$flop getName]"
+  }
+
+  set last [lindex $chain end]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $scan_out
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 20 "scan chain $index: [llength $chain] flops"
+}
+close $report
+global_connect
+check_constraints
+
+# REPAIR AND LEGALIZATION
+# Scan enable now reaches every flop, and both chains cross the tile twice.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $build/5_scan.odb
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $build/reports/5_scan.txt w]
+puts $report "[report_timing_summary slow]"
+puts $report "[report_utilization]"
+close $report
+puts [exec cat $build/reports/5_scan.txt]
