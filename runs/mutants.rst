@@ -32,3 +32,18 @@ Mutants on the first passing bench
      - Equivalent. The store never holds 16 events while a frame is open or being discarded. An exhaustive search reached 450 state pairs with no difference.
 
 The exhaustive searches were scratch scripts over the two units' state, not part of the repository. After the new checks, ``--only bench,mutants`` caught 28 of 30 and 17 of 20, with survivors 0, 13, 98, 101 and 112. The twelve runs took 33.2 s together in that run, against the 40 s limit, and passed again with seeds 2 to 6.
+
+At the tile's own level (``signoff run signoff/alcor_tile.toml --only lock,design,bench,mutants`` in CI at commit e0fd282) the bars passed with two survivors, both argued equivalent from the update order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 26
+     - ``tile_regfile``: ``own_column == c`` stuck at 1 in the clock-gate enable of entry (c 0, r 0), position 0, low byte
+     - Equivalent. The entry is also written by the results of (1, 0), (2, 0) and (3, 0). Its only readers are (0, 1) and (1, 0) in the same sweep, both before the first wrong write, and the next sweep writes it again before they read it.
+   * - 96
+     - ``tile_exchange``: ``l4_column == 3`` stuck at 1 in the east send
+     - Equivalent. Columns 0 to 2 are also sent east into the neighbour's west halo of that row. The neighbour reads that entry only in its column 0 of the next sweep, which comes after column 3's send and before the next wrong one arrives, and a new event reads no west halo in sweep 1.
