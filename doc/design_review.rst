@@ -71,12 +71,12 @@ The plan was reviewed against the requirements before design work, each finding 
      - The 6.3 ns stage budget left out the scan flop's 0.46 ns clock-to-output and 0.35 ns setup and the 0.3 ns skew inside a tile. About 5.85 ns remains, and L2 with its final adder was estimated at 5.88 ns.
      - serious
      - Budget re-derived at 5.8 ns. L2 ends in carry-save form, L3 reduces D times R to two rows, and the final 31-bit add moves into L4 with the hybrid adder.
-     - placed tile, slow corner per loop stage
+     - placed tile, slow corner per loop stage (run record First placement of both levels: L1 to L4 at +1.03, +0.62, +0.94 and +0.30 ns)
    * - R12
      - A 700 x 1,000 um tile at 52% left 2% for growth instead of the 18% that taps, tree and repair add, and a 790 um tile made the die 2.5:1.
      - serious
      - The outline follows the first synthesis with 18% growth, the die width is set for 2.2:1, and growth goes into tile height (about 720 x 1,100 um, die about 3,000 x 1,370 um).
-     - floorplan check script (utilization, outline ratio)
+     - floorplan check script (utilization, outline ratio). The routed tile lands at 54.3%, above the 52% target, and stays open.
    * - R13
      - The 4.6 ns insertion was only a cap, but the link and readout blocks are balanced to 4.6 ns, so a port register clocked at 3.9 ns loses 0.7 ns of its port budget.
      - serious
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work, each finding 
      - One clock gate per register-file word drives 16 flops, against the kit's fanout limit of 8.
      - minor
      - A clock gate per half word, 192 per tile.
-     - sign-off electrical check of ``alcor_tile``
+     - sign-off electrical check of ``alcor_tile`` (run record First sign-off of the routed tile: fanout at most 8, passed)
    * - R15
      - One event per 64 cycles has no margin, and each kernel access costs a cycle.
      - minor

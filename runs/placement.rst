@@ -56,10 +56,20 @@ The tile's worst path ran from the L4 register through the final adder and clamp
      - +0.390 ns
      - 0
      - 50.7%
+   * - alcor_suf, on the routed tile's views
+     - bfd7fdf
+     - +0.450 ns
+     - 0
+     - 50.8%
 
 The top was placed again at commit 30394a8 on the views of that placed tile, from a clean checkout, with a die of 2,830 x 1,293 um (2.19:1)::
 
    setup at slow: worst slack 0.390 ns, total negative slack 0.000 ns, 0 failing endpoints
    utilization 50.7% (cells 225927 um2, SRAMs 263383 um2, core less tiles 964404 um2)
+
+Once the tile was routed, the top was placed once more at commit bfd7fdf on the routed tile's LEF and Liberty, with the same die::
+
+   setup at slow: worst slack 0.450 ns, total negative slack 0.000 ns, 0 failing endpoints
+   utilization 50.8% (cells 226375 um2, SRAMs 263383 um2, core less tiles 964404 um2)
 
 The floorplan check passed on both placed levels (``0 failed``). Not checked here: hold, since there is no clock tree yet, and routing.

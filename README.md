@@ -6,34 +6,39 @@ Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes 
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT and the runs named in the last column (records in `runs/`). Placement figures are before the clock tree, scan stitching and routing, and rest on the tile's views written from its placed database, so they are estimates.
+The tile's figures come from its whole sign-off run (`signoff run signoff/alcor_tile.toml`, SIGNOFF PASS) on the build of commit c737eb5, recorded in `runs/signoff.csv` and `runs/alcor_tile_first_signoff.rst`. The top's figures come from its placement at commit bfd7fdf on the routed tile's views (`runs/placement.rst`). They are before its clock tree and routing, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 64 cycles per event | 64 | bench test=workload |
 | Latency, last input beat to first result beat | at most 280 cycles | 217 | bench test=latency |
-| Compute clock, placed, slow corner | 7.5 ns, WNS within 0.375 ns after placement | tile TILE_WNS ns, top TOP_WNS ns | runs/placement.rst |
-| Utilization | 52% per level | tile TILE_UTIL%, top TOP_UTIL% | runs/placement.rst |
-| Outline | about 2.2:1 | TOP_OUTLINE | runs/placement.rst |
-| Cells | 17,000 per tile, 11,000 in the top | 13,286 per tile, 9,918 in the top (synthesized, all cells) | runs/placement.rst |
-| Clock insertion and skew | at most 4.6 ns, 0.7 ns | not measured yet | |
-| Hold at the fast corner, IR drop, DRC, LVS | | not run yet | |
+| Setup at 7.5 ns, slow corner | met | tile +0.255 ns routed; top +0.450 ns placed | tile sign-off; top placement |
+| Hold, fast corner | met | tile +0.013 ns routed; top not built | tile sign-off |
+| Clock insertion, slow corner | at most 4.6 ns, every sink 4.1 to 4.6 ns | tile 1.58 to 1.70 ns inside the tile; the top's tree is not built | tile sign-off |
+| Clock skew | at most 0.7 ns (0.3 ns inside a tile) | tile 0.117 ns | tile sign-off |
+| Utilization | 52% per level | tile 54.3% routed (50.0% placed), top 50.8% placed | tile sign-off; top placement |
+| Outline | about 2.2:1, tiles in a row on the north edge | die 2,830 x 1,293 um (2.19:1), tile 684 x 960 um | top placement |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.06%, fed at its own Metal5 pins; top not built | tile sign-off |
+| DRC, LVS, antennas | clean | tile clean; top not built | tile sign-off |
+| Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 9,918 in the top (synthesized) | synthesis |
 
 ## Status
 
-Not signed off. No level has been routed, so no whole `signoff run` has been made at either level.
+Not signed off. `alcor_tile` passes its whole sign-off run. `alcor_suf` is placed but has no scan stitching, clock tree, routing or GDS yet, so its whole sign-off run has not been made, and the two levels have not been timed flat.
 
 Closed:
 - The specification (`doc/specification.rst`), the interface note (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the test plan (`doc/verification.rst`).
 - The reference model with its tests, and the vectors in `tests/cases/`.
-- The full RTL of both levels, and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage and mutant checks pass on RTL.
-- Both levels synthesized, floorplanned, powered and placed at full size on a designed floorplan.
+- The full RTL of both levels and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage and mutant checks pass on RTL at both levels.
+- `alcor_tile` from RTL to GDS with its LEF and Liberty views, signed off.
+- `alcor_suf` synthesized, floorplanned, powered and placed at full size.
 
-Open:
-- Scan stitching, clock trees, routing, GDS and the hand-off views at both levels, and the whole sign-off run.
+Open (also in `signoff/pending`):
+- The top's scan chains, clock tree balanced to the tiles, routing, GDS and its whole sign-off run.
+- The tile's routed utilization of 54.3% against 52%.
 - The project's own scripts for scan shift, four-state reset simulation, flat timing and IR drop per level.
-- The bench cases listed under Gaps in `doc/verification.rst`.
-- Everything listed in `signoff/pending`.
+- The bench cases listed under Gaps in `doc/verification.rst`, and the mutant survivors argued equivalent in `runs/mutants.rst`.
+- `make signoff`, which is to rebuild both levels from a clean checkout and run every check, is not written yet.
 
 ## Tools
 
@@ -47,7 +52,8 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `python3 -m pytest model/test_model.py` | model tests |
 | `python3 model/make_cases.py` | writes the vectors in `tests/cases/` |
 | `make LEVEL=alcor_tile place` | tile from RTL to placement in `build/alcor_tile/` |
-| `make LEVEL=alcor_suf place` | top to placement, with the tile's views made first |
+| `make LEVEL=alcor_tile gds views` | tile on to routing, GDS, LEF and Liberty per corner |
+| `make LEVEL=alcor_suf place` | top to placement, with the routed tile's views made first (`VIEW_SOURCE=4_place.odb` takes views of the placed tile) |
 | `make LEVEL=alcor_tile check` | floorplan and scan targets on the placed tile |
 | `signoff run signoff/alcor_tile.toml` | sign-off of a level |
 
@@ -56,5 +62,5 @@ Each stage saves a database in `build/LEVEL/` and is redone only when the conten
 ## Layout
 
 - `rtl/` the RTL, one module per file; `tb/` the testbench; `model/` the reference model and its tests; `tests/cases/` generated vectors.
-- `constraints/` SDC by level and mode; `flow/` synthesis, floorplan, power grid, placement and later stages; `designs/` and `signoff/` the sign-off configuration, with the specification's limits in `signoff/*.limits.toml`.
+- `constraints/` SDC by level and mode; `flow/` synthesis, floorplan, power grid, placement, scan, clock tree, routing and views; `designs/` and `signoff/` the sign-off configuration, with the specification's limits in `signoff/*.limits.toml`.
 - `doc/` specification, interface, review, verification; `runs/` the run table and records.
