@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner for setup and at the fast corner for hold. Area is the placed standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - alcor_tile
+     - e5b325a
+     - placement
+     - -0.031
+     - -0.416
+     - not timed
+     - not routed
+     - not run
+     - 263,044
+     - First placement of both levels
+   * - alcor_suf
+     - e5b325a
+     - placement
+     - +0.370
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 226,067
+     - First placement of both levels
+   * - alcor_tile
+     - c02678d
+     - placement
+     - +0.298
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 263,494
+     - First placement of both levels
+   * - alcor_suf
+     - 30394a8
+     - placement
+     - +0.390
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 225,927
+     - First placement of both levels
+   * - alcor_tile
+     - c737eb5
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.255
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 290,999
+     - First sign-off of the routed tile
+   * - alcor_suf
+     - bfd7fdf
+     - placement on the routed tile's views
+     - +0.450
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 226,375
+     - First placement of both levels
+
+Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

@@ -6,7 +6,7 @@ Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes 
 
 ## Targets and results
 
-The tile's figures come from its whole sign-off run (`signoff run signoff/alcor_tile.toml`, SIGNOFF PASS) on the build of commit c737eb5, recorded in `runs/signoff.csv` and `runs/alcor_tile_first_signoff.rst`. The top's figures come from its placement at commit bfd7fdf on the routed tile's views (`runs/placement.rst`). They are before its clock tree and routing, so they are estimates.
+The tile's figures come from its whole sign-off run (`signoff run signoff/alcor_tile.toml`, SIGNOFF PASS) on the build of commit c737eb5, recorded in `runs/signoff.csv` and the run record First sign-off of the routed tile. The top's figures come from its placement at commit bfd7fdf on the routed tile's views (run record First placement of both levels). They are before its clock tree and routing, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The tile's figures come from its whole sign-off run (`signoff run signoff/alcor_
 Not signed off. `alcor_tile` passes its whole sign-off run. `alcor_suf` is placed but has no scan stitching, clock tree, routing or GDS yet, so its whole sign-off run has not been made, and the two levels have not been timed flat.
 
 Closed:
-- The specification (`doc/specification.rst`), the interface note (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the test plan (`doc/verification.rst`).
+- The specification, the interface note, the review table and the test plan, in `doc/`.
 - The reference model with its tests, and the vectors in `tests/cases/`.
 - The full RTL of both levels and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage and mutant checks pass on RTL at both levels.
 - `alcor_tile` from RTL to GDS with its LEF and Liberty views, signed off.
@@ -37,7 +37,7 @@ Open (also in `signoff/pending`):
 - The top's scan chains, clock tree balanced to the tiles, routing, GDS and its whole sign-off run.
 - The tile's routed utilization of 54.3% against 52%.
 - The project's own scripts for scan shift, four-state reset simulation, flat timing and IR drop per level.
-- The bench cases listed under Gaps in `doc/verification.rst`, and the mutant survivors argued equivalent in `runs/mutants.rst`.
+- The bench cases listed in the verification note (section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
 - `make signoff`, which is to rebuild both levels from a clean checkout and run every check, is not written yet.
 
 ## Tools
