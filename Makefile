@@ -50,7 +50,8 @@ STAMP := python3 flow/stamp.py
 VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn place views scan cts global_route route final gds check early clean FORCE
+.PHONY: all synth floorplan pdn place views scan cts global_route route final gds check early clean FORCE \
+        scan_shift reset_x flat_timing ir_total selftest signoff
 FORCE:
 
 all:
@@ -115,8 +116,8 @@ $(B)/4_place.odb: $(B)/.stamp/4_place
 	  -rd image=$(B)/$(LEVEL).png > $(B)/logs/4_place_image.log 2>&1
 
 # SCAN
-SCAN_SETTINGS := SCAN_BAND_ROWS
-export SCAN_BAND_ROWS
+SCAN_SETTINGS := SCAN_BAND_ROWS SCAN_CLOCKS
+export SCAN_BAND_ROWS SCAN_CLOCKS
 
 $(B)/.stamp/5_scan: $(B)/4_place.odb FORCE
 	@$(STAMP) $@ flow/scan.tcl $(COMMON) $(B)/4_place.odb $(call VARS,$(SCAN_SETTINGS))
@@ -126,12 +127,17 @@ $(B)/5_scan.odb: $(B)/.stamp/5_scan
 
 # CLOCK TREE
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                CTS_BUFFER_DISTANCE ELECTRICAL_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE
+                CTS_BUFFER_DISTANCE ELECTRICAL_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE \
+                CLOCK_PORTS CLOCK_TARGET CLOCK_DELAY_BUFFER CLOCK_BRANCH_SPACING \
+                CLOCK_SETTLE CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-       ELECTRICAL_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE
+       ELECTRICAL_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE \
+       CLOCK_PORTS CLOCK_TARGET CLOCK_DELAY_BUFFER CLOCK_BRANCH_SPACING CLOCK_SETTLE \
+       CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD
 
 $(B)/.stamp/6_cts: $(B)/5_scan.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(COMMON) $(B)/5_scan.odb $(call VARS,$(CTS_SETTINGS))
+	@$(STAMP) $@ flow/cts.tcl flow/clock_balance.tcl $(COMMON) $(B)/5_scan.odb $(BLOCK_LIBS_SLOW) \
+	  $(call VARS,$(CTS_SETTINGS))
 
 $(B)/6_cts.odb: $(B)/.stamp/6_cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log
@@ -142,7 +148,8 @@ ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERAT
 export GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
 
 $(B)/.stamp/7_global_route: $(B)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/global_route.tcl $(COMMON) $(B)/6_cts.odb $(call VARS,$(ROUTE_SETTINGS))
+	@$(STAMP) $@ flow/global_route.tcl flow/block_antennas.tcl $(COMMON) $(B)/6_cts.odb \
+	  $(call VARS,$(ROUTE_SETTINGS))
 
 $(B)/7_global_route.odb: $(B)/.stamp/7_global_route
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log
@@ -207,13 +214,59 @@ $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) : $(foreach b,$(BLOCKS),
 endif
 
 # CHECKS
-check: $(B)/4_place.odb
-	openroad -python -no_splash -exit flow/check_floorplan.py $(B)/4_place.odb 2>&1 | tee $(B)/reports/check_floorplan.txt
+CHECK_DB ?= 4_place.odb
+check: $(B)/$(CHECK_DB)
+	mkdir -p $(B)/reports
+	openroad -python -no_splash -exit flow/check_floorplan.py $(B)/$(CHECK_DB) 2>&1 | tee $(B)/reports/check_$(basename $(CHECK_DB)).txt
 
 EARLY_INPUT_alcor_tile := 4_place.odb
 EARLY_INPUT_alcor_suf := 1_synth.v
 early: $(B)/$(EARLY_INPUT_$(LEVEL))
 	signoff run signoff/$(LEVEL).toml --early $(B)/$(EARLY_INPUT_$(LEVEL)) -j $(THREADS)
+
+# OWN CHECKS
+# What sign-off leaves to the project: scan shift through every chain, a four-state reset run,
+# timing flat across both levels, the hierarchy's IR drop and current density, and the routed
+# utilization, channels and outline. Flat timing and IR read both levels' sign-off outputs.
+scan_shift:
+	python3 checks/scan_shift.py $(LEVEL) --work build/checks/scan_$(LEVEL)
+
+reset_x:
+	python3 checks/reset_x.py rtl --work build/checks/reset_rtl
+	python3 checks/reset_x.py netlist --work build/checks/reset_netlist
+
+flat_timing:
+	python3 checks/flat_timing.py alcor_suf alcor_suf=build/signoff/alcor_suf alcor_tile=build/signoff/alcor_tile \
+	  --out build/checks/flat_timing
+
+ir_total:
+	openroad -python -no_splash -exit checks/ir_total.py alcor_tile=build/signoff/alcor_tile \
+	  --top alcor_suf=build/signoff/alcor_suf
+
+selftest:
+	bash checks/selftest.sh
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks.
+# Every step runs; the summary names each one that failed. Only SIGNOFF PASS counts.
+signoff:
+	@mkdir -p build && rm -f build/signoff.status
+	-$(MAKE) LEVEL=alcor_tile gds views || echo tile_flow >> build/signoff.status
+	-set +e; signoff run signoff/alcor_tile.toml -j $(THREADS) | tee build/signoff_alcor_tile.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_alcor_tile.log || echo tile_signoff >> build/signoff.status
+	-$(MAKE) LEVEL=alcor_suf gds || echo top_flow >> build/signoff.status
+	-set +e; signoff run signoff/alcor_suf.toml -j $(THREADS) | tee build/signoff_alcor_suf.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_alcor_suf.log || echo top_signoff >> build/signoff.status
+	-$(MAKE) LEVEL=alcor_tile scan_shift || echo tile_scan >> build/signoff.status
+	-$(MAKE) LEVEL=alcor_suf scan_shift || echo top_scan >> build/signoff.status
+	-$(MAKE) reset_x || echo reset >> build/signoff.status
+	-$(MAKE) flat_timing || echo flat >> build/signoff.status
+	-$(MAKE) ir_total || echo ir >> build/signoff.status
+	-$(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check || echo tile_routed >> build/signoff.status
+	-$(MAKE) LEVEL=alcor_suf CHECK_DB=8_final.odb check || echo top_routed >> build/signoff.status
+	-$(MAKE) selftest || echo selftest >> build/signoff.status
+	@if [ -s build/signoff.status ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
+	@echo "make signoff: every step passed"
 
 clean:
 	rm -rf $(B)

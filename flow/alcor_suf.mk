@@ -12,7 +12,8 @@ ABC_LOAD := 6.0
 
 # FLOORPLAN
 UTILIZATION := 0.52
-GROWTH := 0.18
+# The growth measured on the first routed tile (24.8%), with a point of margin.
+GROWTH := 0.26
 CORE_MARGIN := $(TOP_MARGIN)
 MACRO_HALO := 12.48 7.56
 PIN_PITCH_TRACKS := 3
@@ -22,3 +23,41 @@ PLACE_DENSITY := 0.60
 GPL_TIMING_DRIVEN := 1
 LOOP_STAGES :=
 MAX_ROUTING_LAYER := TopMetal1
+
+# SCAN
+# The top's own chains, one a clock; chains 0 to 7 run through the tiles.
+SCAN_BAND_ROWS := 4
+SCAN_CLOCKS := 8 clk 9 axil_clk
+
+# CLOCK TREE
+# The tile's settings: leaf clusters of 8 for the kit's fanout limit, and a buffered root.
+CTS_ROOT_BUFFER := sg13g2_buf_8
+CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
+CTS_LEAF_BUFFER := sg13g2_buf_8
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 40
+CTS_BUFFER_DISTANCE := 100
+ELECTRICAL_MARGIN := 20
+SETUP_MARGIN := 0.05
+HOLD_MARGIN := 0.08
+SRAM_BUFFER := sg13g2_buf_4
+SRAM_BUFFER_DISTANCE := 60
+# Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.48 ns at
+# slow, with the top's registers within 0.15 ns of the latest, so that all of them land in the
+# port registers' window of 4.3 to 4.6 ns.
+CLOCK_PORTS := clk clk axil_clk axil_clk
+CLOCK_TARGET := 4.48
+CLOCK_DELAY_BUFFER := sg13g2_buf_2
+CLOCK_BRANCH_BUFFER := sg13g2_buf_8
+CLOCK_REGISTER_SPREAD := 0.15
+CLOCK_BRANCH_SPACING := 200
+# Legalizing the delay stages added about 0.1 ns on the first tree, so the chains are first
+# built that much short and then brought up to the target.
+CLOCK_SETTLE := 0.10
+
+# ROUTING
+# The tile's cuts on Metal2 to Metal4; Metal5 and TopMetal1 pass over the tiles.
+GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+ANTENNA_MARGIN := 10
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+DRT_END_ITERATION := 64

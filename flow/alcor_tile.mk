@@ -11,7 +11,9 @@ ABC_LOAD := 6.0
 
 # FLOORPLAN
 UTILIZATION := 0.52
-GROWTH := 0.18
+# The first routed tile grew 24.8% from the synthesized area with scan flops (233,383 to
+# 291,305 um2) and landed at 54.3% on an outline sized for 18%; 26% takes it to about 52%.
+GROWTH := 0.26
 CORE_MARGIN := 4.8 3.78
 MACRO_HALO := 4.8 7.56
 PIN_PITCH_TRACKS := 3
@@ -27,6 +29,7 @@ MAX_ROUTING_LAYER := Metal4
 
 # SCAN
 SCAN_BAND_ROWS := 4
+SCAN_CLOCKS :=
 
 # CLOCK TREE
 # Leaf clusters of 8 sinks at most, for the kit's fanout limit of 8. Each of the 260 clock
@@ -40,9 +43,18 @@ CTS_CLUSTER_DIAMETER := 40
 CTS_BUFFER_DISTANCE := 100
 ELECTRICAL_MARGIN := 20
 SETUP_MARGIN := 0.05
-HOLD_MARGIN := 0.04
+# At 0.04 the routed tile kept +0.013 ns of hold at fast on its south input registers, which
+# leaves nothing for flat timing at the top.
+HOLD_MARGIN := 0.08
 SRAM_BUFFER := sg13g2_buf_4
 SRAM_BUFFER_DISTANCE := 60
+CLOCK_PORTS :=
+CLOCK_TARGET :=
+CLOCK_DELAY_BUFFER :=
+CLOCK_BRANCH_SPACING :=
+CLOCK_SETTLE :=
+CLOCK_BRANCH_BUFFER :=
+CLOCK_REGISTER_SPREAD :=
 
 # ROUTING
 # Global-route capacity cut by layer: Metal2 serves most pin access, Metal4 holds the straps.

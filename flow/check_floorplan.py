@@ -81,6 +81,20 @@ def pins_face(inst):
     return sides
 
 
+def starts_chain(net, blocks):
+    """A scan input reaches a scan flop's SCD, or a tile's scan input, directly or through its port buffer."""
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster()
+        if iterm.getMTerm().getName() == "SCD" or (master.getName() in blocks and
+                                                    iterm.getMTerm().getName().startswith("scan_in")):
+            return True
+        if master.getName().startswith("sg13g2_buf_") and iterm.getMTerm().getName() == "A":
+            output = iterm.getInst().findITerm("X").getNet()
+            if output is not None and starts_chain(output, blocks):
+                return True
+    return False
+
+
 def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
@@ -107,7 +121,7 @@ def main():
         elif master.isBlock():
             srams += size
             macros.append(inst)
-        else:
+        elif master.getType() != "CORE_SPACER":
             cells += size
     utilization = 100.0 * (cells + srams) / (area(core, dbu) - footprints)
     limit = 100.0 * float(flow["UTILIZATION"])
@@ -235,10 +249,9 @@ def main():
     else:
         check(len(stitched) == len(flops), f"{len(stitched)} of {len(flops)} scan flops are on a chain")
         chains = [bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", bterm.getName())
-                  and bterm.getNet() is not None and any(
-                      iterm.getMTerm().getName() == "SCD" for iterm in bterm.getNet().getITerms())]
-        planned = 2
-        check(len(chains) >= planned, f"{len(chains)} chains start at scan_in, {planned} planned at this level")
+                  and bterm.getNet() is not None and starts_chain(bterm.getNet(), blocks)]
+        planned = 2 + 2 * len(tiles)
+        check(len(chains) == planned, f"{len(chains)} chains start at scan_in, {planned} planned at this level")
 
     print(f"{len(failures)} failed")
     sys.exit(1 if failures else 0)

@@ -4,6 +4,12 @@ load_design 5_scan.odb
 release_scan_enable
 set_dont_use $::env(DONT_USE_CELLS)
 
+# MACRO CLOCK PINS
+if {$::env(CLOCK_PORTS) ne ""} {
+  source flow/clock_balance.tcl
+  detach_macro_clocks
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well: leaf clusters hold 8 sinks at most, and
 # the root wire is buffered at a fixed spacing so that no trunk buffer drives a whole level.
@@ -18,6 +24,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# BALANCE TO THE TILES
+if {$::env(CLOCK_PORTS) ne ""} {
+  balance_clocks
+}
 
 estimate_parasitics -placement
 set report [open $build/reports/6_cts.txt w]

@@ -6,6 +6,11 @@ release_scan_enable
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# TILE PINS
+if {$::env(BLOCKS) ne ""} {
+  source flow/block_antennas.tcl
+}
+
 # GLOBAL ROUTING
 # Metal2 gives up most of its room to pin access, so its global capacity is cut hardest.
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {

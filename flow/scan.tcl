@@ -37,16 +37,72 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The flops that a clock port reaches through buffers, inverters and clock gates.
+proc clock_domain {port} {
+  set domain {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend domain $inst
+        }
+      } elseif {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $domain
+}
+
 # CHAIN ORDER
-# Chain 0 holds the western half of the flops and chain 1 the eastern half. Each chain runs
-# north through the outer half of its flops and back south through the inner half, so that
-# both ends lie near the scan pins on the south edge.
-lassign [split_west_east $flops] west east
-lassign [split_west_east $west] west_outer west_inner
-lassign [split_west_east $east] east_inner east_outer
-set chains [list \
-  [concat [serpentine $west_outer 1] [serpentine $west_inner 0]] \
-  [concat [serpentine $east_outer 1] [serpentine $east_inner 0]]]
+if {$::env(SCAN_CLOCKS) eq ""} {
+  # Chain 0 holds the western half of the flops and chain 1 the eastern half. Each chain runs
+  # north through the outer half of its flops and back south through the inner half, so that
+  # both ends lie near the scan pins on the south edge.
+  lassign [split_west_east $flops] west east
+  lassign [split_west_east $west] west_outer west_inner
+  lassign [split_west_east $east] east_inner east_outer
+  set chains [list \
+    [concat [serpentine $west_outer 1] [serpentine $west_inner 0]] \
+    [concat [serpentine $east_outer 1] [serpentine $east_inner 0]]]
+  set indices {0 1}
+} else {
+  # One chain a clock, so that no chain mixes domains. Each runs north through the western
+  # half of its flops and back south through the eastern half.
+  set chains {}
+  set indices {}
+  set placed 0
+  foreach {index clock} $::env(SCAN_CLOCKS) {
+    set domain [clock_domain $clock]
+    lassign [split_west_east $domain] west east
+    lappend chains [concat [serpentine $west 1] [serpentine $east 0]]
+    lappend indices $index
+    incr placed [llength $domain]
+  }
+  if {$placed != [llength $flops]} {
+    utl::error FLW 21 "the clocks [dict values $::env(SCAN_CLOCKS)] reach $placed of [llength $flops] scan flops"
+  }
+}
+
+# A chain that ends on a synchronizer's first stage would carry a crossing to the scan output,
+# so such a flop trades places with its predecessor.
+set chains [lmap chain $chains {
+  if {[string match *first_stage* [[lindex $chain end] getName]]} {
+    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  }
+  set chain
+}]
 
 # STITCHING
 # The scan ports stand in the RTL with scan_out tied low; the tie cell gives way to a port
@@ -54,7 +110,7 @@ set chains [list \
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $build/reports/scan_chains.txt w]
-foreach chain $chains index {0 1} {
+foreach chain $chains index $indices {
   set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
   set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
   foreach iterm [$scan_out getITerms] {

@@ -1,0 +1,15 @@
+// Scan clock gate: a latch open while CLK is low holds GATE or SCE, and GCLK is CLK and the latch.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable_latched;
+
+  always @*
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule

@@ -1,0 +1,289 @@
+# The top's registers and SRAMs, and the registers inside each tile, all take the clock at
+# CLOCK_TARGET at the slow corner. A tile's registers sit its own tree's latency behind its
+# clock pin, so the tiles and the SRAMs are taken off the tree before it is built and get a
+# branch of their own each, a line of buffers from the port. Each group of sinks is then
+# delayed to the latest one, and the whole clock by a common chain at the port. Delays are
+# inserted one buffer at a time and timed, so the result needs no delay model.
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc port_net {port} {
+  return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+}
+
+proc um {value} {
+  return [expr {$value / $::dbu}]
+}
+
+# TILE LATENCY
+# The tile's slow view gives its tree's latency, without derates, as clock tree path arcs.
+proc tile_latency {} {
+  set latencies {}
+  foreach lib $::env(BLOCK_LIBS_SLOW) {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 41 "$lib has no $type arc on its clock pin"
+      }
+      lappend latencies $value
+    }
+  }
+  return [expr {[::tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# MACRO CLOCK PINS
+# Taken off each clock port's net before the tree is built; the tree then holds registers and
+# clock gates alone.
+proc detach_macro_clocks {} {
+  set ::macro_clock_pins {}
+  foreach {port clock} $::env(CLOCK_PORTS) {
+    set pins {}
+    foreach iterm [net_loads [port_net $port]] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        $iterm disconnect
+        lappend pins $iterm
+      }
+    }
+    dict set ::macro_clock_pins $port $pins
+    utl::info FLW 47 "$port: [llength $pins] macro clock pins taken off the tree"
+  }
+}
+
+# A branch buffer at a place, between two nets.
+set ::clock_stage 0
+proc clock_buffer {input x y} {
+  set name clock_branch_$::clock_stage
+  incr ::clock_stage
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Height of the logic band between the SRAM row and the tile row, where branches run.
+proc branch_band {} {
+  set sram_top 0
+  set tile_bottom [[[ord::get_db_block] getDieArea] yMax]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+      set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}]
+    } else {
+      set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  return [expr {($sram_top + $tile_bottom) / 2}]
+}
+
+# One branch a macro pin: from a root beside the port, a line of buffers no farther apart than
+# CLOCK_BRANCH_SPACING, up from the port into the logic band, along it, and to the pin. Tiles
+# and SRAMs have a root each, so that no buffer drives more than the kit's fanout limit.
+proc build_macro_branches {port} {
+  set box [[lindex [[lindex [[port_net $port] getBTerms] 0] getBPins] 0] getBBox]
+  set port_x [$box xCenter]
+  set port_y [expr {[$box yMax] + round(20 * $::dbu)}]
+  set band [branch_band]
+  set roots {}
+  foreach iterm [dict get $::macro_clock_pins $port] {
+    set kind [expr {[[[$iterm getInst] getMaster] getName] in $::env(BLOCKS) ? "tile" : "sram"}]
+    if {![dict exists $roots $kind]} {
+      dict set roots $kind [clock_buffer [port_net $port] $port_x $port_y]
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_y [expr {$pin_y < $band ? $pin_y + 10 * $::dbu : $pin_y - 10 * $::dbu}]
+    set corners [list [list $port_x $port_y] [list $port_x $band] [list $pin_x $band] [list $pin_x $pin_y]]
+    set length 0
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set stages [expr {max(1, int(ceil([um $length] / $::env(CLOCK_BRANCH_SPACING))))}]
+    set net [dict get $roots $kind]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set reach [expr {$stage * double($length) / $stages}]
+      foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$reach <= $segment} {
+          set fraction [expr {$segment ? $reach / $segment : 0.0}]
+          set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+          set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+          break
+        }
+        set reach [expr {$reach - $segment}]
+        set x $x1
+        set y $y1
+      }
+      set net [clock_buffer $net $x $y]
+    }
+    $iterm connect $net
+  }
+}
+
+# Mean arrival at the slow corner over clock pins, with an offset beyond the pins. Sign-off
+# takes a clock pin's arrival midway between its early and late arrival; the constraints derate
+# every clock path by 0.95 early and 1.05 late, so that midpoint is the late arrival times
+# (0.95 / 1.05 + 1) / 2.
+proc mean_arrival {pins offset} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins] * (0.95 / 1.05 + 1.0) / 2.0 + $offset}]
+}
+
+# One stage of delay ahead of the given input pins. The stages of one chain stand in a block
+# of rows beside the chain's first driver, each beside the last, so that legalization moves
+# them little.
+proc insert_stage {iterms origin count} {
+  lassign $origin x y
+  set x [expr {$x + ($count % 6) * 4.8}]
+  set y [expr {$y + ($count / 6) * 3.78}]
+  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  # The buffer's name gets a number appended, so the instance is found by what comes back.
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_delay_ -net_name clock_delay_]
+  return [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
+}
+
+# Where the chain ahead of these loads starts: beside their driver, or above the port.
+proc chain_origin {iterms} {
+  set net [[lindex $iterms 0] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    return [list [expr {[um [$box xCenter]] + 10.0}] [expr {[um [$box yMax]] + 10.0}]]
+  }
+  lassign [$driver getAvgXY] found x y
+  return [list [expr {[um $x] + 5.0}] [um $y]]
+}
+
+# Stages ahead of the loads until the pins' mean arrival is within half a stage of the goal.
+# The first stage is timed alone; the stages that its delay says are missing go in together,
+# and the rest one at a time.
+proc delay_to {iterms pins offset goal} {
+  set stages 0
+  set step 0.0
+  set origin [chain_origin $iterms]
+  estimate_parasitics -placement
+  set mean [mean_arrival $pins $offset]
+  while {$mean + $step / 2 < $goal} {
+    set count [expr {$step > 0.0 ? max(1, int(($goal - $mean) / $step)) : 1}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set iterms [list [insert_stage $iterms $origin $stages]]
+      incr stages
+    }
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_arrival $pins $offset]
+    set step [expr {($mean - $previous) / $count}]
+    if {$step <= 0.0} {
+      utl::error FLW 46 "a delay stage ahead of [llength $pins] clock pins added no delay"
+    }
+  }
+  return [list $stages $mean]
+}
+
+# EARLY LEAVES
+# The tree's leaves end up to half a nanosecond apart across the die. The registers of each
+# clock net whose mean arrival lies more than CLOCK_REGISTER_SPREAD before the latest register
+# get stages of their own ahead of their clock pins, so that no other sink moves.
+proc pad_early_leaves {clock} {
+  set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![[[ord::get_db] findMaster $master] isBlock]} {
+      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+  estimate_parasitics -placement
+  set latest 0.0
+  dict for {name pins} $leaves {
+    foreach pin $pins {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set floor [expr {$latest * $scale - $::env(CLOCK_REGISTER_SPREAD)}]
+  set step 0.0
+  set padded 0
+  dict for {name pins} $leaves {
+    set before [mean_arrival $pins 0.0]
+    set gap [expr {$floor - $before}]
+    if {$gap <= max($step / 2, 0.02)} {
+      continue
+    }
+    set count [expr {$step > 0.0 ? max(1, int(round($gap / $step))) : 1}]
+    set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set origin [chain_origin $loads]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set loads [list [insert_stage $loads $origin $stage]]
+    }
+    incr padded $count
+    if {$step == 0.0} {
+      estimate_parasitics -placement
+      set step [expr {([mean_arrival $pins 0.0] - $before) / $count}]
+      if {$step <= 0.0} {
+        utl::error FLW 48 "a delay stage ahead of the registers on $name added no delay"
+      }
+    }
+  }
+  utl::info FLW 49 "$clock: $padded stages ahead of early registers, latest register at [format %.3f [expr {$latest * $scale}]] ns"
+}
+
+# BALANCE
+proc balance_clocks {} {
+  set tile_offset [tile_latency]
+  utl::info FLW 40 "tile clock tree latency [format %.3f $tile_offset] ns at slow, from its view"
+  foreach {port clock} $::env(CLOCK_PORTS) {
+    pad_early_leaves $clock
+    set tree_loads [net_loads [port_net $port]]
+    build_macro_branches $port
+    set registers [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      expr {[[[ord::get_db] findMaster $master] isBlock] ? [continue] : $pin}
+    }]
+    set groups [list registers $tree_loads $registers 0.0]
+    foreach iterm [dict get $::macro_clock_pins $port] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set offset [expr {[[[$iterm getInst] getMaster] getName] in $::env(BLOCKS) ? $tile_offset : 0.0}]
+      # Delay goes in ahead of the branch's last buffer, which keeps driving the pin.
+      set last [[[$iterm getNet] getFirstOutput] getInst]
+      lappend groups $name [list [$last findITerm A]] [get_pins $name] $offset
+    }
+
+    # Groups ahead of the latest one are delayed to it, then the whole clock to a little
+    # under the target. Once the stages are legalized, each group is brought up to the target.
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach {group loads pins offset} $groups {
+      set latest [expr {max($latest, [mean_arrival $pins $offset])}]
+    }
+    foreach {group loads pins offset} $groups {
+      lassign [delay_to $loads $pins $offset $latest] stages mean
+      utl::info FLW 43 "$clock $group: $stages stages, mean arrival [format %.3f $mean] ns"
+    }
+    set goal [expr {$::env(CLOCK_TARGET) - $::env(CLOCK_SETTLE)}]
+    lassign [delay_to [net_loads [port_net $port]] $registers 0.0 $goal] stages mean
+    utl::info FLW 44 "$clock common chain: $stages stages"
+    detailed_placement
+    foreach {group loads pins offset} $groups {
+      lassign [delay_to $loads $pins $offset $::env(CLOCK_TARGET)] stages mean
+      utl::info FLW 45 "$clock $group: $stages more stages, mean arrival [format %.3f $mean] ns"
+    }
+  }
+  detailed_placement
+}
