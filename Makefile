@@ -50,7 +50,7 @@ STAMP := python3 flow/stamp.py
 VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn place views scan cts global_route route final gds check early clean FORCE \
+.PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds check early clean FORCE \
         scan_shift reset_x flat_timing ir_total selftest signoff
 FORCE:
 
@@ -169,22 +169,50 @@ $(B)/8_final.odb: $(B)/.stamp/8_final
 
 $(B)/8_final.def $(B)/8_final.v: $(B)/8_final.odb
 
+# ECO
+# A level whose routed database keeps misses gets a scripted ECO on it (ECO_HOLD_MARGIN in the
+# level's settings), and the ECO's database, netlist and GDS stand in for the final ones.
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET CLOCK_PORTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ANTENNA_MARGIN
+FINAL := $(if $(ECO_HOLD_MARGIN),9_eco,8_final)
+
+$(B)/.stamp/8_corners: $(B)/8_final.odb FORCE
+	@$(STAMP) $@ flow/corners.tcl $(COMMON) $(B)/8_final.odb
+
+$(B)/8_final_slow.spef: $(B)/.stamp/8_corners
+	$(OPENROAD) flow/corners.tcl 2>&1 | tee $(B)/logs/8_corners.log
+
+$(B)/8_final_fast.spef: $(B)/8_final_slow.spef
+
+$(B)/.stamp/9_eco: $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef FORCE
+	@$(STAMP) $@ flow/eco.tcl $(COMMON) $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef \
+	  $(call VARS,$(ECO_SETTINGS))
+
+$(B)/9_eco.odb: $(B)/.stamp/9_eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco.log
+
+$(B)/9_eco.def $(B)/9_eco.v $(B)/9_eco.spef: $(B)/9_eco.odb
+
+eco: $(B)/9_eco.odb
+
 # KLayout reads the cells' LEFs by paths relative to the DEF, so the technology file is
 # written beside it; the platform's map puts pins and their labels on the kit's datatypes.
 SRAM_GDS := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/8_final.gds)
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(B)/8_final.gds: $(B)/8_final.def $(B)/klayout.lyt
-	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(B)/8_final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file= \
+# The database stands first: the DEF has no recipe of its own, so make would not see it renewed.
+$(B)/$(FINAL).gds: $(B)/$(FINAL).odb $(B)/$(FINAL).def $(B)/klayout.lyt $(BLOCK_GDS)
+	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(B)/$(FINAL).def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(BLOCK_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/8_gds.log
 
-gds: $(B)/8_final.gds
+gds: $(B)/$(FINAL).gds
 
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, so that each view keeps its own clock-to-output. The views come from
@@ -229,11 +257,13 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 # timing flat across both levels, the hierarchy's IR drop and current density, and the routed
 # utilization, channels and outline. Flat timing and IR read both levels' sign-off outputs.
 scan_shift:
-	python3 checks/scan_shift.py $(LEVEL) --work build/checks/scan_$(LEVEL)
+	python3 checks/scan_shift.py $(LEVEL) --netlist $(B)/$(FINAL).v --work build/checks/scan_$(LEVEL)
 
 reset_x:
 	python3 checks/reset_x.py rtl --work build/checks/reset_rtl
 	python3 checks/reset_x.py netlist --work build/checks/reset_netlist
+	python3 checks/reset_x.py netlist --netlists $(CURDIR)/build/alcor_suf/9_eco.v $(CURDIR)/build/alcor_tile/8_final.v \
+	  --work build/checks/reset_final
 
 flat_timing:
 	python3 checks/flat_timing.py alcor_suf alcor_suf=build/signoff/alcor_suf alcor_tile=build/signoff/alcor_tile \
@@ -263,7 +293,7 @@ signoff:
 	-$(MAKE) flat_timing || echo flat >> build/signoff.status
 	-$(MAKE) ir_total || echo ir >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check || echo tile_routed >> build/signoff.status
-	-$(MAKE) LEVEL=alcor_suf CHECK_DB=8_final.odb check || echo top_routed >> build/signoff.status
+	-$(MAKE) LEVEL=alcor_suf CHECK_DB=9_eco.odb check || echo top_routed >> build/signoff.status
 	-$(MAKE) selftest || echo selftest >> build/signoff.status
 	@if [ -s build/signoff.status ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 	@echo "make signoff: every step passed"

@@ -15,7 +15,14 @@ SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fa
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 # Tool lines that carry no fault. Any other warning or error fails the run.
-KNOWN = []
+# OpenSTA looks for a common period of clk (7.5 ns) and axil_clk (14.99 ns) for the paths
+# between them, which the constraints bound by set_max_delay alone.
+KNOWN = [r"Warning 1010: No common period was found between clocks clk and axil_clk"]
+
+# Registers whose clock a constant stops in the flat netlist. The top ties the outer edge
+# inputs of the first and last tile inactive, so the clock gates of those input registers
+# never open in mode func.
+STOPPED = [r"u_tile0/exchange\.west_in_register\.", r"u_tile3/exchange\.east_in_register\."]
 
 
 # PARASITICS OF THE HIERARCHY
@@ -288,7 +295,10 @@ def parse(text, log):
         elif kind == "sink" and len(words) == 7:
             records["sinks"].append((words[2], words[3], words[4], finite(words[5], log, number), finite(words[6], log, number)))
         elif kind == "sink_clocks" and len(words) == 4:
-            records["faults"].append(f"{words[2]} is reached by {words[3]} clocks")
+            if words[3] == "0" and any(re.match(pattern, words[2]) for pattern in STOPPED):
+                records["stopped"] = records.get("stopped", 0) + 1
+            else:
+                records["faults"].append(f"{words[2]} is reached by {words[3]} clocks")
         elif kind == "annotation" and len(words) == 4:
             records["annotation"] = (int(words[2]), int(words[3]))
         elif kind in ("blocks", "srams") and len(words) == 3:
@@ -389,6 +399,8 @@ def main():
                     failures.append(f"{mode} {corner}: {check} slack {slack:+.3f} ns from {start} to {end}")
         if records["annotation"] is not None and records["annotation"][1]:
             print(f"  {mode:5} {corner:4} {records['annotation'][1]} drivers load nothing and have no parasitics")
+        if records.get("stopped"):
+            print(f"  {mode:5} {corner:4} {records['stopped']} registers behind the outer tiles' tied edge inputs take no clock")
 
     # CLOCK INSERTION
     # The insertion of a sink is midway between its early and late arrival.

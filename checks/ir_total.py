@@ -14,6 +14,7 @@ CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 
                   "Node1 Y location", "Current"]
 BIN = 5000  # spatial bin of the shape index, in database units
 SLANT_MARGIN = 100  # database units
+VIA_MARGIN = 4.0  # um
 
 
 class Unreadable(Exception):
@@ -151,6 +152,12 @@ def narrow(box):
 
 def touching(one, other):
     return one[0] <= other[2] and other[0] <= one[2] and one[1] <= other[3] and other[1] <= one[3]
+
+
+def distance(point, box):
+    """Manhattan distance from a point to a box, zero inside it."""
+    x, y = point
+    return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
 
 
 def inside(point, box):
@@ -293,6 +300,13 @@ def density(folder, layout, net, limit_of):
             centers, boxes, spans = cut_index.get(cut_layer, ({}, {}, []))
             cuts = (centers.get(first[1:]) or centers.get(second[1:]) or boxes.get(first[1:]) or boxes.get(second[1:])
                     or sum(count for span, count in spans if inside(first[1:], span) or inside(second[1:], span)))
+            if not cuts:
+                # Between two straps the solver may join a node a few um from the via array (seen
+                # between the SRAM grid's Metal5 and the TopMetal1 straps): the nearest array within
+                # VIA_MARGIN of either end counts.
+                near = sorted((distance(end, span), count) for span, count in spans for end in (first[1:], second[1:])
+                              if distance(end, span) <= VIA_MARGIN * units)
+                cuts = near[0][1] if near else 0
             if not cuts:
                 problems.append(f"{path} line {line}: no {cut_layer} cut of {net.getName()} at {place}")
                 continue

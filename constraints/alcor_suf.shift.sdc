@@ -64,9 +64,10 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[9]}]
 # RESETS
 set_input_delay {*}$compute 0.0 [get_ports rst_n]
 set_input_delay {*}$fabric 0.0 [get_ports axil_rst_n]
-# Both resets assert asynchronously and release through two-flop synchronizers in each domain,
-# so they are bounded at one compute period from the pin and hold is not checked.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+# In scan, test_mode bypasses the synchronizers and the raw resets reach every register, through
+# the reset trees of both domains. The tester holds them inactive for a shift cycle on either
+# side of a shift, so they are bounded at one shift period from the pin, and hold is not checked.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 # Asynchronous reset inputs: no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 

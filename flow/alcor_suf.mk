@@ -61,3 +61,11 @@ GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal
 ANTENNA_MARGIN := 10
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 DRT_END_ITERATION := 64
+
+# ECO
+# Misses left after routing are repaired on the routed database with these margins.
+# A setup margin of 0.05 ns left a tower input 0.03 ns short at sign-off.
+ECO_HOLD_MARGIN := 0.05
+ECO_SETUP_MARGIN := 0.10
+# Midway in the window that the flat arrivals, 0.33 ns apart, leave for the port registers.
+ECO_CLOCK_TARGET := 4.43

@@ -82,13 +82,13 @@ def pins_face(inst):
 
 
 def starts_chain(net, blocks):
-    """A scan input reaches a scan flop's SCD, or a tile's scan input, directly or through its port buffer."""
+    """A scan input reaches a scan flop's SCD, or a tile's scan input, through port, repair and hold buffers."""
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster()
         if iterm.getMTerm().getName() == "SCD" or (master.getName() in blocks and
                                                     iterm.getMTerm().getName().startswith("scan_in")):
             return True
-        if master.getName().startswith("sg13g2_buf_") and iterm.getMTerm().getName() == "A":
+        if master.getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")) and iterm.getMTerm().getName() == "A":
             output = iterm.getInst().findITerm("X").getNet()
             if output is not None and starts_chain(output, blocks):
                 return True

@@ -153,9 +153,10 @@ proc insert_stage {iterms origin count} {
   set x [expr {$x + ($count % 6) * 4.8}]
   set y [expr {$y + ($count / 6) * 3.78}]
   set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  # The buffer's name gets a number appended, so the instance is found by what comes back.
+  # Names get a number appended, so the instance is found by what comes back; nets and
+  # instances take different stems, since the netlist can't give both one name.
   set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_delay_ -net_name clock_delay_]
+    -buffer_name clock_delay_ -net_name clock_delay_net_]
   return [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
 }
 

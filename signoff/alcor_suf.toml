@@ -1,10 +1,12 @@
 include = "signoff/alcor_suf.limits.toml"
 design = "designs/alcor_suf.json"
+# The top is timed and checked on a die five times the tile's, so every tool gets twice its time.
+patience = 2
 
 [files]
 synth = "build/alcor_suf/1_synth.v"
-odb = "build/alcor_suf/8_final.odb"
-gds = "build/alcor_suf/8_final.gds"
+odb = "build/alcor_suf/9_eco.odb"
+gds = "build/alcor_suf/9_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -98,3 +100,9 @@ input_ns = [0.0, 3.75]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 3.75]
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register interface answers OKAY or SLVERR only, so bit 0 of each response is always 0"
