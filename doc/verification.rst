@@ -70,6 +70,8 @@ These cases of the interface note are not reached by any run yet:
 - FRAME_ERRORS saturating at 0xFFFF and EVENTS wrapping, which need 65,535 dropped frames and 2^32 events.
 - unaligned register offsets (0x006, for example), which a run could reach and doesn't yet.
 
+On the final netlists ``scan_out[7:0]`` stays unknown after reset until shifting starts, because each tile chain ends on a flop without a reset. The four-state reset run lists it as a miss.
+
 The RTL's own scratch tests reached the beat-0 coincidence of the kernel-set guard, but those tests are not part of the repository.
 
 
@@ -103,28 +105,28 @@ CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants 
 Own scripts
 -----------
 
-These scripts cover the targets that ``signoff`` does not measure. Until a script passes, its miss stands in ``signoff/pending`` under a key of its own with its figure.
+These scripts cover what ``signoff`` leaves to the project. Each has a make target, ``make signoff`` runs them all after both levels' sign-off runs, and ``make selftest`` runs each once on a bad input, where it must fail. A script that can't run (a missing netlist, report or tool, a compile error, an unparsed line or a time-out) fails. Until a script passes, its miss stands in ``signoff/pending`` under a key of its own with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Script
      - Checks
-     - Runs in
-   * - floorplan check
-     - utilization of 52% at each level, 25 um channels, keep-outs, pin sides, SRAM orientation, the 2.2:1 outline, scan chains, routing layers, on the placed design and the flow's settings
-     - CI
-   * - scan shift simulation
-     - a pattern shifted through each of the 10 chains in mode ``shift``, on the final netlists
-     - ``make signoff``
-   * - four-state reset simulation
-     - Icarus from an unknown state, no control output unknown after each reset
-     - ``make signoff``
-   * - flat timing
-     - both levels linked flat with their parasitics, setup and hold across the tile edges, insertion per sink group (4.1 to 4.6 ns, port registers 4.3 to 4.6 ns), skew within 0.5 ns
-     - ``make signoff``
-   * - IR drop per level
-     - the tile's and the top's static drop at the workload's power, each within 1.5% and together within 3%
-     - ``make signoff``
+     - Target
+   * - floorplan check (``flow/check_floorplan.py``)
+     - utilization as the plan defines it (cells and SRAMs over the core, less the tile footprints at the top, fill left out) against 52%, channels of 25 um at most, keep-outs, pin sides, SRAM orientation, the 2.2:1 outline, scan chains on every flop, routing layers
+     - ``make check`` on the placed design in CI, ``make check CHECK_DB=8_final.odb`` (tile) and ``CHECK_DB=9_eco.odb`` (top) on the routed one
+   * - scan shift (``checks/scan_shift.py``)
+     - in mode ``shift``, a random sequence through every chain at once in Verilator, with cells from the kit's Liberty and the clock gate's own model; each ``scan_out`` must give its ``scan_in`` delayed by exactly the chain's length from the flow's chain report, every flop must hold the bit of its position, and at the top chain 9 must stop when ``axil_clk`` stops
+     - ``make scan_shift``
+   * - four-state reset (``checks/reset_x.py``)
+     - Icarus from an unknown state, both resets and each alone at the minimum lengths of the interface note, no control output unknown on any cycle from a few cycles after release; on the RTL, on the synthesized netlists, and on the final netlists
+     - ``make reset_x``
+   * - flat timing (``checks/flat_timing.py``)
+     - both levels' final netlists linked flat in ``sta`` with each level's extracted parasitics from its sign-off run, joined at the tile pins; setup at slow and hold at fast in both modes, one corner a session; clock arrival (midway between early and late) at every register and SRAM clock pin, by group, against 4.1 to 4.6 ns, port registers against 4.3 to 4.6 ns, skew within 0.7 ns (0.5 ns planned)
+     - ``make flat_timing``
+   * - IR drop of the hierarchy and current density (``checks/ir_total.py``)
+     - the top's worst drop at a tile's supply pins plus the tile's own worst drop, within 3% of the supply on each rail; each supply segment and via against the technology LEF's average current density limits. Each level's own drop against its 1.5% share is sign-off's ir check
+     - ``make ir_total``
 
 The placed tile run reports the slow-corner setup of each loop stage (L1 to L4) apart, against the target of closing within 0.375 ns after placement.

@@ -76,5 +76,25 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - not run
      - 226,375
      - First placement of both levels
+   * - alcor_tile
+     - 98b52a5
+     - GDS on the 26% outline, whole sign-off (SIGNOFF PASS)
+     - +0.091
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 290,732
+     - First route of the top
+   * - alcor_suf
+     - 98b52a5
+     - GDS after the ECO, whole sign-off (FAIL on clocks and electrical)
+     - +0.029
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 268,810
+     - First route of the top
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.
