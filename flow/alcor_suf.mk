@@ -28,6 +28,8 @@ MAX_ROUTING_LAYER := TopMetal1
 # The top's own chains, one a clock; chains 0 to 7 run through the tiles.
 SCAN_BAND_ROWS := 4
 SCAN_CLOCKS := 8 clk 9 axil_clk
+TIE_REACH := 40
+TIE_LOADS := 8
 
 # CLOCK TREE
 # The tile's settings: leaf clusters of 8 for the kit's fanout limit, and a buffered root.
@@ -38,18 +40,24 @@ CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 40
 CTS_BUFFER_DISTANCE := 100
 ELECTRICAL_MARGIN := 20
+# The long nets from the kernel table to the tiles routed 15% above their estimate, and two
+# came 3% over their load limit at slow with a margin of 20%.
+CAP_MARGIN := 30
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.08
 SRAM_BUFFER := sg13g2_buf_4
 SRAM_BUFFER_DISTANCE := 60
 # Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.48 ns at
-# slow, with the top's registers within 0.15 ns of the latest, so that all of them land in the
-# port registers' window of 4.3 to 4.6 ns.
+# slow, with the top's registers within 0.15 ns of the latest and its port registers within
+# 0.10 ns, so that all of them land in the port registers' window of 4.3 to 4.6 ns. With
+# 0.15 ns for both, routing spread the port registers by 0.22 ns and 20 of the result stream's
+# came in under 4.3 ns.
 CLOCK_PORTS := clk clk axil_clk axil_clk
 CLOCK_TARGET := 4.48
 CLOCK_DELAY_BUFFER := sg13g2_buf_2
 CLOCK_BRANCH_BUFFER := sg13g2_buf_8
 CLOCK_REGISTER_SPREAD := 0.15
+CLOCK_PORT_REGISTER_SPREAD := 0.10
 CLOCK_BRANCH_SPACING := 200
 # Legalizing the delay stages added about 0.1 ns on the first tree, so the chains are first
 # built that much short and then brought up to the target.
@@ -69,3 +77,5 @@ ECO_HOLD_MARGIN := 0.05
 ECO_SETUP_MARGIN := 0.10
 # Midway in the window that the flat arrivals, 0.33 ns apart, leave for the port registers.
 ECO_CLOCK_TARGET := 4.43
+ECO_LOAD_SHARE := 0.90
+ECO_LOAD_BUFFER := sg13g2_buf_8

@@ -30,6 +30,8 @@ MAX_ROUTING_LAYER := Metal4
 # SCAN
 SCAN_BAND_ROWS := 4
 SCAN_CLOCKS :=
+TIE_REACH := 40
+TIE_LOADS := 8
 
 # CLOCK TREE
 # Leaf clusters of 8 sinks at most, for the kit's fanout limit of 8. Each of the 260 clock
@@ -42,6 +44,7 @@ CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 40
 CTS_BUFFER_DISTANCE := 100
 ELECTRICAL_MARGIN := 20
+CAP_MARGIN := 20
 SETUP_MARGIN := 0.05
 # At 0.04 the routed tile kept +0.013 ns of hold at fast on its south input registers, which
 # leaves nothing for flat timing at the top.

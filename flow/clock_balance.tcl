@@ -198,11 +198,33 @@ proc delay_to {iterms pins offset goal} {
   return [list $stages $mean]
 }
 
+# Registers with a timed path from a data input or to an output. Their window is 0.2 ns
+# narrower than the other registers' one. Scan enable is left free in the flow, so the scan
+# ports are left out here.
+proc port_registers {} {
+  set registers {}
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    set start [get_property $end startpoint]
+    if {![$start is_top_level_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $start]] 1
+    }
+  }
+  return $registers
+}
+
 # EARLY LEAVES
 # The tree's leaves end up to half a nanosecond apart across the die. The registers of each
 # clock net whose mean arrival lies more than CLOCK_REGISTER_SPREAD before the latest register
-# get stages of their own ahead of their clock pins, so that no other sink moves.
+# get stages of their own ahead of their clock pins, so that no other sink moves. A net that
+# clocks a port register is held within CLOCK_PORT_REGISTER_SPREAD instead.
 proc pad_early_leaves {clock} {
+  set port_registers [port_registers]
   set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]
   set leaves {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -218,17 +240,30 @@ proc pad_early_leaves {clock} {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
   }
-  set floor [expr {$latest * $scale - $::env(CLOCK_REGISTER_SPREAD)}]
   set step 0.0
   set padded 0
   dict for {name pins} $leaves {
+    set spread $::env(CLOCK_REGISTER_SPREAD)
+    foreach pin $pins {
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        set spread $::env(CLOCK_PORT_REGISTER_SPREAD)
+      }
+    }
+    set floor [expr {$latest * $scale - $spread}]
     set before [mean_arrival $pins 0.0]
     set gap [expr {$floor - $before}]
     if {$gap <= max($step / 2, 0.02)} {
       continue
     }
     set count [expr {$step > 0.0 ? max(1, int(round($gap / $step))) : 1}]
+    # Where the leaf's buffer drives only these registers, the stages go ahead of it, so that
+    # it keeps driving the leaf: a small delay stage on a 250 um leaf broke the clock slew limit.
     set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set driver [[[lindex $loads 0] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [llength [net_loads [[lindex $loads 0] getNet]]] == [llength $loads] &&
+        [[$driver getInst] findITerm A] ne "NULL"} {
+      set loads [list [[$driver getInst] findITerm A]]
+    }
     set origin [chain_origin $loads]
     for {set stage 0} {$stage < $count} {incr stage} {
       set loads [list [insert_stage $loads $origin $stage]]

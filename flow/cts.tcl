@@ -48,7 +48,7 @@ estimate_parasitics -placement
 # Slew and load are repaired with a margin first, because extraction reads them above the
 # placement estimate: the SRAM's address and read-data pins, with their tight limits, missed
 # by 3 to 5% without it.
-repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Setup at the slow corner first, then hold at both corners with a margin for routing.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
@@ -82,6 +82,12 @@ foreach sram [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 30 "$count SRAM inputs buffered"
+
+# The electrical repair runs once more for the buffers' nets, and with one load to spare under
+# the kit's fanout limit of 8: the diodes that go in beside the tiles' pins and at antenna
+# repair are loads too, and put three nets at 9.
+set_max_fanout 7 [current_design]
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

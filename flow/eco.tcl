@@ -79,6 +79,25 @@ proc placement_snapshot {} {
   return $cells
 }
 
+# Legalization moves only the cells that are new or resized since the snapshot. Unlocked, it
+# shifted the crowded SRAM input buffers beside each new diode, whose rerouted nets then broke
+# the antenna rule in turn, round after round.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # The wires of every net on a cell that is new, resized or moved since the snapshot go, so
 # that the router connects them again.
 proc unroute_changed {before} {
@@ -106,10 +125,44 @@ proc unroute_changed {before} {
 
 remove_fillers
 global_route -start_incremental
+# LOAD
+# Extraction reads loads above the placement estimate that repair worked on, and two
+# kernel-table registers once came 3% over their limit at slow. A cell that still drives more
+# than ECO_LOAD_SHARE of its limit on the slow parasitics gets a buffer beside it, which takes
+# over the whole net.
+set_cmd_units -capacitance fF
+report_check_types -max_capacitance -max_count 200 -scenes slow > $build/reports/9_eco_load.txt
+set file [open $build/reports/9_eco_load.txt]
+set text [read $file]
+close $file
+if {![regexp {max capacitance} $text]} {
+  utl::error FLW 66 "the load report has no capacitance check"
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {line name limit load} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)$} $text] {
+  if {$load <= $::env(ECO_LOAD_SHARE) * $limit} {
+    continue
+  }
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 67 "the load report names $name, which the netlist does not hold"
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_nets -of_objects $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3.78}]] \
+    -buffer_name eco_load_buffer_ -net_name eco_load_net_
+  utl::info FLW 65 "$name drives $load fF of $limit fF, buffered"
+}
+set_cmd_units -capacitance pF
+
 # Buffer removal stays off: after the clock trim it crashed in repair_timing's unbuffer move.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-detailed_placement
+legalize_changed $clock_before
 unroute_changed $clock_before
 foreach net $trimmed {
   if {[$net getWire] ne "NULL"} {
@@ -124,46 +177,65 @@ detailed_route {*}$route_options
 # ANTENNAS
 # The rerouted nets are checked again. On the long nets to the tiles, three rounds of
 # repair_antennas left their diodes at the far loads while the near pin still broke the rule,
-# so each net that breaks it gets a diode beside every gate that it drives instead.
+# so each pin that breaks it gets a diode beside it instead. Only those pins get one, since a
+# diode is a load and a diode beside every gate put four nets over the fanout limit.
+proc violating_pins {report} {
+  set file [open $report]
+  set pins {}
+  set pin ""
+  set ratio ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*Net:} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*Required ratio:\s+([0-9.]+)} $line -> required]} {
+      if {$pin ne "" && $ratio ne "" && $required > 0 && $ratio > $required} {
+        lappend pins $pin
+      }
+    } elseif {[regexp {ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+      continue
+    }
+    if {![regexp {ratio:} $line]} {
+      set ratio ""
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 for {set round 0} {$round < 3} {incr round} {
-  check_antennas -report_file $build/reports/9_eco_antennas_$round.txt
-  set file [open $build/reports/9_eco_antennas_$round.txt]
-  set names {}
-  foreach {line name} [regexp -all -inline -line {^Net: (.*)$} [read $file]] {
-    lappend names [string trim $name]
-  }
-  close $file
-  set names [lsort -unique $names]
-  if {![llength $names]} {
+  set violations [check_antennas -report_file $build/reports/9_eco_antennas_$round.txt]
+  set pins [violating_pins $build/reports/9_eco_antennas_$round.txt]
+  if {![llength $pins]} {
+    if {$violations} {
+      utl::error FLW 71 "check_antennas found $violations violations, and its report names no pin"
+    }
     break
   }
   set before [placement_snapshot]
   global_route -start_incremental
-  foreach name $names {
-    # The report escapes brackets; the database keeps them escaped in flat names only.
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+  foreach name $pins {
+    # The report escapes brackets, as the database does in flat names only.
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [[ord::get_db_block] findITerm [string map {\\ ""} $name]]
     }
-    if {$net eq "NULL"} {
+    if {$iterm eq "NULL"} {
       utl::error FLW 61 "the antenna report names $name, which the database does not hold"
     }
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm getIoType] ne "INPUT" || [$master getName] eq "sg13g2_antennanp" || [$master isBlock]} {
-        continue
-      }
-      set diode [odb::dbInst_create [ord::get_db_block] $diode_master eco_antenna_[incr count]]
-      [$diode findITerm A] connect $net
-      $diode setLocation {*}[[$iterm getInst] getLocation]
-      $diode setPlacementStatus PLACED
-    }
+    set diode [odb::dbInst_create [ord::get_db_block] $diode_master eco_antenna_[incr count]]
+    [$diode findITerm A] connect [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
   }
-  utl::info FLW 62 "round $round: diodes beside the gates of [llength $names] nets"
+  utl::info FLW 62 "round $round: diodes beside [llength $pins] pins"
   global_connect
-  detailed_placement
+  legalize_changed $before
   unroute_changed $before
   global_route -end_incremental
   detailed_route {*}$route_options

@@ -29,6 +29,52 @@ proc split_west_east {flops} {
   return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
 }
 
+# SHARED TIE CELLS
+# Every flop without a reset holds its reset pin through a tie cell, and one tie cell a load
+# took 1.6% of the top's core. Ties of one module standing in one square of TIE_REACH now
+# share a cell, up to TIE_LOADS loads. Ties on ports keep their own, since the scan stage
+# replaces those. The netlist is edited through the timer, which keeps the module nets, and
+# in this stage rather than after global placement, whose timing-driven mode leaves the
+# resizer a driver list that the edits made stale (repair_design then crashed).
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set reach [expr {round($::env(TIE_REACH) * $dbu)}]
+set removed 0
+foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set squares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend squares "[$inst getModule] [expr {$x / $reach}] [expr {$y / $reach}]" [$inst getName]
+  }
+  dict for {square ties} $squares {
+    set keep ""
+    foreach tie $ties {
+      set net [get_nets -of_objects [get_pins $tie/$pin]]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {$keep eq "" || $shared + [llength $loads] > $::env(TIE_LOADS)} {
+        set keep $net
+        set shared [llength $loads]
+        continue
+      }
+      foreach load $loads {
+        disconnect_pin $net $load
+        connect_pin $keep $load
+      }
+      delete_instance [get_cells $tie]
+      delete_net $net
+      incr shared [llength $loads]
+      incr removed
+    }
+  }
+}
+utl::info FLW 70 "$removed tie cells shared"
+
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -95,13 +141,40 @@ if {$::env(SCAN_CLOCKS) eq ""} {
   }
 }
 
-# A chain that ends on a synchronizer's first stage would carry a crossing to the scan output,
-# so such a flop trades places with its predecessor.
-set chains [lmap chain $chains {
-  if {[string match *first_stage* [[lindex $chain end] getName]]} {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+# The last flop drives scan_out, which must be known after reset, and a flop whose reset pin
+# is tied holds an unknown until data reaches it. Each chain therefore ends on the flop with a
+# working reset that stands nearest to the chain's end. A synchronizer's first stage never
+# ends a chain, since it would carry a crossing to the scan output.
+proc has_reset {flop} {
+  set iterm [$flop findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match *first_stage* [$flop getName]]} {
+    return 0
   }
-  set chain
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+set chains [lmap chain $chains {
+  lassign [[lindex $chain end] getLocation] end_x end_y
+  set nearest -1
+  set best 0
+  set position 0
+  foreach flop $chain {
+    if {[has_reset $flop]} {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$nearest < 0 || $distance < $best} {
+        set nearest $position
+        set best $distance
+      }
+    }
+    incr position
+  }
+  if {$nearest < 0} {
+    utl::error FLW 22 "a scan chain of [llength $chain] flops holds no flop with a reset"
+  }
+  set last [lindex $chain $nearest]
+  concat [lreplace $chain $nearest $nearest] [list $last]
 }]
 
 # STITCHING
