@@ -44,20 +44,19 @@ read_constraints $::env(SDC_FUNC)
 release_scan_enable
 estimate_parasitics -placement
 
-# TIMING REPAIR
-# Slew and load are repaired with a margin first, because extraction reads them above the
-# placement estimate: the SRAM's address and read-data pins, with their tight limits, missed
-# by 3 to 5% without it.
+# ELECTRICAL REPAIR
+# Slew and load are repaired with a margin, because extraction reads them above the placement
+# estimate: the SRAM's address and read-data pins, with their tight limits, missed by 3 to 5%
+# without it. Fanout is held one load under the kit's limit of 8, since the diodes that go in
+# beside the tiles' pins and at antenna repair are loads too, and put three nets at 9.
+set_max_fanout 7 [current_design]
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-# Setup at the slow corner first, then hold at both corners with a margin for routing.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # SRAM INPUTS
 # The SRAM's inputs allow 0.595 ns of slew, and routing along its crowded pin edge made their
 # nets up to half again as slow as estimated. Each input whose driver stands farther away
-# than SRAM_BUFFER_DISTANCE gets a buffer beside the pin; the delay it adds only helps hold.
+# than SRAM_BUFFER_DISTANCE gets a buffer beside the pin, ahead of timing repair,
+# which then counts it.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set count 0
 foreach sram [[ord::get_db_block] getInsts] {
@@ -83,11 +82,15 @@ foreach sram [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 30 "$count SRAM inputs buffered"
 
-# The electrical repair runs once more for the buffers' nets, and with one load to spare under
-# the kit's fanout limit of 8: the diodes that go in beside the tiles' pins and at antenna
-# repair are loads too, and put three nets at 9.
-set_max_fanout 7 [current_design]
+# A buffer's input counts as a load where the SRAM pin it replaced did not, so the nets of the
+# buffers are repaired once more. Repair after timing repair put single small buffers on
+# critical paths and lost 0.7 ns.
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# TIMING REPAIR
+# Setup at the slow corner first, then hold at both corners with a margin for routing.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
