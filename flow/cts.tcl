@@ -47,9 +47,7 @@ estimate_parasitics -placement
 # ELECTRICAL REPAIR
 # Slew and load are repaired with a margin, because extraction reads them above the placement
 # estimate: the SRAM's address and read-data pins, with their tight limits, missed by 3 to 5%
-# without it. Fanout is held one load under the kit's limit of 8, since the diodes that go in
-# beside the tiles' pins and at antenna repair are loads too, and put three nets at 9.
-set_max_fanout 7 [current_design]
+# without it.
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # SRAM INPUTS
@@ -82,9 +80,10 @@ foreach sram [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 30 "$count SRAM inputs buffered"
 
-# A buffer's input counts as a load where the SRAM pin it replaced did not, so the nets of the
-# buffers are repaired once more. Repair after timing repair put single small buffers on
-# critical paths and lost 0.7 ns.
+# A buffer's input counts as a load where the SRAM pin it replaced did not, and buffers added
+# after repair left two nets at a fanout of 9, so their nets are repaired once more, ahead of
+# timing repair. Repair after timing repair put single small buffers on critical paths and
+# lost 0.7 ns.
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # TIMING REPAIR
