@@ -45,7 +45,9 @@ CTS_CLUSTER_DIAMETER := 40
 CTS_BUFFER_DISTANCE := 100
 ELECTRICAL_MARGIN := 20
 CAP_MARGIN := 20
-SETUP_MARGIN := 0.05
+# Sign-off reads the routed tile about 0.3 ns worse than the flow's own extraction, and the
+# tile has no ECO: at 0.05 ns one L3 to L4 path missed by 0.005 ns at sign-off.
+SETUP_MARGIN := 0.25
 # At 0.04 the routed tile kept +0.013 ns of hold at fast on its south input registers, which
 # leaves nothing for flat timing at the top.
 HOLD_MARGIN := 0.08
