@@ -28,7 +28,8 @@ MAX_ROUTING_LAYER := TopMetal1
 # The top's own chains, one a clock; chains 0 to 7 run through the tiles.
 SCAN_BAND_ROWS := 4
 SCAN_CLOCKS := 8 clk 9 axil_clk
-TIE_REACH := 40
+# Squares of 40 um left the top's 2,209 ties at 480 cells, most of them below 8 loads.
+TIE_REACH := 80
 TIE_LOADS := 8
 
 # CLOCK TREE
@@ -45,7 +46,9 @@ ELECTRICAL_MARGIN := 20
 CAP_MARGIN := 30
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.08
-SRAM_BUFFER := sg13g2_buf_4
+# The buffer drives a 10 um stub to the pin, and the SRAM inputs kept 0.37 ns of their slew
+# limit at typical with sg13g2_buf_4.
+SRAM_BUFFER := sg13g2_buf_2
 SRAM_BUFFER_DISTANCE := 60
 # Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.48 ns at
 # slow, with the top's registers within 0.15 ns of the latest and its port registers within
