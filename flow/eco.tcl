@@ -64,6 +64,12 @@ foreach {port clock} $::env(CLOCK_PORTS) {
   }
 }
 
+# PORT BUDGETS
+# The port delays count from the registers' mean clock arrival, which the trim has moved.
+read_constraints $::env(SDC_FUNC)
+release_scan_enable
+set_propagated_clock [all_clocks]
+
 # REPAIR
 # Routing took the clock stage's margins away: hold at the SRAMs' address pins, whose branches
 # come late at the fast corner, and setup on a few long paths. Load and slew are not repaired
@@ -162,6 +168,9 @@ set_cmd_units -capacitance pF
 # Buffer removal stays off: after the clock trim it crashed in repair_timing's unbuffer move.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Hold buffers on the tower inputs left two of them short of setup, so setup is repaired once
+# more.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 legalize_changed $clock_before
 unroute_changed $clock_before
 foreach net $trimmed {
