@@ -186,8 +186,9 @@ detailed_route {*}$route_options
 # ANTENNAS
 # The rerouted nets are checked again. On the long nets to the tiles, three rounds of
 # repair_antennas left their diodes at the far loads while the near pin still broke the rule,
-# so each pin that breaks it gets a diode beside it instead. Only those pins get one, since a
-# diode is a load and a diode beside every gate put four nets over the fanout limit.
+# so each net that breaks it gets a diode beside every gate that it drives instead. A long net
+# to the three SRAMs broke the rule at a different gate after each round that gave a diode only
+# to the gate named. Sign-off's fanout check counts no diodes.
 proc violating_pins {report} {
   set file [open $report]
   set pins {}
@@ -216,7 +217,7 @@ proc violating_pins {report} {
 
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set violations [check_antennas -report_file $build/reports/9_eco_antennas_$round.txt]
   set pins [violating_pins $build/reports/9_eco_antennas_$round.txt]
   if {![llength $pins]} {
@@ -227,6 +228,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set before [placement_snapshot]
   global_route -start_incremental
+  set nets {}
   foreach name $pins {
     # The report escapes brackets, as the database does in flat names only.
     set iterm [[ord::get_db_block] findITerm $name]
@@ -236,13 +238,23 @@ for {set round 0} {$round < 3} {incr round} {
     if {$iterm eq "NULL"} {
       utl::error FLW 61 "the antenna report names $name, which the database does not hold"
     }
-    set diode [odb::dbInst_create [ord::get_db_block] $diode_master eco_antenna_[incr count]]
-    [$diode findITerm A] connect [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
+    if {[$iterm getNet] ni $nets} {
+      lappend nets [$iterm getNet]
+    }
   }
-  utl::info FLW 62 "round $round: diodes beside [llength $pins] pins"
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] ne "INPUT" || [$master getName] eq "sg13g2_antennanp" || [$master isBlock]} {
+        continue
+      }
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master eco_antenna_[incr count]]
+      [$diode findITerm A] connect $net
+      $diode setLocation {*}[[$iterm getInst] getLocation]
+      $diode setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 62 "round $round: diodes beside the gates of [llength $nets] nets"
   global_connect
   legalize_changed $before
   unroute_changed $before
