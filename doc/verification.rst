@@ -70,7 +70,7 @@ These cases of the interface note are not reached by any run yet:
 - FRAME_ERRORS saturating at 0xFFFF and EVENTS wrapping, which need 65,535 dropped frames and 2^32 events.
 - unaligned register offsets (0x006, for example), which a run could reach and doesn't yet.
 
-On the final netlists ``scan_out[7:0]`` stays unknown after reset until shifting starts, because each tile chain ends on a flop without a reset. The four-state reset run lists it as a miss.
+Each scan chain ends on a flop with a working reset, so ``scan_out`` is known after reset on the final netlists as well.
 
 The RTL's own scratch tests reached the beat-0 coincidence of the kernel-set guard, but those tests are not part of the repository.
 

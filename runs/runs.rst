@@ -96,5 +96,45 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 268,810
      - First route of the top
+   * - alcor_tile
+     - 7b6dc7b
+     - GDS from a clean checkout, whole sign-off (FAIL on setup)
+     - -0.005
+     - -0.005
+     - +0.017
+     - 0
+     - 0
+     - 277,788
+     - Second route of the top
+   * - alcor_tile
+     - 9e88e06
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS, recorded)
+     - +0.282
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 277,790
+     - Second route of the top
+   * - alcor_suf
+     - 9e88e06
+     - GDS from a clean checkout, whole sign-off (FAIL on setup at four tower inputs)
+     - -0.234
+     - -0.430
+     - +0.057
+     - 0
+     - 0
+     - 257,142
+     - Second route of the top
+   * - alcor_suf
+     - 29d1fcf
+     - GDS rebuilt from the scan stage, whole sign-off (SIGNOFF PASS)
+     - +0.113
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 254,702
+     - Second route of the top
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

@@ -6,42 +6,41 @@ Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes 
 
 ## Targets and results
 
-Figures come from the build of commit 98b52a5: the tile's whole sign-off run (SIGNOFF PASS) and the top's whole sign-off run (SIGNOFF FAIL on clocks and electrical only, both now in `signoff/pending`; run record First route of the top), both recorded in `runs/signoff.csv`, and the own checks on those runs' outputs. The RTL is frozen at commit 7ac8dd5.
+Figures come from the build of commit 29d1fcf: the tile from a clean-checkout `make signoff` run of 9e88e06, whose tile files are unchanged since, and the top rebuilt on that build from its scan stage. Both whole sign-off runs give SIGNOFF PASS and are recorded in `runs/signoff.csv`; the own checks ran on those runs' outputs (run record Second route of the top). The RTL is frozen at commit 7ac8dd5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 64 cycles per event | 64 | bench test=workload |
 | Latency, last input beat to first result beat | at most 280 cycles | 217 | bench test=latency |
-| Setup at 7.5 ns, slow corner | met | tile +0.091 ns, top +0.029 ns (top on the tile's views), flat -0.000 ns | sign-off; flat timing |
-| Hold, fast corner | met | tile +0.025 ns, top +0.054 ns, flat +0.053 ns | sign-off; flat timing |
-| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | top registers 4.27 to 4.61 ns, port registers 4.27 to 4.57 ns, SRAMs 4.36 to 4.60 ns, tile registers 4.39 to 4.60 ns; 45 of 10,572 sinks outside by at most 0.027 ns | flat timing |
-| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.341 ns flat; 0.148 ns inside a tile | flat timing; tile sign-off |
-| Utilization | 52% per level | tile 51.4%, top 53.2% (routed) | floorplan check on the routed databases |
+| Setup at 7.5 ns, slow corner | met | tile +0.282 ns, top +0.113 ns (top on the tile's views), flat +0.103 ns | sign-off; flat timing |
+| Hold, fast corner | met | tile +0.014 ns, top +0.024 ns, flat +0.024 ns | sign-off; flat timing |
+| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | port registers 4.38 to 4.59 ns, top registers 4.31 to 4.69 ns, SRAMs 4.34 to 4.62 ns, tile registers 4.34 to 4.64 ns; 457 of 10,572 sinks late by at most 0.090 ns | flat timing |
+| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.377 ns flat; 0.150 ns inside a tile | flat timing; tile sign-off |
+| Utilization | 52% per level | tile 49.4%, top 51.8% (routed) | floorplan check on the routed databases |
 | Outline | about 2.2:1, tiles in a row on the north edge, channels at most 25 um | die 2,903.04 x 1,323.00 um (2.19:1, 3.84 mm2), tile 702.24 x 986.58 um, channels 24.96 um | floorplan check |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.051%, top 0.070%; hierarchy 0.062% at the worst tile | sign-off ir; IR script |
-| DRC, LVS, antennas | clean | tile clean, top DRC, LVS and antennas clean | sign-off |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.052%, top 0.073%; hierarchy 0.063% at the worst tile | sign-off ir; IR script |
+| DRC, LVS, antennas | clean | clean at both levels; the stricter antenna deck finds 18 gate shapes at the outer tiles' edge pins (see Open) | sign-off; kit's deck by hand |
+| Power in the workload | none set | tile 7.19 mW, top 45.66 mW with the tiles | sign-off power |
 | Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 9,895 in the top (synthesized) | synthesis |
 
 ## Status
 
-Not signed off. `alcor_tile` passes its whole sign-off run. `alcor_suf` is routed to GDS and its whole sign-off run is open on the items in `signoff/pending`.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf`. Two own checks stay open, and the chip integrator should read them before taking the macro.
 
 Closed:
 - The specification, the interface note, the review table and the test plan, in `doc/`.
 - The reference model with its tests, and the vectors in `tests/cases/`.
 - The full RTL of both levels, frozen at commit 7ac8dd5, and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage (lines 100%, branches 99.5% at the top) and mutant checks pass at both levels, and CI runs them.
-- `alcor_tile` from RTL to GDS with its LEF and Liberty views, signed off on an outline sized for the growth measured on its first route.
-- `alcor_suf` from RTL to GDS: scan chains one per clock, a clock tree balanced to the tiles' internal latency, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database.
-- The own checks: scan shift through all 10 chains (passes on both levels), the four-state reset run (passes on the RTL and the synthesized netlists), flat timing, the hierarchy's IR drop and current density, and the routed floorplan check, each seen to fail on a bad input by `make selftest`.
+- `alcor_tile` from RTL to GDS with its LEF and Liberty views (one corner a session), signed off.
+- `alcor_suf` from RTL to GDS: scan chains one per clock, a clock tree balanced to the tiles' internal latency, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database, signed off.
+- The own checks that pass: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup and hold in both modes, the hierarchy's IR drop and current density, and the routed floorplan check at both levels. Each own check is seen to fail on a bad input by `make selftest`.
+- `make signoff` ran whole from a clean checkout, on commit c2c0f4b (62 minutes at 8 threads) and on 9e88e06 (69 minutes); each run listed the steps that failed. The later commits change only the top's settings and its ECO, and the top was rebuilt from its scan stage with them.
 
 Open (also in `signoff/pending`):
-- At the top, 2 pins with a fanout of 9 and 2 with 617.9 fF against 600 fF, and clock slew at typical of 150.85 ps against 150 ps on 8 register pins.
-- The top's routed utilization of 53.2% against 52%, from 2,209 tie cells and the clock stage's delay buffers.
-- `scan_out[7:0]` unknown after reset on the final netlists, since each tile chain ends on a flop without a reset.
-- Flat timing: 45 of 10,572 clock sinks outside the plan's window by at most 0.027 ns, and flat setup at slow of -0.000 ns on one tower input, which the top's own run on the tile's views passes at +0.029 ns.
+- Flat clock insertion: 457 of 10,572 sinks arrive after 4.6 ns at slow, by at most 0.090 ns. Port registers and skew are within the plan.
+- The kit's antenna deck with diodes credited only where present finds 18 gate shapes inside tile 0 (west pins) and tile 3 (east pins) above the ratio limit. These tile inputs are tied at the top, and the tree stage's SRAM input buffering also buffers them, so the buffers and the pins' diodes land 560 um away from the pins. Sign-off's antenna check passes them.
 - The bench cases listed in the verification note (section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
-- `make signoff` is written, and each of its steps was run by hand on the builds above, but it has not yet run whole from a clean checkout.
-- Not run: the kit's stricter antenna deck on the top's GDS, which would show the nets into the tiles that sign-off reads without antenna values. Each tile input has a diode beside its pin instead.
+- `make signoff` has not yet run whole from a clean checkout of the final commit.
 
 ## Tools
 
@@ -61,7 +60,7 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `make scan_shift`, `make reset_x`, `make flat_timing`, `make ir_total`, `make selftest` | the own checks, after both levels' sign-off runs |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and every own check; it fails unless each gives a pass |
 
-Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` (default 4) sets the thread count of every OpenROAD run; the figures above come from runs at 8.
+Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` (default 4) sets the thread count of every OpenROAD run; the figures above come from runs at 8. A whole `make signoff` takes about 70 minutes at 8 threads.
 
 ## Layout
 
