@@ -125,4 +125,4 @@ The own checks on these runs' outputs:
 
 We also ran the kit's antenna deck with diodes credited only where present, on the top's GDS (a run-time copy of the deck, 10 minutes). It finds 18 gate shapes inside tile 0 at its west pins and tile 3 at its east pins, at ratios of 800 to 2,613 against 200. These tile inputs are tied at the top, and the tree stage's SRAM input buffering takes any block, tiles included: each tied pin got a buffer above the pin, inside the tile's outline, and legalization moved it and the pin's diode into the logic band about 560 um below. Sign-off's antenna check passes these nets. The fix is to buffer SRAM pins only and to keep the diodes of the outer pins in the core; it has not been run.
 
-Not run: ``make signoff`` from a clean checkout of commit 29d1fcf itself.
+``make signoff THREADS=8`` from a clean checkout of commit fdbcfaa, which holds these settings and this record, rebuilt both levels in 63 minutes and gave the same figures: SIGNOFF PASS at both levels with their record checks passing, flat setup +0.103 ns and 457 late sinks, and every other own check passing. Its summary line was ``make signoff: failed: flat``.

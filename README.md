@@ -6,7 +6,7 @@ Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes 
 
 ## Targets and results
 
-Figures come from the build of commit 29d1fcf: the tile from a clean-checkout `make signoff` run of 9e88e06, whose tile files are unchanged since, and the top rebuilt on that build from its scan stage. Both whole sign-off runs give SIGNOFF PASS and are recorded in `runs/signoff.csv`; the own checks ran on those runs' outputs (run record Second route of the top). The RTL is frozen at commit 7ac8dd5.
+Figures come from the build of commit 29d1fcf: the tile from a clean-checkout `make signoff` run of 9e88e06, whose tile files are unchanged since, and the top rebuilt on that build from its scan stage. Both whole sign-off runs give SIGNOFF PASS and are recorded in `runs/signoff.csv`; the own checks ran on those runs' outputs (run record Second route of the top). A clean-checkout `make signoff` of commit fdbcfaa then gave the same figures: SIGNOFF PASS at both levels with their record checks passing, and every own check passing except flat timing. The RTL is frozen at commit 7ac8dd5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Figures come from the build of commit 29d1fcf: the tile from a clean-checkout `m
 
 ## Status
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf`. Two own checks stay open, and the chip integrator should read them before taking the macro.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf`. Two findings stay open, the flat clock window and a stricter antenna deck run by hand, and a chip integrator should read them before taking the macro.
 
 Closed:
 - The specification, the interface note, the review table and the test plan, in `doc/`.
@@ -34,13 +34,12 @@ Closed:
 - `alcor_tile` from RTL to GDS with its LEF and Liberty views (one corner a session), signed off.
 - `alcor_suf` from RTL to GDS: scan chains one per clock, a clock tree balanced to the tiles' internal latency, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database, signed off.
 - The own checks that pass: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup and hold in both modes, the hierarchy's IR drop and current density, and the routed floorplan check at both levels. Each own check is seen to fail on a bad input by `make selftest`.
-- `make signoff` ran whole from a clean checkout, on commit c2c0f4b (62 minutes at 8 threads) and on 9e88e06 (69 minutes); each run listed the steps that failed. The later commits change only the top's settings and its ECO, and the top was rebuilt from its scan stage with them.
+- `make signoff` ran whole from a clean checkout of commit fdbcfaa in 63 minutes at 8 threads, and failed only on flat timing, which is listed below. Earlier clean-checkout runs of c2c0f4b and 9e88e06 are in the run records.
 
 Open (also in `signoff/pending`):
 - Flat clock insertion: 457 of 10,572 sinks arrive after 4.6 ns at slow, by at most 0.090 ns. Port registers and skew are within the plan.
 - The kit's antenna deck with diodes credited only where present finds 18 gate shapes inside tile 0 (west pins) and tile 3 (east pins) above the ratio limit. These tile inputs are tied at the top, and the tree stage's SRAM input buffering also buffers them, so the buffers and the pins' diodes land 560 um away from the pins. Sign-off's antenna check passes them.
 - The bench cases listed in the verification note (section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
-- `make signoff` has not yet run whole from a clean checkout of the final commit.
 
 ## Tools
 
