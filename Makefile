@@ -4,7 +4,9 @@ SHELL := /bin/bash
 .SECONDARY:
 
 LEVEL ?= alcor_tile
-THREADS ?= 4
+# Placement and repair repeat exactly only at a fixed thread count: the recorded figures come
+# from runs at 8.
+THREADS := 8
 LEVELS := alcor_tile alcor_suf
 
 export DESIGN := $(LEVEL)
@@ -51,7 +53,8 @@ VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds check early clean FORCE \
-        scan_shift reset_x flat_timing ir_total selftest signoff
+        scan_shift reset_x flat_timing ir_total strict_antenna selftest signoff unit_tests mutant_equivalence \
+        handoff handoff_check
 FORCE:
 
 all:
@@ -136,7 +139,7 @@ export CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_
        CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD CLOCK_PORT_REGISTER_SPREAD
 
 $(B)/.stamp/6_cts: $(B)/5_scan.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_balance.tcl $(COMMON) $(B)/5_scan.odb $(BLOCK_LIBS_SLOW) \
+	@$(STAMP) $@ flow/cts.tcl flow/clock_balance.tcl flow/port_diodes.tcl $(COMMON) $(B)/5_scan.odb $(BLOCK_LIBS_SLOW) \
 	  $(call VARS,$(CTS_SETTINGS))
 
 $(B)/6_cts.odb: $(B)/.stamp/6_cts
@@ -167,7 +170,7 @@ $(B)/.stamp/8_final: $(B)/7_route.odb FORCE
 $(B)/8_final.odb: $(B)/.stamp/8_final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/8_final.log
 
-$(B)/8_final.def $(B)/8_final.v: $(B)/8_final.odb
+$(B)/8_final.def $(B)/8_final.v $(B)/8_final_slow.spef $(B)/8_final_typ.spef $(B)/8_final_fast.spef: $(B)/8_final.odb
 
 # ECO
 # A level whose routed database keeps misses gets a scripted ECO on it (ECO_HOLD_MARGIN in the
@@ -176,14 +179,6 @@ ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_LOAD_SHARE
 export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_LOAD_SHARE ECO_LOAD_BUFFER ANTENNA_MARGIN
 FINAL := $(if $(ECO_HOLD_MARGIN),9_eco,8_final)
 
-$(B)/.stamp/8_corners: $(B)/8_final.odb FORCE
-	@$(STAMP) $@ flow/corners.tcl $(COMMON) $(B)/8_final.odb
-
-$(B)/8_final_slow.spef: $(B)/.stamp/8_corners
-	$(OPENROAD) flow/corners.tcl 2>&1 | tee $(B)/logs/8_corners.log
-
-$(B)/8_final_fast.spef: $(B)/8_final_slow.spef
-
 $(B)/.stamp/9_eco: $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef FORCE
 	@$(STAMP) $@ flow/eco.tcl $(COMMON) $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef \
 	  $(call VARS,$(ECO_SETTINGS))
@@ -191,7 +186,7 @@ $(B)/.stamp/9_eco: $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spe
 $(B)/9_eco.odb: $(B)/.stamp/9_eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco.log
 
-$(B)/9_eco.def $(B)/9_eco.v $(B)/9_eco.spef: $(B)/9_eco.odb
+$(B)/9_eco.def $(B)/9_eco.v $(B)/9_eco_slow.spef $(B)/9_eco_typ.spef $(B)/9_eco_fast.spef: $(B)/9_eco.odb
 
 eco: $(B)/9_eco.odb
 
@@ -220,9 +215,7 @@ gds: $(B)/$(FINAL).gds
 # from the placed tile.
 VIEW_SOURCE ?= 8_final.odb
 export VIEW_SOURCE
-VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(B)/8_final.spef)
-
-$(B)/8_final.spef: $(B)/8_final.odb
+VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(foreach c,slow typ fast,$(B)/8_final_$(c).spef))
 
 $(B)/.stamp/views: $(VIEW_INPUTS) FORCE
 	@$(STAMP) $@ flow/views.tcl flow/common.tcl $(SDC_FUNC) $(VIEW_INPUTS) --var VIEW_SOURCE=$(VIEW_SOURCE)
@@ -248,7 +241,7 @@ check: $(B)/$(CHECK_DB)
 	openroad -python -no_splash -exit flow/check_floorplan.py $(B)/$(CHECK_DB) 2>&1 | tee $(B)/reports/check_$(basename $(CHECK_DB)).txt
 
 EARLY_INPUT_alcor_tile := 4_place.odb
-EARLY_INPUT_alcor_suf := 1_synth.v
+EARLY_INPUT_alcor_suf := 4_place.odb
 early: $(B)/$(EARLY_INPUT_$(LEVEL))
 	signoff run signoff/$(LEVEL).toml --early $(B)/$(EARLY_INPUT_$(LEVEL)) -j $(THREADS)
 
@@ -256,6 +249,9 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 # What sign-off leaves to the project: scan shift through every chain, a four-state reset run,
 # timing flat across both levels, the hierarchy's IR drop and current density, and the routed
 # utilization, channels and outline. Flat timing and IR read both levels' sign-off outputs.
+# The top's GDS also gets the kit's antenna deck with diodes credited only on the layer that
+# joins them, because sign-off reads the tiles as abstracts without antenna figures and misses
+# the nets that cross a tile's edge.
 scan_shift:
 	python3 checks/scan_shift.py $(LEVEL) --netlist $(B)/$(FINAL).v --work build/checks/scan_$(LEVEL)
 
@@ -273,8 +269,77 @@ ir_total:
 	openroad -python -no_splash -exit checks/ir_total.py alcor_tile=build/signoff/alcor_tile \
 	  --top alcor_suf=build/signoff/alcor_suf
 
+strict_antenna:
+	python3 checks/strict_antenna.py build/alcor_suf/9_eco.gds alcor_suf --threads $(THREADS) \
+	  --work build/checks/strict_antenna
+
 selftest:
 	bash checks/selftest.sh
+
+# UNIT TESTS
+# The register file's compute side with the tower input, the sequencer and the kernel table, driven
+# cycle by cycle where the top bench can't place an access from the ports. UNIT_RTL builds them on
+# another copy of the RTL, such as one with an ECO patch applied.
+UNIT_RTL ?= rtl
+UNIT_TESTS := frame_errors_clear kernel_write_beat0 ctrl_write_beat0 counter_limits
+UNIT_FILES := $(addprefix $(UNIT_RTL)/,alcor_pkg.sv tower_in.sv sequencer.sv kernel_sram.sv kernel_table.sv regs_compute.sv) \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v tb/units/register_units_tb.sv
+
+unit_tests:
+	rm -rf build/units/obj && mkdir -p build/units
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --top-module register_units_tb --Mdir build/units/obj -o units -j 2 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(UNIT_FILES) > build/units/build.log 2>&1 \
+	  || { tail -n 20 build/units/build.log; exit 1; }
+	failed=""; for test in $(UNIT_TESTS); do \
+	  if ! build/units/obj/units +test=$$test > build/units/$$test.log 2>&1 || \
+	     ! grep -q "^UNIT PASS $$test$$" build/units/$$test.log; then failed="$$failed $$test"; fi; \
+	  grep "^UNIT " build/units/$$test.log || true; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi; \
+	echo "unit tests: $(words $(UNIT_TESTS)) of $(words $(UNIT_TESTS)) passed"
+
+# Equivalence of the tower input's surviving mutants, proved on a miter of the two copies.
+mutant_equivalence:
+	python3 tb/formal/mutant_equivalence.py
+
+# HAND-OFF
+# The views of the signed-off top for the chip: the GDS that sign-off's DRC and LVS passed, the
+# abstract, a timing view a corner, both levels' netlists and SPEF by corner, and the boundary
+# constraints by mode. HANDOFF_SOURCE holds both levels' routed builds. Every run writes the
+# whole set again, in about two minutes.
+HANDOFF_SOURCE ?= build
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP := $(HANDOFF_SOURCE)/alcor_suf/9_eco
+HANDOFF_TILE := $(HANDOFF_SOURCE)/alcor_tile/8_final
+HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR)
+
+handoff:
+	cd $(HANDOFF_DIR) 2>/dev/null && rm -rf gds lef lib verilog spef sdc logs reports work MANIFEST || true
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib verilog spef sdc logs reports work)
+	for stage in $(HANDOFF_TILE) $(HANDOFF_TOP); do \
+	  level=$$(basename $$(dirname $$stage)); \
+	  $(HANDOFF_ENV) HANDOFF_LEVEL=$$level HANDOFF_DB=$$stage.odb $(OPENROAD) flow/handoff_parasitics.tcl \
+	    2>&1 | tee $(HANDOFF_DIR)/logs/parasitics_$$level.log; \
+	  $(HANDOFF_ENV) HANDOFF_LEVEL=$$level HANDOFF_DB=$$stage.odb HANDOFF_ABSTRACT=alcor_suf HANDOFF_SUPPLY_LAYER=TopMetal1 \
+	    $(OPENROAD_PYTHON) flow/handoff_layout.py 2>&1 | tee $(HANDOFF_DIR)/logs/layout_$$level.log; \
+	done
+	python3 flow/handoff.py spef $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_DIR)/logs/spef.log
+	for corner in slow typ fast; do \
+	  for step in slews views; do \
+	    $(HANDOFF_ENV) CORNER=$$corner HANDOFF_STEP=$$step sta -no_splash -exit -threads $(THREADS) flow/handoff_views.tcl \
+	      2>&1 | tee $(HANDOFF_DIR)/logs/$${step}_$$corner.log; \
+	  done; \
+	done
+	cp $(HANDOFF_TOP).gds $(HANDOFF_DIR)/gds/alcor_suf.gds
+	python3 flow/handoff.py finish $(HANDOFF_DIR) $(HANDOFF_TOP).odb $(HANDOFF_TOP).gds $(HANDOFF_TILE).odb \
+	  $(HANDOFF_TILE).gds 2>&1 | tee $(HANDOFF_DIR)/logs/finish.log
+
+# The views against the interface note, sign-off's layout and flat timing of the netlists.
+handoff_check:
+	python3 checks/handoff_check.py --views $(HANDOFF_DIR) --signoff build/signoff --threads $(THREADS) \
+	  --work build/checks/handoff
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks.
@@ -294,6 +359,9 @@ signoff:
 	-$(MAKE) ir_total || echo ir >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check || echo tile_routed >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_suf CHECK_DB=9_eco.odb check || echo top_routed >> build/signoff.status
+	-$(MAKE) strict_antenna || echo strict_antenna >> build/signoff.status
+	-$(MAKE) handoff || echo handoff >> build/signoff.status
+	-$(MAKE) handoff_check || echo handoff_check >> build/signoff.status
 	-$(MAKE) selftest || echo selftest >> build/signoff.status
 	@if [ -s build/signoff.status ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 	@echo "make signoff: every step passed"

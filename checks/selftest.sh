@@ -19,6 +19,17 @@ expect_fail() {
   fi
 }
 
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "selftest $name: passes as it must"
+  else
+    echo "selftest $name: the check failed on a good input ($(grep -m1 -E 'FAIL|error' "$work/$name.log" | cut -c1-100))"
+    failures=$((failures + 1))
+  fi
+}
+
 # SCAN SHIFT
 expect_fail scan_swap python3 checks/scan_shift.py alcor_tile --fault swap --work "$work/scan"
 expect_fail scan_short python3 checks/scan_shift.py alcor_tile --fault short --work "$work/scan"
@@ -58,5 +69,59 @@ PY
 openroad -python -no_splash -exit "$work/crowd.py" > "$work/crowd.log" 2>&1
 expect_fail utilization openroad -python -no_splash -exit flow/check_floorplan.py "$work/crowded.odb"
 
-echo "selftest: $failures checks passed on a bad input"
+# STRICT ANTENNA
+# One gate with a contact, on 30 um2 of Metal1 and as much Metal2. Without a diode, and with the
+# diffusion joined only on Metal2, it must fail (the kit's own deck passes the second). With the
+# diffusion on Metal1 it must pass.
+mkdir -p "$work/antenna"
+cat > "$work/antenna/cases.py" <<'PY'
+import sys
+import klayout.db as db
+
+ACTIV, GATPOLY, CONT, METAL1, VIA1, METAL2 = 1, 5, 6, 8, 19, 10
+
+
+def write(name, diode_x, diode_metal):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("case")
+
+    def box(layer, x1, y1, x2, y2):
+        cell.shapes(layout.layer(layer, 0)).insert(db.DBox(x1, y1, x2, y2))
+
+    box(ACTIV, 0, 0, 1.0, 0.5)
+    box(GATPOLY, 0.435, -0.2, 0.565, 0.7)
+    box(GATPOLY, 0.35, 0.7, 0.65, 1.0)
+    box(CONT, 0.42, 0.77, 0.58, 0.93)
+    box(METAL1, 0.35, 0.7, 100, 1.0)
+    box(VIA1, 99.7, 0.755, 99.89, 0.945)
+    box(METAL2, 0.35, 0.7, 100, 1.0)
+
+    if diode_x is not None:
+        box(ACTIV, diode_x, 0.55, diode_x + 0.6, 1.15)
+        box(CONT, diode_x + 0.22, 0.77, diode_x + 0.38, 0.93)
+    if diode_metal == 2:
+        box(METAL1, diode_x - 0.1, 0.7, diode_x + 0.7, 1.0)
+        box(VIA1, diode_x - 0.05, 0.755, diode_x + 0.14, 0.945)
+        box(METAL2, 99.0, 0.7, diode_x + 0.7, 1.0)
+    layout.write(f"{sys.argv[1]}/{name}.gds")
+
+
+write("unprotected", None, None)
+write("late_diode", 104.0, 2)
+write("protected", 50.0, 1)
+PY
+if "${PYTHON_EXE:-python3}" "$work/antenna/cases.py" "$work/antenna" > "$work/antenna/cases.log" 2>&1; then
+  for name in unprotected late_diode; do
+    expect_fail antenna_$name python3 checks/strict_antenna.py "$work/antenna/$name.gds" case --threads 1 \
+      --work "$work/antenna/$name"
+  done
+  expect_pass antenna_protected python3 checks/strict_antenna.py "$work/antenna/protected.gds" case --threads 1 \
+    --work "$work/antenna/protected"
+else
+  echo "selftest antenna: the test layouts were not written (see $work/antenna/cases.log)"
+  failures=$((failures + 1))
+fi
+
+echo "selftest: $failures checks gave the wrong verdict"
 exit $((failures > 0))

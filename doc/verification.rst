@@ -45,7 +45,7 @@ The bench instantiates ``alcor_suf`` with its four tiles as they stand, so it al
    * - test=frames
      - ``tlast`` early at several beats, beat 26 without ``tlast`` and the discard through the next ``tlast``, pauses at every beat, FRAME_ERRORS and EVENTS
    * - test=registers
-     - register map and reset values, ``wstrb``, SLVERR cases, a write and a read pending together, kernel reads and writes in mid-traffic with results still bit-exact and written once, kernel accesses during the last sweep, a kernel write to the set of a frame paused after beat 10
+     - register map and reset values, ``wstrb``, SLVERR cases (unmapped offsets, and unaligned offsets such as 0x006 inside mapped registers), a write and a read pending together, kernel reads and writes in mid-traffic with results still bit-exact and written once, kernel accesses during the last sweep, a kernel write to the set of a frame paused after beat 10
    * - test=ksets
      - events using all four sets and several RING_BASE values, writes to free sets accepted while running and used by later events, writes to sets in use refused with the table unchanged
    * - test=reset_compute
@@ -61,18 +61,46 @@ The bench instantiates ``alcor_suf`` with its four tiles as they stand, so it al
 
 Only test=latency prints ``latency_cycles``, since the other runs create contention on purpose. Sign-off takes the two figures as ``bench_cycles_per_event`` (at most 64) and ``bench_max_latency_cycles`` (at most 280).
 
+Unit tests
+----------
+
+Some cases of the interface note hang on one chosen cycle, and the register crossing's delay varies by a cycle, so the bench can't place them from the ports. ``tb/units/register_units_tb.sv`` places them at the units that decide them. It wires ``tower_in``, ``sequencer``, ``kernel_table`` (with the kit's SRAM model) and ``regs_compute`` as ``alcor_suf`` does, and drives the compute side of the register crossing directly, so that an access is decided in a chosen cycle. The window and the tiles are left out, so no event is admitted and an accepted event holds its set. A monitor checks that each coincidence really fell in the cycle that the test names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Expected outcome
+   * - test=frame_errors_clear
+     - a FRAME_ERRORS clearing write decided one cycle before, in, and one cycle after the cycle in which a dropped frame reaches the counter
+     - FRAME_ERRORS reads 1, 1 and 0
+   * - test=kernel_write_beat0
+     - a KACCESS write to set 1 decided one cycle before, in, and one cycle after the cycle in which beat 0 of a set-1 event is accepted, and a write to set 2 in that cycle
+     - OKAY with the word written, SLVERR and SLVERR with the table unchanged, OKAY for set 2. The dropped frames release set 1.
+   * - test=ctrl_write_beat0
+     - a CTRL write of a new KSET decided one cycle before, in, and one cycle after the cycle of beat 0
+     - the event takes the new, the old and the old KSET (STATUS sets in use, and the kernel write guard of that set)
+   * - test=counter_limits
+     - FRAME_ERRORS loaded with 0xFFFD and EVENTS with 0xFFFFFFFE in mid-cycle, then counted on by dropped and accepted frames
+     - FRAME_ERRORS stops at 0xFFFF and a clear together with a drop then reads 1. EVENTS reads 0xFFFFFFFF, 0 and 1.
+
+``make unit_tests`` builds the bench in Verilator and runs the four tests, in 12 s on two cores (the build takes 9 s of that). Each prints ``UNIT PASS`` or ``UNIT FAIL`` with its name and exits non-zero on a failure, and the target fails if any test fails or prints no ``UNIT PASS``. CI runs it. ``UNIT_RTL`` points the target at another copy of the RTL. Each test was seen to fail on a copy with its rule broken: a clear that wins over the drop, a kernel set guard without the beat-0 term, a KSET forwarded from the CTRL write to the same cycle's beat 0, and a FRAME_ERRORS that wraps or an EVENTS that saturates. The unaligned offsets of test=registers were seen to fail on a copy of ``regs_compute`` that decodes only address bits [11:2].
+
+``make mutant_equivalence`` proves the two surviving ``tower_in`` mutants equivalent (run record Mutants on the first passing bench).
+
 Gaps
 ----
 
-These cases of the interface note are not reached by any run yet:
+The unit tests now reach the cases that the bench could not. What is still not reached:
 
-- a FRAME_ERRORS clearing write in the same cycle as a dropped frame, and a kernel write or a CTRL write decided in the cycle in which beat 0 of an event is accepted. The crossing's delay varies by a cycle, so the bench can't place the access in one chosen cycle from the ports.
-- FRAME_ERRORS saturating at 0xFFFF and EVENTS wrapping, which need 65,535 dropped frames and 2^32 events.
-- unaligned register offsets (0x006, for example), which a run could reach and doesn't yet.
+- The beat-0 and FRAME_ERRORS coincidences are reached at the units, behind the crossing. No run places them from the ports, so the fabric side and the synchronizers take no part in them. That part of the path is the same for every access, and every access of the bench's register runs goes through it.
+- The counter limits are reached by loading the counters near their ends, not by 65,535 dropped frames or 2^32 events. Only the top end of each counter and the wrap of EVENTS are seen, and the carries in between are not.
+- The unit tests are not part of sign-off's bench, so sign-off's coverage and mutant checks don't count them.
 
 Each scan chain ends on a flop with a working reset, so ``scan_out`` is known after reset on the final netlists as well.
 
-The RTL's own scratch tests reached the beat-0 coincidence of the kernel-set guard, but those tests are not part of the repository.
+After the unaligned offsets were added, ``signoff run signoff/alcor_suf.toml --only bench -j 2`` passed all twelve runs, and the eleven other runs printed exactly what they printed before. The twelve runs took 38.9 s together, against the 40 s limit, and 34.9 s in the same command just before the change. test=registers grew from 157 us to 160 us of simulated time, so most of that difference is load on the machine, and the margin to the limit is small.
 
 
 Sign-off

@@ -12,7 +12,8 @@ ABC_LOAD := 6.0
 
 # FLOORPLAN
 UTILIZATION := 0.52
-# The growth measured on the first routed tile (24.8%), with a point of margin.
+# The routed top grew 27.5% from its synthesized cells with scan flops (199,831 to 254,702 um2),
+# about 2 points of it in buffers and diodes at tied tile inputs that are no longer placed.
 GROWTH := 0.26
 CORE_MARGIN := $(TOP_MARGIN)
 MACRO_HALO := 12.48 7.56
@@ -50,16 +51,17 @@ HOLD_MARGIN := 0.08
 # limit at typical with sg13g2_buf_4.
 SRAM_BUFFER := sg13g2_buf_2
 SRAM_BUFFER_DISTANCE := 60
-# Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.48 ns at
-# slow, with the top's registers within 0.15 ns of the latest and its port registers within
-# 0.10 ns, so that all of them land in the port registers' window of 4.3 to 4.6 ns. With
-# 0.15 ns for both, routing spread the port registers by 0.22 ns and 20 of the result stream's
-# came in under 4.3 ns.
+# Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.42 ns at
+# slow, with the top's registers within 0.12 ns of the latest and its port registers within
+# 0.10 ns. On the routed top the latest register came 0.20 ns after the mean and the latest
+# port register 0.10 ns, and the lowest port register 0.09 ns before it, so 4.42 ns keeps
+# both in the port registers' window of 4.3 to 4.6 ns. With 0.15 ns for both, routing spread
+# the port registers by 0.22 ns and 20 of the result stream's came in under 4.3 ns.
 CLOCK_PORTS := clk clk axil_clk axil_clk
-CLOCK_TARGET := 4.48
+CLOCK_TARGET := 4.42
 CLOCK_DELAY_BUFFER := sg13g2_buf_2
 CLOCK_BRANCH_BUFFER := sg13g2_buf_8
-CLOCK_REGISTER_SPREAD := 0.15
+CLOCK_REGISTER_SPREAD := 0.12
 CLOCK_PORT_REGISTER_SPREAD := 0.10
 CLOCK_BRANCH_SPACING := 200
 # Legalizing the delay stages added about 0.1 ns on the first tree, so the chains are first
@@ -78,7 +80,7 @@ DRT_END_ITERATION := 64
 # A setup margin of 0.05 ns left a tower input 0.03 ns short at sign-off.
 ECO_HOLD_MARGIN := 0.05
 ECO_SETUP_MARGIN := 0.10
-# Midway in the window that the flat arrivals, 0.33 ns apart, leave for the port registers.
-ECO_CLOCK_TARGET := 4.43
+# The tree stage's own target: a stage comes out only where routing left the mean later.
+ECO_CLOCK_TARGET := 4.42
 ECO_LOAD_SHARE := 0.90
 ECO_LOAD_BUFFER := sg13g2_buf_8

@@ -11,9 +11,9 @@ ABC_LOAD := 6.0
 
 # FLOORPLAN
 UTILIZATION := 0.52
-# The first routed tile grew 24.8% from the synthesized area with scan flops (233,383 to
-# 291,305 um2) and landed at 54.3% on an outline sized for 18%; 26% takes it to about 52%.
-GROWTH := 0.26
+# The tile grew 20.3% from the synthesized area with scan flops (233,383 to 280,700 um2) once
+# repair timed the corners' capacitance factors; 20% rounds up by rows to 51.9%.
+GROWTH := 0.20
 CORE_MARGIN := 4.8 3.78
 MACRO_HALO := 4.8 7.56
 PIN_PITCH_TRACKS := 3
@@ -45,12 +45,11 @@ CTS_CLUSTER_DIAMETER := 40
 CTS_BUFFER_DISTANCE := 100
 ELECTRICAL_MARGIN := 20
 CAP_MARGIN := 20
-# Sign-off reads the routed tile about 0.3 ns worse than the flow's own extraction, and the
-# tile has no ECO: at 0.05 ns one L3 to L4 path missed by 0.005 ns at sign-off.
-SETUP_MARGIN := 0.25
-# At 0.04 the routed tile kept +0.013 ns of hold at fast on its south input registers, which
-# leaves nothing for flat timing at the top.
-HOLD_MARGIN := 0.08
+# With the corners' capacitance factors, the placement estimate reads the routed tile's setup
+# 0.13 ns worse than extraction, which covers routing, and hold at fast 0.07 ns better. The
+# tile has no ECO, and flat hold reads a few ps worse than the tile alone.
+SETUP_MARGIN := 0.0
+HOLD_MARGIN := 0.10
 SRAM_BUFFER := sg13g2_buf_4
 SRAM_BUFFER_DISTANCE := 60
 CLOCK_PORTS :=

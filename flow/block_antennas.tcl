@@ -1,6 +1,5 @@
-# The tile's abstract carries no antenna values, so a net that crosses its edge can break the
-# antenna rule in the GDS while check_antennas passes. Each tile input gets a diode beside its
-# pin, and each gate that a tile output drives gets one beside its input.
+# The tile's abstract carries no antenna values, so each gate that a tile output drives gets a
+# diode beside its input. The tile's inputs carry their own diodes.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
@@ -12,33 +11,25 @@ proc place_diode {net x y} {
   incr ::count
 }
 
+# GATES DRIVEN BY TILES
 foreach tile [[ord::get_db_block] getInsts] {
   if {[[$tile getMaster] getName] ni $::env(BLOCKS)} {
     continue
   }
-  set box [$tile getBBox]
   foreach iterm [$tile getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm getIoType] ne "OUTPUT"} {
       continue
     }
-    if {[$iterm getIoType] eq "INPUT"} {
-      # Beside the pin, just outside the tile's edge.
-      lassign [$iterm getAvgXY] found x y
-      set x [expr {min(max($x, [$box xMin] - 5 * $dbu), [$box xMax] + 3 * $dbu)}]
-      set y [expr {$y <= [$box yMin] + $dbu ? [$box yMin] - 6 * $dbu : $y}]
-      place_diode $net $x $y
-    } elseif {[$iterm getIoType] eq "OUTPUT"} {
-      foreach load [$net getITerms] {
-        if {[$load getIoType] eq "INPUT" && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [$load getAvgXY] found x y
-          place_diode $net $x $y
-        }
+    foreach load [$net getITerms] {
+      if {[$load getIoType] eq "INPUT" && ![[[$load getInst] getMaster] isBlock]} {
+        lassign [$load getAvgXY] found x y
+        place_diode $net $x $y
       }
     }
   }
 }
-utl::info FLW 50 "$count antenna diodes at the tiles' pins"
+utl::info FLW 50 "$count antenna diodes at gates driven by tiles"
 global_connect
 detailed_placement
 check_placement -verbose

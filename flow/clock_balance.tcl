@@ -258,13 +258,25 @@ proc pad_early_leaves {clock} {
     set count [expr {$step > 0.0 ? max(1, int(round($gap / $step))) : 1}]
     # Where the leaf's buffer drives only these registers, the stages go ahead of it, so that
     # it keeps driving the leaf: a small delay stage on a 250 um leaf broke the clock slew limit.
+    # Otherwise they stand beside the registers, so that the leaf buffer drives the long wire:
+    # a chain beside the leaf buffer left a sg13g2_buf_2 driving 324 um to one register, at
+    # 158.6 ps of clock slew at typical.
     set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
     set driver [[[lindex $loads 0] getNet] getFirstOutput]
     if {$driver ne "NULL" && [llength [net_loads [[lindex $loads 0] getNet]]] == [llength $loads] &&
         [[$driver getInst] findITerm A] ne "NULL"} {
       set loads [list [[$driver getInst] findITerm A]]
+      set origin [chain_origin $loads]
+    } else {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set origin [list [expr {[um $sum_x] / [llength $loads] + 5.0}] [expr {[um $sum_y] / [llength $loads]}]]
     }
-    set origin [chain_origin $loads]
     for {set stage 0} {$stage < $count} {incr stage} {
       set loads [list [insert_stage $loads $origin $stage]]
     }

@@ -82,8 +82,49 @@ proc load_design {odb} {
   read_db $::env(BUILD)/$odb
   read_libraries
   read_constraints $::env(SDC_FUNC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
   set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
+}
+
+# PARASITICS BY CORNER
+# The kit's extraction rules and the platform's wire estimates are nominal. Sign-off times
+# the slow corner on their capacitance times 1.12 and the fast one times 0.88, so estimates
+# and extraction here take the same factors: with nominal capacitance the flow read the
+# routed tile's setup 0.29 ns better than sign-off.
+set ::rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc set_corner_rc {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set settings [read [set file [open $::env(PLATFORM_DIR)/setRC.tcl]]]
+  close $file
+  foreach corner {slow fast} {
+    set scale [dict get $::rc_scale $corner]
+    set count 0
+    foreach line [split $settings \n] {
+      if {[regexp {^\s*(set_(layer|wire)_rc\s.*)-capacitance\s+(\S+)(.*)$} $line -> head - capacitance tail]} {
+        {*}$head -capacitance [expr {$capacitance * $scale}] {*}$tail -corner $corner
+        incr count
+      }
+    }
+    if {$count == 0} {
+      utl::error FLW 70 "no wire capacitance found in the platform's RC settings"
+    }
+  }
+}
+
+# Extracted once, then written for each corner with its capacitance factor.
+proc write_corner_parasitics {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set applied 1.0
+  foreach corner {slow typ fast} {
+    set factor [expr {[dict get $::rc_scale $corner] / $applied}]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set applied [dict get $::rc_scale $corner]
+    write_spef ${stem}_$corner.spef
+  }
+  read_spef -corner slow ${stem}_slow.spef
+  read_spef -corner fast ${stem}_fast.spef
 }
 
 # Worst slack, total negative slack and failing endpoints of setup or hold at one corner.

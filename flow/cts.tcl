@@ -4,6 +4,9 @@ load_design 5_scan.odb
 release_scan_enable
 set_dont_use $::env(DONT_USE_CELLS)
 
+# DIODES AT THE INPUT PINS
+source flow/port_diodes.tcl
+
 # MACRO CLOCK PINS
 if {$::env(CLOCK_PORTS) ne ""} {
   source flow/clock_balance.tcl
@@ -54,11 +57,12 @@ repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARG
 # The SRAM's inputs allow 0.595 ns of slew, and routing along its crowded pin edge made their
 # nets up to half again as slow as estimated. Each input whose driver stands farther away
 # than SRAM_BUFFER_DISTANCE gets a buffer beside the pin, ahead of timing repair,
-# which then counts it.
+# which then counts it. Only the level's own SRAMs are meant: a buffer at a tied tile input
+# took that pin's antenna diode with it into the logic band, 560 um from the pin.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set count 0
 foreach sram [[ord::get_db_block] getInsts] {
-  if {![[$sram getMaster] isBlock]} {
+  if {[[$sram getMaster] getName] ni $::env(SRAMS)} {
     continue
   }
   foreach iterm [$sram getITerms] {

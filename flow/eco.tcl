@@ -7,8 +7,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# Extracted in a session of their own, since extraction drops the router's patches from the
-# wires that the incremental routing starts from.
+# Extracted by the final stage after it wrote its database, since extraction drops the
+# router's patches from the wires that the incremental routing starts from.
 read_spef -corner slow $build/8_final_slow.spef
 read_spef -corner fast $build/8_final_fast.spef
 set report [open $build/reports/9_eco.txt w]
@@ -272,10 +272,7 @@ write_def $build/9_eco.def
 write_verilog -remove_cells $::env(FILL_CELLS) $build/9_eco.v
 
 # PARASITICS AND REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/9_eco.spef
-read_spef $build/9_eco.spef
+write_corner_parasitics $build/9_eco
 puts $report "\nafter the ECO"
 puts $report "[report_timing_summary slow]"
 puts $report "[report_timing_summary slow hold]"

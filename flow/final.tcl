@@ -18,10 +18,7 @@ write_def $build/8_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $build/8_final.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/8_final.spef
-read_spef $build/8_final.spef
+write_corner_parasitics $build/8_final
 
 # REPORTS
 # Functional mode, scan enable held low as sign-off holds it.

@@ -6,7 +6,7 @@ release_scan_enable
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# TILE PINS
+# DIODES AT THE TILES
 if {$::env(BLOCKS) ne ""} {
   source flow/block_antennas.tcl
 }

@@ -11,7 +11,7 @@ foreach lib [concat $::env(STD_LIB_$corner_name) $::env(MACRO_LIBS_$corner_name)
 # A routed tile is timed on its extracted parasitics with its built tree, and these are read
 # ahead of the constraints, whose port budgets count from the tree's mean arrival. A placed
 # tile is timed on estimates with an ideal clock.
-set spef $build/[file rootname $::env(VIEW_SOURCE)].spef
+set spef $build/[file rootname $::env(VIEW_SOURCE)]_$corner.spef
 set ::clock_tree_built [file exists $spef]
 if {$::clock_tree_built} {
   read_spef $spef

@@ -23,15 +23,35 @@ Mutants on the first passing bench
      - Equivalent. The same value reaches the same entry one stall cycle early, 11 cycles before its first read.
    * - 98
      - ``tower_in``: bit 2 of the next beat index inverted in the ``tlast`` branch
-     - Equivalent. An exhaustive search over any ``tvalid`` and ``tlast`` sequence reached 28 state pairs with no difference at the ports.
+     - Equivalent, proved by ``make mutant_equivalence`` with no constraint on the inputs. The beat index then runs 0, 5, 2, 7, ... and first reaches 26 on the 27th beat, as the true count does, and the index is read only by the compare with 26.
    * - 101
      - tile 1: ``east_out_valid`` not reset
      - Equivalent. The stale flag writes one west halo entry of tile 2 about 3 cycles after the release. The west halo is not read in sweep 1 and is rewritten before its first read.
    * - 112
      - ``tower_in``: the open-frame term of ``ready`` stuck at 0
-     - Equivalent. The store never holds 16 events while a frame is open or being discarded. An exhaustive search reached 450 state pairs with no difference.
+     - Equivalent, proved by ``make mutant_equivalence`` under the seed store's environment. The store never holds 16 events while a frame is open or being discarded.
 
-The exhaustive searches were scratch scripts over the two units' state, not part of the repository. After the new checks, ``--only bench,mutants`` caught 28 of 30 and 17 of 20, with survivors 0, 13, 98, 101 and 112. The twelve runs took 33.2 s together in that run, against the 40 s limit, and passed again with seeds 2 to 6.
+``make mutant_equivalence`` (``tb/formal/mutant_equivalence.py``) writes a copy of ``tower_in`` with the one-line change below and proves with SymbiYosys (``abc pdr``, unbounded) that a miter of the two copies (``tb/formal/tower_in_miter.sv``) gives the same value on every output in every cycle, from reset and with resets at any later cycle. The copies share every input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Line of ``tower_in``
+     - As changed
+     - Proof
+   * - 98
+     - ``beat_index <= beat_index + 5'd1;``
+     - ``beat_index <= (beat_index + 5'd1) ^ 5'd4;``
+     - PASS in 2.6 s, any inputs
+   * - 112
+     - ``ready <= receiving_next | discarding_next | (stored_next < 5'(STORE_EVENTS));``
+     - ``ready <= 1'b0 | (stored_next < 5'(STORE_EVENTS));``
+     - PASS in 24.3 s, with ``seed_free`` only while an event delivered by ``beat_event_end`` is not yet freed
+
+The proof of 112 assumes that environment. With ``seed_free`` free the store count can wrap below zero, and the proof then fails with a counterexample, so the equivalence of 112 holds only in the design. That ``seed_free`` never runs ahead of the delivered events rests on reasoning. It follows the last slot of an admitted event, and an event is admitted only after the window has written its seeds, which follows its last beat. The script was seen to fail on a mutant that is not equivalent, bit 1 instead of bit 2 of the next beat index (``--change``), with a counterexample at step 29, and on 112 without the environment. The figures are from one run of ``make mutant_equivalence`` on this machine. The other survivors, 0, 13 and 101 above and 26 and 96 at the tile's level, rest on the reasoning given for each.
+
+After the new checks, ``--only bench,mutants`` caught 28 of 30 and 17 of 20, with survivors 0, 13, 98, 101 and 112. The twelve runs took 33.2 s together in that run, against the 40 s limit, and passed again with seeds 2 to 6.
 
 At the tile's own level (``signoff run signoff/alcor_tile.toml --only lock,design,bench,mutants`` in CI at commit e0fd282) the bars passed with two survivors, both argued equivalent from the update order:
 

@@ -75,3 +75,7 @@ max = 64
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 280
+
+[[goal]]
+figure = "die_area_um2"
+max = 3730000

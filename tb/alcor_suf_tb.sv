@@ -1594,6 +1594,7 @@ module alcor_suf_tb;
     int read_response;
     logic [31:0] read_data;
     logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h030, 12'h400, 12'hFFC};
+    logic [11:0] unaligned [8] = '{12'h001, 12'h006, 12'h007, 12'h00E, 12'h012, 12'h021, 12'h026, 12'h02A};
     int waiting;
     int paused_id;
     logic [3:0] bad_strobes [4] = '{4'b0001, 4'b0010, 4'b1100, 4'b1101};
@@ -1616,6 +1617,18 @@ module alcor_suf_tb;
                        response_name(response), data));
       reg_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR, "unmapped offset");
     end
+
+    // unaligned offsets inside mapped registers are not in the map either
+    foreach (unaligned[i]) begin
+      axil_read(unaligned[i], data, response);
+      if (response != SLVERR || data !== 32'd0)
+        fail($sformatf("read of unaligned %03h answered %s with %08h, expected SLVERR with 0", unaligned[i],
+                       response_name(response), data));
+      reg_write(unaligned[i], 32'hFFFF_FFFF, 4'hF, SLVERR, "unaligned offset");
+    end
+    reg_check(ADDR_CTRL, 32'd0, "CTRL after writes to unmapped and unaligned offsets");
+    reg_check(ADDR_KWORD_LO, 32'd0, "KWORD_LO after writes to unmapped and unaligned offsets");
+    reg_check(ADDR_KWORD_HI, 32'd0, "KWORD_HI after writes to unmapped and unaligned offsets");
 
     // read-only registers ignore writes
     reg_write(ADDR_ID, 32'hFFFF_FFFF, 4'hF, OKAY, "ID write");

@@ -65,4 +65,4 @@ Each stage saves a database in `build/LEVEL/` and is redone only when the conten
 
 - `rtl/` the RTL, one module per file; `tb/` the testbench; `model/` the reference model and its tests; `tests/cases/` generated vectors.
 - `constraints/` SDC by level and mode; `flow/` synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO and views; `checks/` the own checks; `designs/` and `signoff/` the sign-off configuration, with the specification's limits in `signoff/*.limits.toml`.
-- `doc/` specification, interface, review, verification; `runs/` the run table and records.
+- `doc/` specification, interface, integration, review, verification; `runs/` the run table and records.
