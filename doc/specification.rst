@@ -321,31 +321,34 @@ We use full scan with 10 chains, and no chain mixes clock domains. Each tile has
 Floorplan
 ---------
 
-Areas are estimates for the synthesized netlist with scan flops, and the outline is sized from them with 18% growth for taps, clock tree and repair, so that the routed design lands at 52% utilization.
+The outline is sized from the routed areas at RTL freeze (run record Outline at the specification's utilization). The flow takes each level's synthesized cells with scan flops, adds the growth that the routed design showed for taps, clock tree, repair and diodes, adds the SRAMs, and sizes the core at 52%.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Standard cells at synthesis
+     - Cells with scan flops at synthesis
+     - Cells routed
      - SRAM
-     - Core at 52% with 18% growth
+     - Core at 52%
    * - ``alcor_tile``
-     - 17,000 cells, about 0.30 mm2
-     - 0.058 mm2
-     - (1.18 x 0.30 + 0.058) / 0.52 = 0.79 mm2
+     - 233,383 um2 (13,285 cells)
+     - 281,023 um2 (20.4% more)
+     - 57,521 um2
+     - (281,023 + 57,521) / 0.52 = 651,000 um2
    * - ``alcor_suf``, outside the tiles
-     - 11,000 cells, about 0.19 mm2
-     - 0.263 mm2
-     - (1.18 x 0.19 + 0.263) / 0.52 = 0.94 mm2
+     - 199,831 um2 (9,895 cells)
+     - 252,704 um2 (26.5% more)
+     - 263,383 um2
+     - (252,704 + 263,383) / 0.52 = 992,500 um2
 
 The register-file flops alone (1,536 at 63.5 um2) take 0.10 mm2 of the tile.
 
-The die then needs about 4 x 0.79 + 0.94 = 4.1 mm2. At 2.2:1 that is about 3,000 x 1,370 um. The seven SRAMs side by side are 3,682 um wide, so they cannot share one row. Each seed SRAM sits in its tile, and only the top's three (2,002 um) stand in a row along the die's south edge.
+The flow sizes the tile with a growth of 20% and the top with 26%. The tile's core comes out at 681.12 x 956.34 um (651,382 um2) and its die at 690.72 x 963.90 um, with margins of 4.8 um and 3.78 um. The top's core is four tiles and three 24.96 um channels wide, 2,837.76 um, and 1,288.98 um tall, and its margins are 10.56 um and 7.56 um. The die is 2,858.88 x 1,304.10 um (3.728 mm2, 2.19:1), within the goal of 3.73 mm2, and the band under the tiles is 325.1 um tall. The seven SRAMs side by side are 3,682 um wide, so they can't share one row. Each seed SRAM sits in its tile, and only the top's three (2,002 um) stand in a row along the die's south edge.
 
-The die width sets the tile width. Four tiles and three 25 um channels fit in 3,000 um at about 720 um each (2,955 um in all), and the tile height follows from its area, 0.79 mm2 / 720 um = about 1,100 um. Growth is thus taken in tile height and not in the die ratio, and the band under the tiles is about 1,370 - 1,100 = 270 um tall.
+The tile's width is chosen so that the die comes out at 2.2:1, and its height follows from its area. Growth is thus taken in tile height and not in the die ratio. The top's margin in x is wider than in y, so that global routing's last column of 7.2 um lies wholly in the strip between the outer tile and the die's edge.
 
-- Tiles abut in a row along the north edge, with 25 um plain channels between them (placement blockage, wires only).
+- Tiles abut in a row along the north edge, with 24.96 um plain channels between them (placement blockage, wires only).
 - In a tile, the seed SRAM sits along the south edge. The register file and update unit sit in the middle, at the height of the exchange pins.
 - The top band holds the tower pins, ``tower_in``, ``window`` and ``regs`` at the west end. The kernel SRAM sits under tile 1 with the sequencer above it. The result SRAMs sit at the east end with ``result_out`` above them.
 - Every SRAM is placed mirrored (MX), so that its pins, which the kit draws on the bottom edge, face north into the logic it serves.

@@ -136,5 +136,55 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 254,702
      - Second route of the top
+   * - alcor_tile
+     - 2833232
+     - route, sign-off PASS
+     - +0.461
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 281,040
+     - Outline at the specification's utilization (diodes at global routing)
+   * - alcor_suf
+     - 2833232
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 386 (Metal3)
+     - not routed
+     - 250,295
+     - Outline at the specification's utilization (margin 9.6 um)
+   * - alcor_suf
+     - 2833232
+     - ECO, sign-off FAIL (clock slew)
+     - +0.269
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 252,149
+     - Clock insertion at every sink (attempt 2)
+   * - alcor_tile
+     - 2833232
+     - route, sign-off PASS
+     - +0.555
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Antennas across the tile edge
+   * - alcor_suf
+     - 2833232
+     - ECO, sign-off PASS
+     - +0.227
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 252,704
+     - Clock insertion at every sink (attempt 3)
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

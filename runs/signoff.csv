@@ -1,30 +1,30 @@
 name,figure,value
 alcor_suf,bench_cycles_per_event,64
 alcor_suf,bench_latency_cycles,217
-alcor_suf,cell_area_um2,254702
-alcor_suf,core_area_um2,3.77172e+06
-alcor_suf,die_area_um2,3.84072e+06
+alcor_suf,cell_area_um2,252704
+alcor_suf,core_area_um2,3.65782e+06
+alcor_suf,die_area_um2,3.72827e+06
 alcor_suf,excepted_endpoints,2124
 alcor_suf,exceptions,16
-alcor_suf,hold_slack_ns,0.023832
+alcor_suf,hold_slack_ns,0.052032
 alcor_suf,max_delays_ns,47.5
 alcor_suf,period_ns,7.5
-alcor_suf,power_mw,45.6647
-alcor_suf,setup_slack_ns,0.113167
+alcor_suf,power_mw,45.9718
+alcor_suf,setup_slack_ns,0.226898
 alcor_suf,synth_cells,9895
 alcor_suf,timed_endpoints,11266
-alcor_suf,wire_length_um,1.19188e+06
+alcor_suf,wire_length_um,1.06966e+06
 alcor_tile,bench_cycles_per_event,64
 alcor_tile,bench_latency_cycles,217
-alcor_tile,cell_area_um2,277790
-alcor_tile,core_area_um2,678108
-alcor_tile,die_area_um2,692816
+alcor_tile,cell_area_um2,281023
+alcor_tile,core_area_um2,651382
+alcor_tile,die_area_um2,665785
 alcor_tile,excepted_endpoints,0
 alcor_tile,exceptions,2
-alcor_tile,hold_slack_ns,0.014474
+alcor_tile,hold_slack_ns,0.044163
 alcor_tile,period_ns,7.5
-alcor_tile,power_mw,7.18897
-alcor_tile,setup_slack_ns,0.282114
+alcor_tile,power_mw,7.27601
+alcor_tile,setup_slack_ns,0.55541
 alcor_tile,synth_cells,13285
 alcor_tile,timed_endpoints,9260
-alcor_tile,wire_length_um,810269
+alcor_tile,wire_length_um,814477
