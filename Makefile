@@ -308,12 +308,12 @@ mutant_equivalence:
 # The views of the signed-off top for the chip: the GDS that sign-off's DRC and LVS passed, the
 # abstract, a timing view a corner, both levels' netlists and SPEF by corner, and the boundary
 # constraints by mode. HANDOFF_SOURCE holds both levels' routed builds. Every run writes the
-# whole set again, in about two minutes.
+# whole set again, in about four minutes.
 HANDOFF_SOURCE ?= build
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP := $(HANDOFF_SOURCE)/alcor_suf/9_eco
 HANDOFF_TILE := $(HANDOFF_SOURCE)/alcor_tile/8_final
-HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 
 handoff:
 	cd $(HANDOFF_DIR) 2>/dev/null && rm -rf gds lef lib verilog spef sdc logs reports work MANIFEST || true
@@ -332,6 +332,7 @@ handoff:
 	      2>&1 | tee $(HANDOFF_DIR)/logs/$${step}_$$corner.log; \
 	  done; \
 	done
+	rm -rf $(HANDOFF_DIR)/work
 	cp $(HANDOFF_TOP).gds $(HANDOFF_DIR)/gds/alcor_suf.gds
 	python3 flow/handoff.py finish $(HANDOFF_DIR) $(HANDOFF_TOP).odb $(HANDOFF_TOP).gds $(HANDOFF_TILE).odb \
 	  $(HANDOFF_TILE).gds 2>&1 | tee $(HANDOFF_DIR)/logs/finish.log

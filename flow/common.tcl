@@ -112,15 +112,15 @@ proc set_corner_rc {} {
   }
 }
 
-# Extracted once, then written for each corner with its capacitance factor.
+# Extracted once, then written for each corner with its capacitance factor. Each adjust_rc
+# scales the extracted values, not what the last call left: chained factors wrote the typical
+# SPEF at 1/1.12 of nominal.
 proc write_corner_parasitics {stem} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set applied 1.0
   foreach corner {slow typ fast} {
-    set factor [expr {[dict get $::rc_scale $corner] / $applied}]
+    set factor [dict get $::rc_scale $corner]
     adjust_rc -cc_factor $factor -gndc_factor $factor
-    set applied [dict get $::rc_scale $corner]
     write_spef ${stem}_$corner.spef
   }
   read_spef -corner slow ${stem}_slow.spef

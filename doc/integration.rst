@@ -1,0 +1,346 @@
+Alcor-SUF integration
+=====================
+
+Alcor-SUF is delivered as one hard macro, ``alcor_suf``, in IHP SG13G2. It holds four ``alcor_tile`` instances along its north edge and the kernel and result SRAMs along its south edge, runs on a 7.5 ns compute clock and a 14.99 ns fabric clock, and takes one 1.2 V supply. These notes give what the chip needs to place, power, clock, constrain and test it. What the ports do is in the interface note (Alcor-SUF interface), and the design itself in the specification (Alcor-SUF specification).
+
+Unless a table names another source, every figure comes from the signed-off build of commit 2833232 (run records Outline at the specification's utilization and Clock insertion at every sink): both levels' sign-off runs (SIGNOFF PASS) and the project's own checks on their outputs. No clean-checkout ``make signoff`` of that flow has run yet. Positions come from the routed top's database of that build. Figures marked as estimates rest on a tile abstract.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 2,858.88 x 1,304.10 um (3.73 mm2), origin at the lower left corner
+   * - Core inside the outline
+     - 10.56 um from the west and east edges, 7.56 um from the south and north edges
+   * - Orientation
+     - R0 as drawn: tower stream west, result stream east, everything else south
+   * - Tiles
+     - four, 690.72 x 963.90 um each, abutted to the north edge of the core with 24.96 um channels
+   * - SRAMs at this level
+     - kernel table under tile 1, result stores 0 and 1 at the east end, all on the south edge of the core
+
+The macro is meant to stand R0. A flip keeps its TopMetal1 straps vertical, but moves the pins of the flipped edges to the opposite ones. A rotation by 90 degrees would turn the straps against TopMetal1's vertical direction and is not supported. We suggest a placement halo of 12.48 um on the west and east edges and 7.56 um on the south and north edges, the halo that the top keeps around its own tiles and SRAMs, which leaves the chip's router room to reach the edge pins.
+
+Signal pins are 0.2 x 1.0 um rectangles on the block's edge, at a pitch of three routing tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pin centres (um)
+   * - west
+     - ``s_tower_*``
+     - 67
+     - Metal3
+     - y = 128.52 to 211.68, pitch 1.26
+   * - east
+     - ``m_result_*``
+     - 35
+     - Metal3
+     - y = 148.68 to 191.52, pitch 1.26
+   * - south
+     - ``s_axil_*``, ``axil_clk``, ``axil_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 130
+     - Metal2
+     - x = 20.64 to 206.40, pitch 1.44
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     - Metal2
+     - x = 1,351.20 and 1,352.64
+   * - north
+     - none
+     -
+     -
+     -
+
+The top routes signals on Metal2 to Metal5 and a little on TopMetal1 (233 um of wire), and its grid uses Metal1, Metal5 and TopMetal1. The tiles route signals on Metal2 to Metal4 and carry their grid on Metal1, Metal4 and Metal5. The abstract blocks Metal1 to TopMetal1 over the whole outline. Nothing is drawn on TopMetal2 (sign-off's wire length on it is 0), so TopMetal2 over the whole block is left to the chip for its power straps and for signals.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDDARRAY!`` joins ``VDD`` inside, so the chip brings no separate array supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shapes
+     - Left edges (um)
+     - Extent (um)
+   * - ``VSS``
+     - 38 vertical TopMetal1 straps, 4.0 um wide
+     - x = 28.56 + 76k, k = 0 to 37, full height, and two short pieces in the band beside the SRAMs
+     - y = 7.34 to 1,315.66
+   * - ``VDD``
+     - 38 vertical TopMetal1 straps, 4.0 um wide
+     - x = 36.56 + 76k, k = 0 to 37, full height, and one short piece in the band beside the SRAMs
+     - y = 7.34 to 1,315.66
+
+The chip joins the straps with its own horizontal TopMetal2 straps across the block, with TopVia2 on every TopMetal1 strap of the same net that they cross. Sign-off's IR analysis held every TopMetal1 strap at the ideal supply over its whole length, so the drop along a strap between the chip's TopMetal2 straps is part of the chip's share, and the chip's strap pitch over the block must keep it there.
+
+The specification's static IR-drop limit is 3% per rail. The specification shares it between the tile and the top. At the chip, the chip's grid adds to both, so we give the chip 1.5% (18 mV of 1.2 V) up to the block's TopMetal1 pins and hold the block as a whole to the other 1.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - static IR drop of the top, from its pins
+     - 0.093% on VDD (1.121 mV), 0.079% on VSS (0.950 mV), estimate
+     - sign-off ir of ``alcor_suf``
+   * - static IR drop inside a tile, from its pins
+     - 0.075% on VDD (0.903 mV), 0.042% on VSS (0.499 mV)
+     - sign-off ir of ``alcor_tile``
+   * - drop of the hierarchy at the worst tile
+     - 0.087% (tile 3, VDD: 0.144 mV at the tile's pins plus 0.903 mV inside), estimate
+     - own IR script
+   * - current density, worst segment
+     - 25.38% of the technology LEF's average limit, on a Metal1 pin of the top's VSS rail
+     - own IR script
+   * - average power, sustained workload, typical corner (1.2 V, 25 C)
+     - 45.97 mW for the whole block, 7.28 mW per tile
+     - sign-off power, test=workload, mode ``func``
+   * - average power, slow corner
+     - not measured
+     -
+   * - average current per rail, typical
+     - about 38 mA (45.97 mW / 1.2 V)
+     - derived from the power figure
+   * - peak current
+     - not measured
+     -
+
+The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole. Sign-off measures power at the typical corner only. It takes the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out, and it counts each of the four tiles at the tile run's 7.19 mW. No dynamic IR drop or peak current was analysed. The block holds no decoupling cells, because the kit's decap cells break the Metal1 spacing rule beside some wires, so its rows carry plain filler cells only.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Sinks
+     - Insertion at slow, min / mean / max (ns)
+     - Insertion at fast, min / mean / max (ns)
+   * - ``clk``
+     - south, x = 1,351.20
+     - 7.5 ns
+     - 10,474 clock pins of flops and SRAMs (13 SRAM pins), tiles included
+     - 4.20 / 4.40 / 4.60 (port registers 4.22 / 4.37 / 4.52)
+     - 1.76 / 1.84 / 1.93 (port registers 1.76 / 1.83 / 1.89)
+   * - ``axil_clk``
+     - south, x = 173.28
+     - 14.99 ns
+     - 98 flops
+     - 4.49 / 4.50 / 4.51
+     - 1.87 / 1.88 / 1.88
+
+Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.403 ns at slow, against the specification's 0.7 ns. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
+
+The port budgets count from the mean clock arrival at the block's own registers, so the link and readout blocks on the ``clk`` root must take the clock at that mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at slow
+     - Mean arrival at fast
+     - Neighbours
+   * - ``clk``
+     - 4.34 ns
+     - 1.81 ns
+     - link deserializer (tower stream), readout (result stream)
+   * - ``axil_clk``
+     - 4.50 ns
+     - 1.88 ns
+     - AXI4-Lite manager of the slow-control fabric
+
+These are sign-off's mean arrivals at the top's registers, which flat timing gives to the same 0.01 ns. The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches about 0.26 ns later than the budgets assume, which is more than the worst flat setup slack from a port (+0.168 ns, from ``s_tower_tvalid``), so the chip must balance its neighbours to the mean above or time the ports on the delivered views.
+
+``axil_clk`` is asynchronous to ``clk``. Inside the block every path between them goes through the register crossing or a reset synchronizer and is bounded by ``set_max_delay 7.5`` in the delivered constraints. A chip that times the block flat must keep those bounds, because declaring the clocks asynchronous with a clock-group exception would cut them.
+
+Interfaces
+----------
+
+Each budget is the share of the period that the chip takes outside the block, counted from the mean clock arrival above. An input may arrive that long after the clock, and an output must be captured that long before the next one. The minimum is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Driver and load
+   * - tower stream
+     - ``s_tower_tdata[63:0]``, ``s_tower_tvalid``, ``s_tower_tlast`` in, ``s_tower_tready`` out
+     - ``clk``
+     - 3.75 ns in and out, of 7.5 ns
+     - 3.75 ns in and out, of 40 ns
+     - ``sg13g2_buf_4`` on inputs, 20 fF on ``s_tower_tready``
+   * - result stream
+     - ``m_result_tdata[31:0]``, ``m_result_tvalid``, ``m_result_tlast`` out, ``m_result_tready`` in
+     - ``clk``
+     - 3.4 ns in and out, of 7.5 ns
+     - 3.4 ns in and out, of 40 ns
+     - ``sg13g2_buf_4`` on the input, 20 fF on outputs
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``axil_clk``
+     - 6.0 ns in and out, of 14.99 ns
+     - 6.0 ns in and out, of 40 ns
+     - ``sg13g2_buf_4`` on inputs, 10 fF on outputs
+   * - scan chains 0 to 8
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``clk``
+     - 3.75 ns in and out
+     - 3.75 ns in and out, of 40 ns
+     - ``sg13g2_buf_4`` on inputs, 10 fF on outputs
+   * - scan chain 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``axil_clk``
+     - 7.5 ns in and out
+     - 7.5 ns in and out, of 40 ns
+     - ``sg13g2_buf_4`` on the input, 10 fF on the output
+   * - resets
+     - ``rst_n``, ``axil_rst_n``
+     - none
+     - asserted asynchronously, paths from the pin bounded at 7.5 ns
+     - paths from the pin bounded at 40 ns
+     - ``sg13g2_buf_4``
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - static
+     - both 0
+     - both 1
+     - ``sg13g2_buf_4``
+
+The clock ports were signed off with the same ``sg13g2_buf_4`` driving them, and the delivered constraints leave their driver to the chip's tree.
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in their own domain, so the chip may release them at any time. The interface note (Alcor-SUF interface, section Resets) gives their minimum low time and what each does. For the chip:
+
+- Either reset must stay low for 40 ``clk`` cycles and 20 ``axil_clk`` cycles (300 ns at the nominal periods), and both clocks must run during it. The note sets no order between the two resets.
+- ``rst_n`` alone drops every event, holds ``s_tower_tready`` and ``m_result_tvalid`` low until two ``clk`` cycles after the release, and ends an open result frame without its ``tlast``. The readout must therefore be reset with ``rst_n``. AXI4-Lite accesses meanwhile get SLVERR, and the kernel table keeps its contents.
+- ``axil_rst_n`` alone clears the fabric side of the register crossing and holds the AXI4-Lite outputs low until two ``axil_clk`` cycles after the release, while the compute side and both streams run on. An access in flight gets no response, so the fabric's manager should be reset with it.
+
+Test
+----
+
+The block is full scan with 10 chains. Every flop is on a chain, no chain mixes clocks, and each chain ends on a flop with a working reset, so ``scan_out`` is known after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Holds
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 1,065 each
+     - western half of tile 0, 1, 2, 3
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 1,064 each
+     - eastern half of tile 0, 1, 2, 3
+   * - 8
+     - ``clk``
+     - 1,985
+     - the top's compute flops
+   * - 9
+     - ``axil_clk``
+     - 98
+     - the top's fabric flops
+
+Lengths are those of the own scan shift script, which shifted a random sequence through all 10 chains at once on the final netlists and found each ``scan_out`` equal to its ``scan_in`` delayed by exactly the chain's length. Shift runs at 25 MHz (40 ns) on both clocks, so a load of the longest chain takes 1,985 cycles (79.4 us).
+
+- ``test_mode`` = 1 for the whole of scan test. It bypasses both reset synchronizers, so ``rst_n`` and ``axil_rst_n`` reach the registers straight from the pins and must be held inactive for a shift cycle on either side of a shift.
+- ``scan_en`` = 1 shifts every chain and opens every clock gate. Capture is done with ``scan_en`` = 0.
+- Both are constants in each timed mode, so no path from them is timed. The tester should change ``scan_en`` at least one shift period ahead of the next clock edge.
+
+Every SRAM stands behind a wrapper that ties its test and delay pins, so none of them reaches a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+     - Reason
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - the kit's data sheet requires it
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0
+     - the functional ports are selected, and the block holds no BIST controller
+   * - ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0
+     - unused while ``*_BIST_EN`` is 0, and tied so that they never float
+   * - ``A_BM``, ``B_BM``
+     - all 1
+     - every write writes the whole word
+
+The block does not provide:
+
+- memory BIST, or any access to the SRAMs' BIST ports. The kernel table can be written and read back over AXI4-Lite (KACCESS), the seed and result stores only through the streams. Scan reaches the registers at every SRAM's pins, not the arrays.
+- ATPG patterns or a fault coverage figure. No ATPG was run.
+- scan compression, boundary scan or an IDDQ mode.
+- an at-speed capture mode. Mode ``func`` times the data paths at 7.5 ns with ``test_mode`` = 0, and mode ``shift`` times the shift at 40 ns. A capture with ``test_mode`` = 1 has no mode of its own.
+- lockup latches, since no chain crosses clocks.
+
+Views
+-----
+
+``make handoff`` writes the views of the signed-off top into ``build/handoff/`` with a manifest of their checksums and of the databases they were made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made from
+     - Leaves out
+   * - ``gds/alcor_suf.gds``
+     - the top's GDS after its ECO, the one that sign-off's DRC and LVS passed. KLayout merged the top's layout with the four tiles' GDS and the kit's SRAM and standard-cell GDS, and every row holds filler cells.
+     - metal density fill (sign-off's DRC did not check density), a seal ring, anything on TopMetal2
+   * - ``lef/alcor_suf.lef``
+     - the abstract of the top's final database, with obstructions over the whole outline on Metal1 to TopMetal1, the supply straps as pins, and on each signal pin the gate and diffusion areas of the cells on its net
+     - the block's inner shapes, and the metal area of the wire inside the block behind each pin
+   * - ``lib/alcor_suf_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - a timing model per corner, one corner a session, of the top's final database with its SPEF, the kit's cell and SRAM views, the tile's own timing view and the integration constraints of mode ``func``, with the clock-tree paths set to the measured insertion into the tiles
+     - on-chip variation (the views are nominal at their corner), power and leakage, limits on output load and input slew, arcs of ``scan_en`` and ``test_mode``. The fast view uses the SRAMs' -55 C data against the cells' -40 C. The views rest on the tile's timing view, so they are estimates, held to flat timing by ``make handoff_check``.
+   * - ``verilog/alcor_suf.v``, ``verilog/alcor_tile.v``
+     - both levels' final netlists, the tile as its own module
+     - filler cells (antenna diodes stay, since the SPEF names them)
+   * - ``verilog/alcor_suf.pg.v``, ``verilog/alcor_tile.pg.v``
+     - the same, for the chip's LVS
+     - nothing, since it keeps every cell and the supply connections
+   * - ``spef/alcor_suf_slow.spef`` and the other five
+     - the flow's extraction of each level, per corner, with capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off scales it
+     - the join at the tile pins (each level stops at them), resistance scaling, crosstalk
+   * - ``sdc/alcor_suf.func.sdc``, ``sdc/alcor_suf.shift.sdc``
+     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them, so that the budgets count from the clock ports
+     - the chip's own clocks, and a capture mode
+
+The block was signed off with 5% on-chip variation. A chip that times the block on its Liberty views should derate the views' arcs as it derates its own cells.
+
+``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, nothing on TopMetal2 in the GDS, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.02 ns of flat timing of the netlists with the SPEF, both without on-chip variation. On the build that these figures come from, ``make handoff_check`` fails on 6 items: the interface note's port table has no Side and Layer columns, and the typical SPEF of both levels holds 1/1.12 of nominal capacitance (a fault of the final stage's extraction, fixed in the flow after that build). Every other item passed.
+
+Open at release
+---------------
+
+- Flat clock insertion: 40 of 10,572 sinks lie outside the plan's window at slow. 32 port registers of the tower input and the register file arrive at 4.223 to 4.299 ns, under 4.3 ns, and 8 registers of tile 1 at up to 4.603 ns. Skew (0.403 ns) is within the plan.
+- Sign-off's antenna check can't judge nets that cross a tile's edge. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) stands in and finds no shape above its rule on the top's GDS.
+- The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
+- Not measured: average power at the slow corner, peak current and dynamic IR drop.

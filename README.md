@@ -44,7 +44,9 @@ Open (also in `signoff/pending`):
 - Sign-off's antenna check reads each tile as its abstract without antenna figures, so it can't judge nets that cross a tile's edge. `make strict_antenna` stands in for it on those nets and passes (a 'tool:' row).
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98 and 112, which are proved. The proof of 112 assumes an environment that rests on reasoning.
-- A whole `make signoff` from a clean checkout of this flow has not run yet.
+- Hand-off views: `make handoff` builds every view from this build into `build/handoff/` (about 4 minutes), and `make handoff_check` fails on 6 items. The interface note's port table has no Side and Layer columns, so the LEF's pins can't be checked against it (2 items). The typical SPEF of both levels holds 1/1.12 of the nominal capacitance (4 items), because the final stage chained its `adjust_rc` factors, and each call scales the extracted values. The flow is fixed after this build; the slow and fast SPEF were right. On an earlier build, the views of `scan_in[2]` and `scan_in[3]` differed from flat timing by up to 63 ps against the check's 25 ps, since a Liberty pin holds their 0.25 pF nets as a lumped load.
+- The tile's timing views are written with the data inputs' driving cell and the outputs' 10 fF load of the tile's SDC, so the top's sign-off reads hold at tile inputs slightly optimistic. This was found by reading the scripts and is not fixed.
+- Release 1.0 has not been made: no clean-checkout `make signoff`, `make handoff` or `signoff run --release` of this flow has run, and no tag is set. The integration notes (`doc/integration.rst`) carry this build's figures.
 
 ## Tools
 
