@@ -218,13 +218,17 @@ export VIEW_SOURCE
 VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(foreach c,slow typ fast,$(B)/8_final_$(c).spef))
 
 $(B)/.stamp/views: $(VIEW_INPUTS) FORCE
-	@$(STAMP) $@ flow/views.tcl flow/common.tcl $(SDC_FUNC) $(VIEW_INPUTS) --var VIEW_SOURCE=$(VIEW_SOURCE)
+	@$(STAMP) $@ flow/views.tcl flow/abstract_antennas.py flow/common.tcl $(SDC_FUNC) $(VIEW_INPUTS) --var VIEW_SOURCE=$(VIEW_SOURCE)
 
 $(B)/views/$(LEVEL).lef: $(B)/.stamp/views
 	mkdir -p $(B)/views
 	for corner in slow typ fast; do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_$$corner.log; \
+	  for step in slews views; do \
+	    CORNER=$$corner VIEW_STEP=$$step $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/$${step}_$$corner.log; \
+	  done; \
 	done
+	ANTENNA_DB=$(B)/$(VIEW_SOURCE) ANTENNA_LEF=$@ $(OPENROAD_PYTHON) flow/abstract_antennas.py \
+	  2>&1 | tee $(B)/logs/views_antennas.log
 
 # A hardened block's views are made by its own level's run.
 ifneq ($(BLOCKS),)

@@ -14,12 +14,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [delete_from_list [all_inputs] [get_ports clk]]
-# Timing views leave the clock's driver out, because write_timing_model would add it to every arc.
+# Timing views leave drivers and loads out, because write_timing_model would count them into
+# every arc. The views take the drivers' slews at the data inputs instead.
 if {![info exists ::timing_view]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set_load 0.010 [all_outputs]
 }
-set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

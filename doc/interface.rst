@@ -12,76 +12,106 @@ Ports of alcor_suf
    * - Port
      - Dir
      - Width
+     - Side
+     - Layer
      - Clock
      - Function
    * - ``clk``
      - in
      - 1
+     - south
+     - Metal2
      -
      - Compute clock, 7.5 ns
    * - ``rst_n``
      - in
      - 1
+     - south
+     - Metal2
      - async
      - Compute reset, active low
    * - ``axil_clk``
      - in
      - 1
+     - south
+     - Metal2
      -
      - Fabric clock, 14.99 ns, asynchronous to ``clk``
    * - ``axil_rst_n``
      - in
      - 1
+     - south
+     - Metal2
      - async
      - Fabric reset, active low
    * - ``test_mode``
      - in
      - 1
+     - south
+     - Metal2
      - static
      - 1 in scan test: bypasses the reset synchronizers
    * - ``scan_en``
      - in
      - 1
+     - south
+     - Metal2
      - static
      - 1 shifts the scan chains and opens every clock gate
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      - 10
+     - south
+     - Metal2
      - ``clk``, ``axil_clk``
      - Scan chains 0 to 7 run through the tiles (tile t holds chains 2t and 2t+1), chain 8 holds the top's ``clk`` flops and chain 9 its ``axil_clk`` flops
    * - ``s_tower_tdata``
      - in
      - 64
+     - west
+     - Metal3
      - ``clk``
      - Four towers, lane 0 in bits [15:0]
    * - ``s_tower_tvalid``, ``s_tower_tlast``
      - in
      - 1
+     - west
+     - Metal3
      - ``clk``
      -
    * - ``s_tower_tready``
      - out
      - 1
+     - west
+     - Metal3
      - ``clk``
      -
    * - ``m_result_tdata``
      - out
      - 32
+     - east
+     - Metal3
      - ``clk``
      - Two seed energies, the lower one in bits [15:0]
    * - ``m_result_tvalid``, ``m_result_tlast``
      - out
      - 1
+     - east
+     - Metal3
      - ``clk``
      -
    * - ``m_result_tready``
      - in
      - 1
+     - east
+     - Metal3
      - ``clk``
      -
    * - ``s_axil_*``
      - both
      -
+     - south
+     - Metal2
      - ``axil_clk``
      - AXI4-Lite target, 12-bit address, 32-bit data, no protection inputs
 

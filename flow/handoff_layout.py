@@ -57,41 +57,10 @@ if count != 1:
     fail(f"the abstract has {count} obstruction sections, one expected")
 
 # ANTENNAS
-# The abstract carries no antenna figures. Each signal pin gets the gate area of the inputs and
-# the diffusion area of the drivers and diodes on its net, from the cells' LEF, so that the
-# chip can protect the wire it brings to the pin.
-def antenna(bterm):
-    gate = 0.0
-    diffusion = 0.0
-    for iterm in bterm.getNet().getITerms():
-        mterm = iterm.getMTerm()
-        if iterm.getInst().getMaster().isBlock():
-            fail(f"{bterm.getName()} reaches the block pin {iterm.getInst().getName()}/{mterm.getName()}, "
-                 "which has no antenna figures")
-        if iterm.isInputSignal() and mterm.hasDefaultAntennaModel():
-            gate += max(area for area, _ in mterm.getDefaultAntennaModel().getGateArea())
-        diffusion += sum(area for area, _ in mterm.getDiffArea())
-    return gate, diffusion
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from abstract_antennas import add_antennas  # noqa: E402
 
-
-def with_antenna(match):
-    bterm = block.findBTerm(match.group(1))
-    if bterm is None:
-        fail(f"the abstract names the pin {match.group(1)}, which the database does not hold")
-    gate, diffusion = antenna(bterm)
-    lines = ""
-    if gate:
-        lines += f"    ANTENNAGATEAREA {gate:.4f} ;\n"
-    if diffusion:
-        lines += f"    ANTENNADIFFAREA {diffusion:.4f} ;\n"
-    if not lines:
-        fail(f"{bterm.getName()} has neither a gate nor a diffusion on its net")
-    return match.group(0) + lines
-
-
-text, count = re.subn(r"^  PIN (\S+)\n    DIRECTION \w+ ;\n    USE SIGNAL ;\n", with_antenna, text, flags=re.M)
+text, count = add_antennas(block, text, fail)
 signals = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
-if count != len(signals):
-    fail(f"antenna figures for {count} pins, and the block has {len(signals)} signal pins")
 open(lef_path, "w").write(text)
 print(f"abstract: {len(signals)} signal pins with antenna figures, obstructions on {' '.join(layers)}")

@@ -16,7 +16,9 @@ set ::clock_tree_built [file exists $spef]
 if {$::clock_tree_built} {
   read_spef $spef
 }
-set ::timing_view 1
+if {$::env(VIEW_STEP) eq "views"} {
+  set ::timing_view 1
+}
 read_constraints $::env(SDC_FUNC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -24,6 +26,32 @@ if {$::clock_tree_built} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
+
+# INPUT SLEWS
+# Without its driver a data input would reach the first gate with no slew. The driver's slew at
+# each input is measured in a session of its own, since a driving cell can't be taken back, and
+# set on the inputs of the view's session.
+set inputs [lmap port [all_inputs] {expr {[get_full_name $port] eq "clk" ? [continue] : $port}}]
+set slews $build/views/input_slews_$corner.txt
+if {$::env(VIEW_STEP) eq "slews"} {
+  set report [open $slews w]
+  foreach port $inputs {
+    set values [lmap property {slew_min_rise slew_max_rise slew_min_fall slew_max_fall} {get_property $port $property}]
+    puts $report "[get_full_name $port] $values"
+  }
+  close $report
+  exit
+}
+set stream [open $slews]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign $line name min_rise max_rise min_fall max_fall
+  set port [get_ports $name]
+  set_input_transition -rise -min $min_rise $port
+  set_input_transition -rise -max $max_rise $port
+  set_input_transition -fall -min $min_fall $port
+  set_input_transition -fall -max $max_fall $port
+}
+close $stream
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 if {$corner eq "slow"} {
