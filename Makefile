@@ -53,7 +53,7 @@ VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds check early clean FORCE \
-        scan_shift reset_x flat_timing ir_total strict_antenna selftest signoff unit_tests mutant_equivalence \
+        scan_shift reset_x flat_timing ir_total power_corners strict_antenna selftest signoff unit_tests mutant_equivalence \
         handoff handoff_check
 FORCE:
 
@@ -251,8 +251,9 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 
 # OWN CHECKS
 # What sign-off leaves to the project: scan shift through every chain, a four-state reset run,
-# timing flat across both levels, the hierarchy's IR drop and current density, and the routed
-# utilization, channels and outline. Flat timing and IR read both levels' sign-off outputs.
+# timing flat across both levels, the hierarchy's IR drop and current density, average power
+# flat at typ and slow, and the routed utilization, channels and outline. Flat timing and IR
+# read both levels' sign-off outputs, and power reads their workload activity.
 # The top's GDS also gets the kit's antenna deck with diodes credited only on the layer that
 # joins them, because sign-off reads the tiles as abstracts without antenna figures and misses
 # the nets that cross a tile's edge.
@@ -272,6 +273,10 @@ flat_timing:
 ir_total:
 	openroad -python -no_splash -exit checks/ir_total.py alcor_tile=build/signoff/alcor_tile \
 	  --top alcor_suf=build/signoff/alcor_suf
+
+power_corners:
+	python3 checks/power_corners.py alcor_suf alcor_suf=build/alcor_suf/9_eco alcor_tile=build/alcor_tile/8_final \
+	  --signoff build/signoff --out build/checks/power_corners
 
 strict_antenna:
 	python3 checks/strict_antenna.py build/alcor_suf/9_eco.gds alcor_suf --threads $(THREADS) \
@@ -362,6 +367,7 @@ signoff:
 	-$(MAKE) reset_x || echo reset >> build/signoff.status
 	-$(MAKE) flat_timing || echo flat >> build/signoff.status
 	-$(MAKE) ir_total || echo ir >> build/signoff.status
+	-$(MAKE) power_corners || echo power >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check || echo tile_routed >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_suf CHECK_DB=9_eco.odb check || echo top_routed >> build/signoff.status
 	-$(MAKE) strict_antenna || echo strict_antenna >> build/signoff.status

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Each check of the project's own is run once on a bad input and must fail there. Needs the
-# routed tile and its sign-off run (build/alcor_tile, build/signoff/alcor_tile), and the hand-off
-# views (build/handoff).
+# routed tile and its sign-off run (build/alcor_tile, build/signoff/alcor_tile), the hand-off
+# views (build/handoff), and the top's final netlist, SPEF and sign-off run.
 set -u
 work=build/checks/selftest
 rm -rf "$work"
@@ -54,6 +54,24 @@ cp -r "$tile_run/ir" "$work/bad_ir/ir"
 ln -s "$(realpath $tile_run/layout)" "$work/bad_ir/layout"
 sed -i '5000s/^\(Metal1,\)[^,]*/\1x5.61/' "$work/bad_ir/ir/VDD.current.csv"
 expect_fail ir_row openroad -python -no_splash -exit checks/ir_total.py alcor_tile=$work/bad_ir
+
+# POWER AT TWO CORNERS
+# The top's activity keeps one in ten of its cells' pins, with every port and tile pin so that
+# the clocks and the tile run's instance are still found, and must fall under the coverage bar.
+# The tile's typical SPEF at 1/1.12 of its capacitance, as chained adjust_rc factors wrote it,
+# must fail the ratio of the corners.
+power_top=alcor_suf=build/alcor_suf/9_eco
+mkdir -p "$work/power_activity" "$work/power_spef"
+awk '!/^set "::so::activity\(/ || /activity\([^.]*\)"/ || /activity\(u_tile[0-9]\./ || NR % 10 == 0' \
+  build/signoff/alcor_suf/activity/activity.tcl \
+  > "$work/power_activity/activity.tcl"
+expect_fail power_activity python3 checks/power_corners.py alcor_suf $power_top alcor_tile=build/alcor_tile/8_final \
+  --activity alcor_suf="$work/power_activity/activity.tcl" --out "$work/power_activity"
+ln -s "$(realpath build/alcor_tile/8_final.v)" "$(realpath build/alcor_tile/8_final_slow.spef)" "$work/power_spef/"
+awk '/^\*C_UNIT/ && !scaled {$2 = $2 / 1.12; scaled = 1} {print}' build/alcor_tile/8_final_typ.spef \
+  > "$work/power_spef/8_final_typ.spef"
+expect_fail power_spef python3 checks/power_corners.py alcor_suf $power_top alcor_tile="$work/power_spef/8_final" \
+  --out "$work/power_spef/check"
 
 # UTILIZATION, CHANNELS AND OUTLINE
 # A copy of the routed tile with 4,000 more buffers lies far over the planned 52%.

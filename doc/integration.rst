@@ -318,8 +318,8 @@ Views
      - the abstract of the top's final database, with obstructions over the whole outline on Metal1 to TopMetal1, the supply straps as pins, and on each signal pin the gate and diffusion areas of the cells on its net
      - the block's inner shapes, and the metal area of the wire inside the block behind each pin
    * - ``lib/alcor_suf_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - a timing model per corner, one corner a session, of the top's final database with its SPEF, the kit's cell and SRAM views, the tile's own timing view and the integration constraints of mode ``func``, with the clock-tree paths set to the measured insertion into the tiles
-     - on-chip variation (the views are nominal at their corner), power and leakage, limits on output load and input slew, arcs of ``scan_en`` and ``test_mode``. The fast view uses the SRAMs' -55 C data against the cells' -40 C. The views rest on the tile's timing view, so they are estimates, held to flat timing by ``make handoff_check``.
+     - a timing model per corner, one corner a session, of both levels' final netlists timed flat with their SPEF joined at the tile pins, the kit's cell and SRAM views and the integration constraints of mode ``func`` without drivers or loads. Each data input takes the slew that the constraints' driving cell gives it.
+     - on-chip variation (the views are nominal at their corner), power and leakage, limits on output load and input slew, arcs of ``scan_en`` and ``test_mode``. The fast view uses the SRAMs' -55 C data against the cells' -40 C. ``make handoff_check`` holds the views to flat timing.
    * - ``verilog/alcor_suf.v``, ``verilog/alcor_tile.v``
      - both levels' final netlists, the tile as its own module
      - filler cells (antenna diodes stay, since the SPEF names them)
