@@ -52,16 +52,15 @@ HOLD_MARGIN := 0.08
 SRAM_BUFFER := sg13g2_buf_2
 SRAM_BUFFER_DISTANCE := 60
 # Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.42 ns at
-# slow, with the top's registers within 0.12 ns of the latest and its port registers within
-# 0.10 ns. On the routed top the latest register came 0.20 ns after the mean and the latest
-# port register 0.10 ns, and the lowest port register 0.09 ns before it, so 4.42 ns keeps
-# both in the port registers' window of 4.3 to 4.6 ns. With 0.15 ns for both, routing spread
-# the port registers by 0.22 ns and 20 of the result stream's came in under 4.3 ns.
+# slow, with the top's leaves within 0.15 ns of the latest register and its port registers'
+# leaves at or above 0.10 ns under it. With the delay stages beside the pins they feed, each
+# stage gives less delay, and 0.12 ns for the top's leaves took 0.2% more utilization than the
+# 52% of the specification. Their window is 4.1 to 4.6 ns, which 0.15 ns leaves room in.
 CLOCK_PORTS := clk clk axil_clk axil_clk
 CLOCK_TARGET := 4.42
 CLOCK_DELAY_BUFFER := sg13g2_buf_2
 CLOCK_BRANCH_BUFFER := sg13g2_buf_8
-CLOCK_REGISTER_SPREAD := 0.12
+CLOCK_REGISTER_SPREAD := 0.15
 CLOCK_PORT_REGISTER_SPREAD := 0.10
 CLOCK_BRANCH_SPACING := 200
 # Legalizing the delay stages added about 0.1 ns on the first tree, so the chains are first

@@ -133,6 +133,37 @@ proc build_macro_branches {port} {
   }
 }
 
+# REGISTER BRANCH
+# The register tree's root stands among the registers, far from the port. It gets a line of
+# branch buffers from the port like the macros, so that its delay stages can stand beside it.
+proc build_register_branch {port iterms} {
+  set box [[lindex [[lindex [[port_net $port] getBTerms] 0] getBPins] 0] getBBox]
+  set port_x [$box xCenter]
+  set port_y [expr {[$box yMax] + round(20 * $::dbu)}]
+  set net [clock_buffer [port_net $port] $port_x $port_y]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
+  set stages [expr {int(ceil([um $length] / $::env(CLOCK_BRANCH_SPACING))) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set reach [expr {$stage * double($length) / ($stages + 1)}]
+    set rise [expr {abs($pin_y - $port_y)}]
+    if {$reach <= $rise} {
+      set x $port_x
+      set y [expr {$port_y + ($pin_y > $port_y ? $reach : -$reach)}]
+    } else {
+      set x [expr {$port_x + ($pin_x > $port_x ? $reach - $rise : $rise - $reach)}]
+      set y $pin_y
+    }
+    set net [clock_buffer $net $x $y]
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
 # Mean arrival at the slow corner over clock pins, with an offset beyond the pins. Sign-off
 # takes a clock pin's arrival midway between its early and late arrival; the constraints derate
 # every clock path by 0.95 early and 1.05 late, so that midpoint is the late arrival times
@@ -160,24 +191,30 @@ proc insert_stage {iterms origin count} {
   return [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
 }
 
-# Where the chain ahead of these loads starts: beside their driver, or above the port.
+# Where the chain ahead of these loads stands: beside them, so that its last stage drives a
+# short wire and the long wire keeps its strong driver. A sg13g2_buf_2 beside the driver that
+# drove 232 um to a tile's last branch buffer came 0.047 ns later on the routed top than on
+# placement estimates, and one that drove 420 um to the register tree's root 0.027 ns earlier.
 proc chain_origin {iterms} {
-  set net [[lindex $iterms 0] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    return [list [expr {[um [$box xCenter]] + 10.0}] [expr {[um [$box yMax]] + 10.0}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  lassign [$driver getAvgXY] found x y
-  return [list [expr {[um $x] + 5.0}] [um $y]]
+  return [list [expr {[um $sum_x] / [llength $iterms] + 5.0}] [expr {[um $sum_y] / [llength $iterms]}]]
 }
 
 # Stages ahead of the loads until the pins' mean arrival is within half a stage of the goal.
-# The first stage is timed alone; the stages that its delay says are missing go in together,
-# and the rest one at a time.
+# The first stage of the first chain is timed alone; the stages that its delay says are missing
+# go in together, and the rest one at a time. Later chains start from the last stage's delay:
+# timed alone, a group a hundredth of a nanosecond short of the goal took a whole stage and
+# ended 0.09 ns over it.
+set ::clock_step 0.0
 proc delay_to {iterms pins offset goal} {
   set stages 0
-  set step 0.0
+  set step $::clock_step
   set origin [chain_origin $iterms]
   estimate_parasitics -placement
   set mean [mean_arrival $pins $offset]
@@ -194,6 +231,7 @@ proc delay_to {iterms pins offset goal} {
     if {$step <= 0.0} {
       utl::error FLW 46 "a delay stage ahead of [llength $pins] clock pins added no delay"
     }
+    set ::clock_step $step
   }
   return [list $stages $mean]
 }
@@ -243,19 +281,22 @@ proc pad_early_leaves {clock} {
   set step 0.0
   set padded 0
   dict for {name pins} $leaves {
-    set spread $::env(CLOCK_REGISTER_SPREAD)
+    set ports 0
     foreach pin $pins {
       if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
-        set spread $::env(CLOCK_PORT_REGISTER_SPREAD)
+        set ports 1
       }
     }
+    # A port register's leaf gets enough stages to reach its floor, since the port registers'
+    # window is only 0.3 ns wide. Other leaves end within half a stage of theirs.
+    set spread [expr {$ports ? $::env(CLOCK_PORT_REGISTER_SPREAD) : $::env(CLOCK_REGISTER_SPREAD)}]
     set floor [expr {$latest * $scale - $spread}]
     set before [mean_arrival $pins 0.0]
     set gap [expr {$floor - $before}]
-    if {$gap <= max($step / 2, 0.02)} {
+    if {$gap <= ($ports ? 0.02 : max($step / 2, 0.02))} {
       continue
     }
-    set count [expr {$step > 0.0 ? max(1, int(round($gap / $step))) : 1}]
+    set count [expr {$step > 0.0 ? max(1, int($ports ? ceil($gap / $step) : round($gap / $step))) : 1}]
     # Where the leaf's buffer drives only these registers, the stages go ahead of it, so that
     # it keeps driving the leaf: a small delay stage on a 250 um leaf broke the clock slew limit.
     # Otherwise they stand beside the registers, so that the leaf buffer drives the long wire:
@@ -297,8 +338,13 @@ proc balance_clocks {} {
   set tile_offset [tile_latency]
   utl::info FLW 40 "tile clock tree latency [format %.3f $tile_offset] ns at slow, from its view"
   foreach {port clock} $::env(CLOCK_PORTS) {
+    # Each clock's first chain is timed one stage at a time, since its stages' load differs.
+    set ::clock_step 0.0
     pad_early_leaves $clock
-    set tree_loads [net_loads [port_net $port]]
+    set tree_loads [lmap iterm [net_loads [port_net $port]] {
+      expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : $iterm}
+    }]
+    build_register_branch $port $tree_loads
     build_macro_branches $port
     set registers [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -332,6 +378,12 @@ proc balance_clocks {} {
       lassign [delay_to $loads $pins $offset $::env(CLOCK_TARGET)] stages mean
       utl::info FLW 45 "$clock $group: $stages more stages, mean arrival [format %.3f $mean] ns"
     }
+  }
+  detailed_placement
+
+  # Legalizing the stages moved the leaves apart again, so they are padded once more.
+  foreach {port clock} $::env(CLOCK_PORTS) {
+    pad_early_leaves $clock
   }
   detailed_placement
 }
