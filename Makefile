@@ -212,7 +212,8 @@ gds: $(B)/$(FINAL).gds
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, so that each view keeps its own clock-to-output. The views come from
 # the routed tile with its extracted parasitics; VIEW_SOURCE=4_place.odb gives early views
-# from the placed tile.
+# from the placed tile. Only the routed tile's abstract gets antenna figures, since the placed
+# tile's clock net still reaches the SRAMs' clock pins, which have none.
 VIEW_SOURCE ?= 8_final.odb
 export VIEW_SOURCE
 VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(foreach c,slow typ fast,$(B)/8_final_$(c).spef))
@@ -227,8 +228,8 @@ $(B)/views/$(LEVEL).lef: $(B)/.stamp/views
 	    CORNER=$$corner VIEW_STEP=$$step $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/$${step}_$$corner.log; \
 	  done; \
 	done
-	ANTENNA_DB=$(B)/$(VIEW_SOURCE) ANTENNA_LEF=$@ $(OPENROAD_PYTHON) flow/abstract_antennas.py \
-	  2>&1 | tee $(B)/logs/views_antennas.log
+	$(if $(filter 8_final.odb,$(VIEW_SOURCE)),ANTENNA_DB=$(B)/$(VIEW_SOURCE) ANTENNA_LEF=$@ \
+	  $(OPENROAD_PYTHON) flow/abstract_antennas.py 2>&1 | tee $(B)/logs/views_antennas.log)
 
 # A hardened block's views are made by its own level's run.
 ifneq ($(BLOCKS),)
