@@ -3,7 +3,7 @@ Alcor-SUF integration
 
 Alcor-SUF is delivered as one hard macro, ``alcor_suf``, in IHP SG13G2. It holds four ``alcor_tile`` instances along its north edge and the kernel and result SRAMs along its south edge, runs on a 7.5 ns compute clock and a 14.99 ns fabric clock, and takes one 1.2 V supply. These notes give what the chip needs to place, power, clock, constrain and test it. What the ports do is in the interface note (Alcor-SUF interface), and the design itself in the specification (Alcor-SUF specification).
 
-Unless a table names another source, every figure comes from the signed-off build of commit 2833232 (run records Outline at the specification's utilization and Clock insertion at every sink): both levels' sign-off runs (SIGNOFF PASS) and the project's own checks on their outputs. No clean-checkout ``make signoff`` of that flow has run yet. Positions come from the routed top's database of that build. Figures marked as estimates rest on a tile abstract.
+Unless a table names another source, every figure comes from the release run of commit b877af8 (release 1.0): a clean checkout built with ``make signoff``, which gives SIGNOFF PASS at both levels and runs the project's own checks, and ``make handoff``. Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract.
 
 Placement
 ---------
@@ -62,7 +62,7 @@ Signal pins are 0.2 x 1.0 um rectangles on the block's edge, at a pitch of three
      -
      -
 
-The top routes signals on Metal2 to Metal5 and a little on TopMetal1 (233 um of wire), and its grid uses Metal1, Metal5 and TopMetal1. The tiles route signals on Metal2 to Metal4 and carry their grid on Metal1, Metal4 and Metal5. The abstract blocks Metal1 to TopMetal1 over the whole outline. Nothing is drawn on TopMetal2 (sign-off's wire length on it is 0), so TopMetal2 over the whole block is left to the chip for its power straps and for signals.
+The top routes signals on Metal2 to Metal5 and a little on TopMetal1 (98 um of wire), and its grid uses Metal1, Metal5 and TopMetal1. The tiles route signals on Metal2 to Metal4 and carry their grid on Metal1, Metal4 and Metal5. The abstract blocks Metal1 to TopMetal1 over the whole outline. Nothing is drawn on TopMetal2 (sign-off's wire length on it is 0), so TopMetal2 over the whole block is left to the chip for its power straps and for signals.
 
 Power
 -----
@@ -78,12 +78,12 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDDARRAY!`` joi
      - Extent (um)
    * - ``VSS``
      - 38 vertical TopMetal1 straps, 4.0 um wide
-     - x = 28.56 + 76k, k = 0 to 37, full height, and two short pieces in the band beside the SRAMs
-     - y = 7.34 to 1,315.66
+     - x = 28.56 + 76k, k = 0 to 37, full height, and two short pieces at x = 1,356.06 and 2,117.58 in the band beside the SRAMs
+     - y = 6.93 to 1,296.76
    * - ``VDD``
-     - 38 vertical TopMetal1 straps, 4.0 um wide
-     - x = 36.56 + 76k, k = 0 to 37, full height, and one short piece in the band beside the SRAMs
-     - y = 7.34 to 1,315.66
+     - 37 vertical TopMetal1 straps, 4.0 um wide
+     - x = 36.56 + 76k, k = 0 to 36, full height, and two short pieces at x = 1,346.94 and 2,108.46 in the band beside the SRAMs
+     - y = 7.34 to 1,296.76
 
 The chip joins the straps with its own horizontal TopMetal2 straps across the block, with TopVia2 on every TopMetal1 strap of the same net that they cross. Sign-off's IR analysis held every TopMetal1 strap at the ideal supply over its whole length, so the drop along a strap between the chip's TopMetal2 straps is part of the chip's share, and the chip's strap pitch over the block must keep it there.
 
@@ -96,7 +96,7 @@ The specification's static IR-drop limit is 3% per rail. The specification share
      - Value
      - Source
    * - static IR drop of the top, from its pins
-     - 0.093% on VDD (1.121 mV), 0.079% on VSS (0.950 mV), estimate
+     - 0.056% on VDD (0.676 mV), 0.060% on VSS (0.716 mV), estimate
      - sign-off ir of ``alcor_suf``
    * - static IR drop inside a tile, from its pins
      - 0.075% on VDD (0.903 mV), 0.042% on VSS (0.499 mV)
@@ -105,22 +105,27 @@ The specification's static IR-drop limit is 3% per rail. The specification share
      - 0.087% (tile 3, VDD: 0.144 mV at the tile's pins plus 0.903 mV inside), estimate
      - own IR script
    * - current density, worst segment
-     - 25.38% of the technology LEF's average limit, on a Metal1 pin of the top's VSS rail
+     - 21.25% of the technology LEF's average limit, on a Metal1 pin of the top's VSS rail
      - own IR script
    * - average power, sustained workload, typical corner (1.2 V, 25 C)
-     - 45.97 mW for the whole block, 7.28 mW per tile
+     - 46.07 mW for the whole block, 7.28 mW per tile
      - sign-off power, test=workload, mode ``func``
-   * - average power, slow corner
-     - not measured
-     -
-   * - average current per rail, typical
-     - about 38 mA (45.97 mW / 1.2 V)
-     - derived from the power figure
+   * - the same, flat, typical corner
+     - 46.08 mW: top logic 16.63 mW, each tile 7.17 mW without its SRAM, the seven SRAMs 0.76 mW
+     - own power script (``make power_corners``)
+   * - average power, sustained workload, slow corner (1.08 V, 125 C)
+     - 37.75 mW: top logic 13.58 mW, each tile 5.88 mW without its SRAM, the seven SRAMs 0.65 mW
+     - own power script (``make power_corners``)
+   * - average current per rail
+     - about 38 mA at typical (46.07 mW / 1.2 V), about 35 mA at slow (37.75 mW / 1.08 V)
+     - derived from the power figures
    * - peak current
      - not measured
      -
 
-The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole. Sign-off measures power at the typical corner only. It takes the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out, and it counts each of the four tiles at the tile run's 7.19 mW. No dynamic IR drop or peak current was analysed. The block holds no decoupling cells, because the kit's decap cells break the Metal1 spacing rule beside some wires, so its rows carry plain filler cells only.
+The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole.
+
+Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 7.28 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical agrees with sign-off's to 0.01%. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed. The block holds no decoupling cells, because the kit's decap cells break the Metal1 spacing rule beside some wires, so its rows carry plain filler cells only.
 
 Clocking
 --------
@@ -138,16 +143,16 @@ Clocking
      - south, x = 1,351.20
      - 7.5 ns
      - 10,474 clock pins of flops and SRAMs (13 SRAM pins), tiles included
-     - 4.20 / 4.40 / 4.60 (port registers 4.22 / 4.37 / 4.52)
-     - 1.76 / 1.84 / 1.93 (port registers 1.76 / 1.83 / 1.89)
+     - 4.267 / 4.402 / 4.575 (port registers 4.300 / 4.448 / 4.509)
+     - 1.799 / 1.855 / 1.918 (port registers 1.818 / 1.858 / 1.886)
    * - ``axil_clk``
      - south, x = 173.28
      - 14.99 ns
      - 98 flops
-     - 4.49 / 4.50 / 4.51
-     - 1.87 / 1.88 / 1.88
+     - 4.387 / 4.395 / 4.404
+     - 1.847 / 1.850 / 1.853
 
-Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.403 ns at slow, against the specification's 0.7 ns. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
+Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.307 ns at slow, against the specification's 0.7 ns, and 0.119 ns at fast. Sign-off's worst clock slew at typical is 49.6 ps in the top and 73.4 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
 
 The port budgets count from the mean clock arrival at the block's own registers, so the link and readout blocks on the ``clk`` root must take the clock at that mean:
 
@@ -159,15 +164,17 @@ The port budgets count from the mean clock arrival at the block's own registers,
      - Mean arrival at fast
      - Neighbours
    * - ``clk``
-     - 4.34 ns
-     - 1.81 ns
+     - 4.395 ns
+     - 1.834 ns
      - link deserializer (tower stream), readout (result stream)
    * - ``axil_clk``
-     - 4.50 ns
-     - 1.88 ns
+     - 4.395 ns
+     - 1.850 ns
      - AXI4-Lite manager of the slow-control fabric
 
-These are sign-off's mean arrivals at the top's registers, which flat timing gives to the same 0.01 ns. The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches about 0.26 ns later than the budgets assume, which is more than the worst flat setup slack from a port (+0.168 ns, from ``s_tower_tvalid``), so the chip must balance its neighbours to the mean above or time the ports on the delivered views.
+These are sign-off's mean arrivals at the top's own registers (1,985 on ``clk``, 98 on ``axil_clk``), which flat timing gives to the same 0.001 ns at slow. The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.205 ns later than the budgets assume, which is more than the worst flat setup slack from a port (+0.195 ns, from ``s_tower_tvalid``), so the chip must balance its neighbours to the mean above or time the ports on the delivered views.
+
+The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, so there the same mean lies at 4.361 ns for ``clk`` and 4.356 ns for ``axil_clk`` at slow, and at 1.824 and 1.838 ns at fast.
 
 ``axil_clk`` is asynchronous to ``clk``. Inside the block every path between them goes through the register crossing or a reset synchronizer and is bounded by ``set_max_delay 7.5`` in the delivered constraints. A chip that times the block flat must keep those bounds, because declaring the clocks asynchronous with a clock-group exception would cut them.
 
@@ -330,17 +337,19 @@ Views
      - the flow's extraction of each level, per corner, with capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off scales it
      - the join at the tile pins (each level stops at them), resistance scaling, crosstalk
    * - ``sdc/alcor_suf.func.sdc``, ``sdc/alcor_suf.shift.sdc``
-     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them, so that the budgets count from the clock ports
+     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them (``clk`` 4.361 and 1.824 ns, ``axil_clk`` 4.356 and 1.838 ns), so that the budgets count from the clock ports
      - the chip's own clocks, and a capture mode
 
 The block was signed off with 5% on-chip variation. A chip that times the block on its Liberty views should derate the views' arcs as it derates its own cells.
 
-``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, nothing on TopMetal2 in the GDS, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.02 ns of flat timing of the netlists with the SPEF, both without on-chip variation. On the build that these figures come from, ``make handoff_check`` fails on 6 items: the interface note's port table has no Side and Layer columns, and the typical SPEF of both levels holds 1/1.12 of nominal capacitance (a fault of the final stage's extraction, fixed in the flow after that build). Every other item passed.
+The tile's own views, on which the top's sign-off times the tiles, are written the same way as the block's: without the tile's port drivers and loads, with each data input at its driver's slew. The tile's abstract gives every signal pin the gate and diffusion area on its net, so sign-off's antenna check at the top judges the wire that the top brings to a tile pin.
+
+``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, the GDS as the one that sign-off read, with the four tiles merged equal to the tile's own GDS and nothing on TopMetal2, the SPEF at slow and fast at 1.12 and 0.88 of the typical capacitance, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.025 ns of flat timing of the netlists with the SPEF, both without on-chip variation. It passes every item (HANDOFF CHECK PASS). The largest difference in port slack is 0.022 ns at slow, on ``scan_in[0]``, and the views' clock insertion lies within 0.0001 ns of flat timing's at every corner. The check notes that 128 labels inside the tile's SRAM differ from the tile's GDS, because the merge takes the kit's SRAM cell of the same name.
 
 Open at release
 ---------------
 
-- Flat clock insertion: 40 of 10,572 sinks lie outside the plan's window at slow. 32 port registers of the tower input and the register file arrive at 4.223 to 4.299 ns, under 4.3 ns, and 8 registers of tile 1 at up to 4.603 ns. Skew (0.403 ns) is within the plan.
-- Sign-off's antenna check can't judge nets that cross a tile's edge. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) stands in and finds no shape above its rule on the top's GDS.
+- Flat clock insertion passes, with every sink in its window at slow, but without margin at the low end: the earliest port register arrives at 4.300 ns against the window's 4.3 ns (run record Clock insertion at every sink). The top's utilization is 51.994% against the specification's 52%.
+- Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS, stands in for it and finds no shape above its rule.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
-- Not measured: average power at the slow corner, peak current and dynamic IR drop.
+- Not measured: peak current and dynamic IR drop.

@@ -55,7 +55,7 @@ The fixes, in ``flow/clock_balance.tcl``:
 - A chain starts from the last measured stage delay of its clock.
 - Each stage beside the pin it feeds gives less delay, so padding took more stages. With the top's leaves within 0.12 ns of the latest register, the top reached 52.1% utilization. At 0.15 ns it stays at 52%, and the top's registers' window of 4.1 to 4.6 ns has room for it.
 
-The trials ran from the placed and scanned top of commit 2605017 through the ECO at 4 threads. The first form of the fix (0.12 ns, and every stage beside the pin it feeds) passed flat timing at 52.1% utilization. With the leaf padding moved back beside the leaf buffer's driver, the second padding found a register at 4.700 ns and added 566 stages. At 0.18 ns, one gated leaf came in at 4.697 ns after routing. At 0.15 ns every sink lies in its window. The flow of commit c16b650 repeats that run at 8 threads, and the top's figures are the same.
+The trials ran from the placed and scanned top through the ECO at 4 threads. The first form of the fix (0.12 ns, and every stage beside the pin it feeds), run on the build of commit 2833232, passed flat timing at 52.1% utilization. The others ran on the build of commit 2605017. With the leaf padding moved back beside the leaf buffer's driver, the second padding found a register at 4.700 ns and added 566 stages. At 0.18 ns, one gated leaf came in at 4.697 ns after routing. At 0.15 ns every sink lies in its window. The flow of commit c16b650 repeats that run at 8 threads, and the top's figures are the same.
 
 .. list-table::
    :header-rows: 1

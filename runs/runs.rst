@@ -186,5 +186,65 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 252,704
      - Clock insertion at every sink (attempt 3)
+   * - alcor_suf
+     - 2605017
+     - ECO, sign-off FAIL (record only)
+     - +0.187
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 252,392
+     - Clock insertion at every sink (tile views without drivers; 21 sinks outside)
+   * - alcor_suf
+     - trial on 2833232, 4 threads
+     - ECO, flat timing PASS
+     - +0.234
+     - 0
+     - +0.057
+     - 0
+     - not checked
+     - 255,194
+     - Clock insertion at every sink (attempt 4, first form: 52.1% utilization)
+   * - alcor_suf
+     - trial on 2605017, 4 threads
+     - ECO, flat timing FAIL
+     - +0.233
+     - 0
+     - +0.053
+     - 0
+     - not checked
+     - 252,880
+     - Clock insertion at every sink (attempt 4, leaves at 0.18 ns: 45 sinks outside)
+   * - alcor_suf
+     - c16b650
+     - ECO, sign-off PASS
+     - +0.202
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 253,793
+     - Clock insertion at every sink (attempt 4)
+   * - alcor_tile
+     - b877af8
+     - route, sign-off PASS, release PASS
+     - +0.555
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Release 1.0
+   * - alcor_suf
+     - b877af8
+     - ECO, sign-off PASS, release PASS
+     - +0.202
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 253,793
+     - Release 1.0
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

@@ -6,47 +6,48 @@ Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes 
 
 ## Targets and results
 
-Figures come from the build of commit 2833232, made in one checkout with `make LEVEL=alcor_tile gds views` and `make LEVEL=alcor_suf gds` at 8 threads, and from `signoff run --record` on each level and every own check on that build. Both levels give SIGNOFF PASS. The RTL is frozen at commit 7ac8dd5.
+Release 1.0 is commit b877af8 (tag `v1.0`). Its figures come from the release run: a clean checkout of that commit with `make signoff` and `make handoff` at 8 threads, and then `signoff run --release` on each level (run record Release 1.0). CI (`bash .ci/run`) passed on that commit in a clean clone with an empty HOME. The RTL is frozen at commit 7ac8dd5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 64 cycles per event | 64 | bench test=workload |
 | Latency, last input beat to first result beat | at most 280 cycles | 217 | bench test=latency |
-| Setup at 7.5 ns, slow corner | met | tile +0.555 ns, top +0.227 ns (top on the tile's views), flat +0.168 ns | sign-off; flat timing |
-| Hold, fast corner | met | tile +0.044 ns, top +0.052 ns, flat +0.052 ns | sign-off; flat timing |
-| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | every sink 4.200 to 4.603 ns, port registers 4.223 to 4.520 ns; 40 of 10,572 sinks outside (see Open) | flat timing |
-| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.403 ns flat; 0.150 ns inside a tile | flat timing; tile sign-off |
-| Utilization | 52% per level | tile 51.97%, top 51.9% (routed) | floorplan check on the routed databases |
+| Setup at 7.5 ns, slow corner | met | tile +0.555 ns, top +0.202 ns (top on the tile's views), flat +0.195 ns | sign-off; flat timing |
+| Hold, fast corner | met | tile +0.044 ns, top +0.055 ns, flat +0.055 ns | sign-off; flat timing |
+| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | every sink 4.267 to 4.575 ns, port registers 4.300 to 4.509 ns; all 10,572 sinks in their window | flat timing |
+| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.307 ns flat on `clk`, 0.016 ns on `axil_clk`; 0.150 ns inside a tile | flat timing; tile sign-off |
+| Utilization | 52% per level | tile 51.97%, top 51.99% (routed) | floorplan check on the routed databases |
 | Die area | at most 3,730,000 um2 | 3,728,265 um2 | sign-off goals |
 | Outline | about 2.2:1, tiles in a row on the north edge, channels at most 25 um | die 2,858.88 x 1,304.10 um (2.19:1), tile 690.72 x 963.90 um, channels 24.96 um | floorplan check |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.075%, top 0.093% | sign-off ir; IR script |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.075%, top 0.060%, tile and top together at most 0.087% | sign-off ir; `make ir_total` |
 | DRC, LVS, antennas | clean | clean at both levels; the kit's antenna deck with diodes credited only where joined finds no shape on the top's GDS | sign-off; `make strict_antenna` |
-| Power in the workload | none set | tile 7.28 mW, top 45.97 mW with the tiles (typical) | sign-off power |
+| Power in the workload | none set | 46.07 mW at typical (tile 7.28 mW), 37.75 mW at slow | sign-off power; `make power_corners` |
 | Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 9,895 in the top (synthesized) | synthesis |
 
-The flow's own timing now reads what sign-off reads: setup at slow +0.555 ns in the tile and +0.227 ns at the top in both, and hold at fast +0.048 against +0.044 ns in the tile and +0.052 ns at the top in both (run record Flow timing against sign-off).
+The flow's own timing reads what sign-off reads: setup at slow +0.555 ns in the tile and +0.202 ns at the top, and hold at fast +0.048 against +0.044 ns in the tile and +0.055 ns at the top in both (run record Flow timing against sign-off).
 
 ## Status
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf`, the top with its die-area goal. One own check fails, flat clock insertion, and a chip integrator should read it before taking the macro.
+Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf`, the top with its die-area goal, and so does `signoff run --release` at both levels. Every own check in `make signoff` passes, flat clock insertion and the hand-off check included.
 
 Closed:
-- The specification, the interface note, the review table and the test plan, in `doc/`.
+- The specification, the interface note, the integration notes, the review table and the test plan, in `doc/`.
 - The reference model with its tests, and the vectors in `tests/cases/`.
 - The full RTL of both levels, frozen at commit 7ac8dd5, and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage and mutant checks pass at both levels, and CI runs them.
 - Unit tests of the register, tower-input, sequencer and kernel-table units for the coincidences that the bench can't place from the ports, and a formal proof that two surviving mutants are equivalent (`make unit_tests`, `make mutant_equivalence`, both in CI).
-- `alcor_tile` from RTL to GDS with its LEF and Liberty views (one corner a session, each on its own corner's SPEF), signed off.
-- `alcor_suf` from RTL to GDS at the specification's utilization: scan chains one per clock, a clock tree balanced to the tiles' internal latency, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database, signed off.
-- The own checks that pass: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup and hold in both modes, the hierarchy's IR drop and current density, the routed floorplan check at both levels, and the kit's antenna deck on the top's GDS with diodes credited only where joined. Each own check is seen to fail on a bad input by `make selftest`.
+- `alcor_tile` from RTL to GDS with its abstract (with each pin's antenna figures) and its timing views, one corner a session, each on its own corner's SPEF and without the port drivers and loads of the tile's constraints.
+- `alcor_suf` from RTL to GDS at the specification's utilization: scan chains one per clock, a clock tree balanced to the tiles' internal latency that puts every sink in its window, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database.
+- The hand-off views (`make handoff`: GDS, abstract, Liberty per corner, netlists, SPEF, integration constraints) and their check against the interface note, the layout and flat timing (`make handoff_check`).
+- The own checks: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup, hold and clock insertion in both modes, the hierarchy's IR drop and current density, average power flat at typical and slow, the routed floorplan check at both levels, the kit's antenna deck on the top's GDS with diodes credited only where joined, and the hand-off check. Each own check is seen to fail on a bad input by `make selftest`.
 
-Open (also in `signoff/pending`):
-- Flat clock insertion: 40 of 10,572 sinks lie outside the plan's window at slow. 32 port registers arrive at 4.223 to 4.299 ns (under 4.3 ns) and 8 registers of tile 1 at up to 4.603 ns (over 4.6 ns). Skew and every other flat figure pass. Three attempts are in the run record Clock insertion at every sink.
-- Sign-off's antenna check reads each tile as its abstract without antenna figures, so it can't judge nets that cross a tile's edge. `make strict_antenna` stands in for it on those nets and passes (a 'tool:' row).
+Open (also in `signoff/pending` where it is a row):
+- Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets and passes (a 'tool:' row).
+- Flat clock insertion passes with no margin at two points: the lowest port registers arrive at 4.300 ns against 4.3 ns, and the top's routed utilization is 51.994% against 52%. The tile's slow view gives its tree 0.026 ns less latency than flat timing finds inside the tile (run record Clock insertion at every sink).
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98 and 112, which are proved. The proof of 112 assumes an environment that rests on reasoning.
-- Hand-off views: `make handoff` builds every view from this build into `build/handoff/` (about 4 minutes), and `make handoff_check` fails on 6 items. The interface note's port table has no Side and Layer columns, so the LEF's pins can't be checked against it (2 items). The typical SPEF of both levels holds 1/1.12 of the nominal capacitance (4 items), because the final stage chained its `adjust_rc` factors, and each call scales the extracted values. The flow is fixed after this build; the slow and fast SPEF were right. On an earlier build, the views of `scan_in[2]` and `scan_in[3]` differed from flat timing by up to 63 ps against the check's 25 ps, since a Liberty pin holds their 0.25 pF nets as a lumped load.
-- The tile's timing views are written with the data inputs' driving cell and the outputs' 10 fF load of the tile's SDC, so the top's sign-off reads hold at tile inputs slightly optimistic. This was found by reading the scripts and is not fixed.
-- Release 1.0 has not been made: no clean-checkout `make signoff`, `make handoff` or `signoff run --release` of this flow has run, and no tag is set. The integration notes (`doc/integration.rst`) carry this build's figures.
+- Sign-off's DRC does not check metal density, and the GDS holds no metal fill, so density is left to the chip's fill. The release bars also leave out the kit's extra DRC rules on a level of over 10,000 cells.
+- Not measured: peak current and dynamic IR drop. Power leaves out glitches, since the workload's activity comes from a run without cell delays.
+- The hand-off views' arcs of `scan_in[2]` and `scan_in[3]` came up to 63 ps off flat timing on an earlier build, because a Liberty pin holds their 0.25 pF nets as a lumped load. The release build's hand-off check passes within its 25 ps.
 
 ## Tools
 
@@ -63,11 +64,12 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `make LEVEL=alcor_suf gds` | top from RTL through the ECO to GDS, with the tile's views made first (`VIEW_SOURCE=4_place.odb` takes views of the placed tile) |
 | `make LEVEL=alcor_tile check` | floorplan and scan targets on the placed design (`CHECK_DB=8_final.odb`, or `9_eco.odb` at the top, for the routed one) |
 | `signoff run signoff/alcor_tile.toml` | sign-off of a level, the tile before the top |
-| `make scan_shift`, `make reset_x`, `make flat_timing`, `make ir_total`, `make strict_antenna`, `make selftest` | the own checks, after both levels' sign-off runs |
+| `make scan_shift`, `make reset_x`, `make flat_timing`, `make ir_total`, `make power_corners`, `make strict_antenna`, `make selftest` | the own checks, after both levels' sign-off runs |
+| `make handoff`, `make handoff_check` | the views for the chip in `build/handoff/`, and their check |
 | `make unit_tests`, `make mutant_equivalence` | unit-level tests and the equivalence proofs of two mutant survivors |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and every own check; it fails unless each gives a pass |
 
-Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. A whole `make signoff` takes about 70 minutes.
+Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. A whole `make signoff` takes about 75 minutes.
 
 ## Layout
 
