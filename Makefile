@@ -53,7 +53,7 @@ VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds check early clean FORCE \
-        scan_shift reset_x flat_timing ir_total power_corners strict_antenna selftest signoff unit_tests mutant_equivalence \
+        scan_shift reset_x flat_timing ir_total power_corners strict_antenna density fill_estimate selftest signoff unit_tests mutant_equivalence \
         handoff handoff_check
 FORCE:
 
@@ -283,6 +283,21 @@ strict_antenna:
 	python3 checks/strict_antenna.py build/alcor_suf/9_eco.gds alcor_suf --threads $(THREADS) \
 	  --work build/checks/strict_antenna
 
+# The kit's density rules on the top's merged GDS. The block carries no fill, so a minimum is
+# left to the chip's fill and only a rule that fill can't cure fails the check.
+density:
+	python3 checks/density.py build/alcor_suf/9_eco.gds alcor_suf --threads $(THREADS) --work build/checks/density
+
+# Slack and net capacitance of a level with the platform's density fill tied to VSS, against the
+# level as delivered: an upper bound on what a fill at that spacing costs. Not part of make
+# signoff, since it judges nothing.
+fill_estimate:
+	mkdir -p build/checks/fill_$(LEVEL)
+	for step in before grounded; do \
+	  FINAL=$(FINAL) FILL_WORK=build/checks/fill_$(LEVEL) FILL_STEP=$$step $(OPENROAD) checks/fill_estimate.tcl 2>&1 \
+	    | tee build/checks/fill_$(LEVEL)/fill_$$step.log; \
+	done
+
 selftest:
 	bash checks/selftest.sh
 
@@ -372,6 +387,7 @@ signoff:
 	-$(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check || echo tile_routed >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_suf CHECK_DB=9_eco.odb check || echo top_routed >> build/signoff.status
 	-$(MAKE) strict_antenna || echo strict_antenna >> build/signoff.status
+	-$(MAKE) density || echo density >> build/signoff.status
 	-$(MAKE) handoff || echo handoff >> build/signoff.status
 	-$(MAKE) handoff_check || echo handoff_check >> build/signoff.status
 	-$(MAKE) selftest || echo selftest >> build/signoff.status

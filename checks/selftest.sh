@@ -142,6 +142,35 @@ else
   failures=$((failures + 1))
 fi
 
+# DENSITY
+# A 100 um square with Metal2 over 81% of it breaks the kit's maximum of 60%, which fill can't
+# cure. With Metal2 over 9% it is only below minimums and must pass.
+mkdir -p "$work/density"
+cat > "$work/density/cases.py" <<'PY'
+import sys
+import klayout.db as db
+
+
+def write(name, side):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("case")
+    cell.shapes(layout.layer(189, 0)).insert(db.DBox(0, 0, 100, 100))
+    cell.shapes(layout.layer(10, 0)).insert(db.DBox(5, 5, 5 + side, 5 + side))
+    layout.write(f"{sys.argv[1]}/{name}.gds")
+
+
+write("dense", 90)
+write("sparse", 30)
+PY
+if "${PYTHON_EXE:-python3}" "$work/density/cases.py" "$work/density" > "$work/density/cases.log" 2>&1; then
+  expect_fail density_dense python3 checks/density.py "$work/density/dense.gds" case --threads 1 --work "$work/density/dense"
+  expect_pass density_sparse python3 checks/density.py "$work/density/sparse.gds" case --threads 1 --work "$work/density/sparse"
+else
+  echo "selftest density: the test layouts were not written (see $work/density/cases.log)"
+  failures=$((failures + 1))
+fi
+
 # HAND-OFF VIEWS
 # Copies of the hand-off views with one fault each: a supply pin on TopMetal2, the typical
 # tile SPEF at 1/1.12 of its capacitance, as chained adjust_rc factors leave it, and a setup arc

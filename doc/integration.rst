@@ -127,6 +127,13 @@ The top's IR figures are estimates, because the top's analysis draws each tile's
 
 Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 7.28 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical agrees with sign-off's to 0.01%. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed. The block holds no decoupling cells, because the kit's decap cells break the Metal1 spacing rule beside some wires, so its rows carry plain filler cells only.
 
+Fill and density
+----------------
+
+The block carries filler cells in every row but no metal, Activ or GatPoly fill, and it draws no fill keep-out, so the chip's fill must cover the block's area. The kit's density deck on the block's GDS (``make density``, run record Metal density and fill) finds every global minimum unmet but that of GatPoly: Activ 33.27%, Metal1 25.36%, Metal2 12.88%, Metal3 15.77%, Metal4 14.04%, Metal5 18.59% and TopMetal1 10.44%, against 35% (25% on TopMetal1). On Metal1 to Metal5 some 800 um windows over the block also lie under 25%. No maximum and no slit rule is broken, so fill alone can bring the block within the rules. Whether the chip's fill reaches every window over the block was not measured.
+
+The SPEF and the timing views leave fill out. With the platform's density fill (1.0 um from other metal) tied to VSS as an upper bound, net capacitance rose by 4.5% in the tile and 5.1% at the top, and setup at slow fell from +0.555 to +0.442 ns in the tile and from +0.203 to +0.169 ns at the top, while hold at fast stayed positive (estimate, ``make fill_estimate`` on the build of commit 003ef31). A fill that keeps less than 1.0 um from the block's wires will cost more, so we ask the chip to keep its fill at least 1.0 um from the block's own metal on Metal1 to TopMetal1.
+
 Clocking
 --------
 
@@ -320,7 +327,7 @@ Views
      - Leaves out
    * - ``gds/alcor_suf.gds``
      - the top's GDS after its ECO, the one that sign-off's DRC and LVS passed. KLayout merged the top's layout with the four tiles' GDS and the kit's SRAM and standard-cell GDS, and every row holds filler cells.
-     - metal density fill (sign-off's DRC did not check density), a seal ring, anything on TopMetal2
+     - metal, Activ and GatPoly fill (section Fill and density), a seal ring, anything on TopMetal2
    * - ``lef/alcor_suf.lef``
      - the abstract of the top's final database, with obstructions over the whole outline on Metal1 to TopMetal1, the supply straps as pins, and on each signal pin the gate and diffusion areas of the cells on its net
      - the block's inner shapes, and the metal area of the wire inside the block behind each pin
@@ -352,4 +359,5 @@ Open at release
 - Flat clock insertion passes, with every sink in its window at slow, but without margin at the low end: the earliest port register arrives at 4.300 ns against the window's 4.3 ns (run record Clock insertion at every sink). The top's utilization is 51.994% against the specification's 52%.
 - Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS, stands in for it and finds no shape above its rule.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
+- The block holds no fill, and every layer's global density but GatPoly's lies under the kit's minimum. Fill is left to the chip, and its cost to the block's timing is an estimate (section Fill and density).
 - Not measured: peak current and dynamic IR drop.

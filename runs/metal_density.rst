@@ -1,0 +1,101 @@
+Metal density and fill
+======================
+
+Sign-off's DRC leaves the kit's density rules out unless they are asked for, and the block is delivered without metal fill. We ran the kit's density deck, unchanged, through the kit's own runner (``run_drc.py --density_only``) on the routed GDS of each level, built from commit 003ef31. The deck measures every layer over the whole outline and over 800 um windows:
+
+.. code-block:: text
+
+   Metal2     Density % = 12.88%  [Min = 35.00%,  Max = 60.00%]
+   Violated rules are : {'M5.j', 'M3Fil.h', 'M2Fil.h', 'M5Fil.h', 'TM2.c', 'M3.j', 'TM1.c', 'M4Fil.h', 'M4.j', 'M1Fil.h', ...}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Minimum, maximum
+     - alcor_tile
+     - alcor_suf (tiles merged)
+   * - Activ
+     - 35%, 55%
+     - 34.74%
+     - 33.27%
+   * - GatPoly
+     - 15%
+     - 24.28%
+     - 23.12%
+   * - Metal1
+     - 35%, 60%
+     - 26.15%
+     - 25.36%
+   * - Metal2
+     - 35%, 60%
+     - 12.38%
+     - 12.88%
+   * - Metal3
+     - 35%, 60%
+     - 14.47%
+     - 15.77%
+   * - Metal4
+     - 35%, 60%
+     - 14.42%
+     - 14.04%
+   * - Metal5
+     - 35%, 60%
+     - 20.87%
+     - 18.59%
+   * - TopMetal1
+     - 25%, 70%
+     - 0%
+     - 10.44%
+   * - TopMetal2
+     - 25%, 70%
+     - 0%
+     - 0%
+
+Every layer lies below its minimum but GatPoly, and at the top the 800 um windows of Metal1 to Metal5 fall below their 25% too (10 windows on Metal1, 21 on each of the others). No maximum and no slit rule is broken. TopMetal2 belongs to the chip by the specification, so its minimum can never be met inside the block.
+
+Fill can only add metal, so a minimum can be reached by the chip's fill over the block, while a maximum or a slit rule could only be mended in the block. ``make density`` runs the deck on the top's merged GDS, fails on any marker of a rule that is not a minimum, and lists the minimums as left to the chip's fill. It runs in ``make signoff`` and took 19 minutes at 4 threads. ``make selftest`` runs it on a 100 um square with Metal2 over 81% of it, which must fail on M2.k, and with Metal2 over 9%, which must pass.
+
+What fill costs the timing
+--------------------------
+
+The flow's extraction does not see fill: with the platform's density fill added to a copy of the routed tile, the extracted capacitance came out the same to the last digit. ``make fill_estimate`` therefore ties every fill shape to VSS as a supply wire, which extraction counts, and times the level again on the flow's extraction and the sign-off corners' capacitance factors, without on-chip variation. Grounded fill couples more than floating fill, so the change bounds a fill at the platform's spacing of 1.0 um from other metal. The kit's own fill keeps only 0.42 um from other metal and will cost more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fill shapes
+     - Net capacitance at slow
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - alcor_tile, as delivered
+     -
+     - 139.940 pF
+     - +0.555
+     - +0.045
+   * - alcor_tile, grounded fill
+     - 48,659
+     - 146.292 pF (+4.5%)
+     - +0.442
+     - +0.046
+   * - alcor_suf, as delivered
+     -
+     - 195.979 pF
+     - +0.203
+     - +0.055
+   * - alcor_suf, grounded fill
+     - 121,105
+     - 205.877 pF (+5.1%)
+     - +0.169
+     - +0.060
+
+The top's run times the tiles on their views, which hold no fill, so the tile's loss of 0.113 ns on its own paths adds to what the top shows only on paths inside a tile. Flat timing with fill was not run.
+
+A first version ran both extractions in one session, and the second one read 14% more capacitance than a fresh session on the same wires (setup at the tile -0.010 ns). The script now runs each extraction in a session of its own. The top's first run also read its port budgets before its parasitics and showed setup at +0.094 ns as delivered. The budgets count from the registers' mean clock arrival, so the constraints are now read after the parasitics, as the ECO stage reads them.
+
+Not done
+--------
+
+- No fill is delivered, and the density after a fill was not measured, so it is not shown that the chip's fill can bring every window over the block to its minimum.
+- The fill estimate is an upper bound for one spacing only, on the flow's extraction. No extractor here sees floating fill.

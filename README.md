@@ -45,7 +45,7 @@ Open (also in `signoff/pending` where it is a row):
 - Flat clock insertion passes with no margin at two points: the lowest port registers arrive at 4.300 ns against 4.3 ns, and the top's routed utilization is 51.994% against 52%. The tile's slow view gives its tree 0.026 ns less latency than flat timing finds inside the tile (run record Clock insertion at every sink).
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98 and 112, which are proved. The proof of 112 assumes an environment that rests on reasoning.
-- Sign-off's DRC does not check metal density, and the GDS holds no metal fill, so density is left to the chip's fill. The release bars also leave out the kit's extra DRC rules on a level of over 10,000 cells.
+- The GDS holds no metal, Activ or GatPoly fill, so density is left to the chip's fill. The kit's density deck (`make density`) finds every layer's global density but GatPoly's under its minimum (Metal2 12.88% against 35%) and no maximum or slit rule broken. The SPEF leaves fill out: with the platform's fill tied to VSS, setup at slow fell by 0.113 ns in the tile and 0.034 ns at the top (`make fill_estimate`, an upper bound for fill 1.0 um from other metal; run record Metal density and fill, on a rebuild of commit 003ef31). The release bars also leave out the kit's extra DRC rules on a level of over 10,000 cells, which `make signoff` runs.
 - Not measured: peak current and dynamic IR drop. Power leaves out glitches, since the workload's activity comes from a run without cell delays.
 - The hand-off views' arcs of `scan_in[2]` and `scan_in[3]` came up to 63 ps off flat timing on an earlier build, because a Liberty pin holds their 0.25 pF nets as a lumped load. The release build's hand-off check passes within its 25 ps.
 
@@ -64,7 +64,8 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `make LEVEL=alcor_suf gds` | top from RTL through the ECO to GDS, with the tile's views made first (`VIEW_SOURCE=4_place.odb` takes views of the placed tile) |
 | `make LEVEL=alcor_tile check` | floorplan and scan targets on the placed design (`CHECK_DB=8_final.odb`, or `9_eco.odb` at the top, for the routed one) |
 | `signoff run signoff/alcor_tile.toml` | sign-off of a level, the tile before the top |
-| `make scan_shift`, `make reset_x`, `make flat_timing`, `make ir_total`, `make power_corners`, `make strict_antenna`, `make selftest` | the own checks, after both levels' sign-off runs |
+| `make scan_shift`, `make reset_x`, `make flat_timing`, `make ir_total`, `make power_corners`, `make strict_antenna`, `make density`, `make selftest` | the own checks, after both levels' sign-off runs |
+| `make LEVEL=alcor_tile fill_estimate` | slack and net capacitance of a level with the platform's fill tied to VSS, an estimate that judges nothing |
 | `make handoff`, `make handoff_check` | the views for the chip in `build/handoff/`, and their check |
 | `make unit_tests`, `make mutant_equivalence` | unit-level tests and the equivalence proofs of two mutant survivors |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and every own check; it fails unless each gives a pass |
