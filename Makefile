@@ -289,13 +289,16 @@ density:
 	python3 checks/density.py build/alcor_suf/9_eco.gds alcor_suf --threads $(THREADS) --work build/checks/density
 
 # Slack and net capacitance of a level with the platform's density fill tied to VSS, against the
-# level as delivered: an upper bound on what a fill at that spacing costs. Not part of make
-# signoff, since it judges nothing.
+# level as delivered: an upper bound on what a fill at that spacing costs. FILL_SPACING sets the
+# fill's distance to other metal in um (the platform's is 1.0). Not part of make signoff, since
+# it judges nothing.
+FILL_SPACING ?=
+FILL_WORK := build/checks/fill_$(LEVEL)$(if $(FILL_SPACING),_$(FILL_SPACING))
 fill_estimate:
-	mkdir -p build/checks/fill_$(LEVEL)
+	mkdir -p $(FILL_WORK)
 	for step in before grounded; do \
-	  FINAL=$(FINAL) FILL_WORK=build/checks/fill_$(LEVEL) FILL_STEP=$$step $(OPENROAD) checks/fill_estimate.tcl 2>&1 \
-	    | tee build/checks/fill_$(LEVEL)/fill_$$step.log; \
+	  FINAL=$(FINAL) FILL_WORK=$(FILL_WORK) FILL_STEP=$$step FILL_SPACING=$(FILL_SPACING) $(OPENROAD) \
+	    checks/fill_estimate.tcl 2>&1 | tee $(FILL_WORK)/fill_$$step.log; \
 	done
 
 selftest:

@@ -44,7 +44,23 @@ if {$::env(FILL_STEP) eq "before"} {
 }
 
 # FILL, GROUNDED
-density_fill -rules $::env(PLATFORM_DIR)/fill.json
+# FILL_SPACING replaces the platform's 1.0 um between fill and other metal on Metal1 to Metal5, in
+# a copy of its rules. TopMetal1 and TopMetal2 keep their 4.9 um.
+set rules $::env(PLATFORM_DIR)/fill.json
+if {[info exists ::env(FILL_SPACING)] && $::env(FILL_SPACING) ne ""} {
+  set stream [open $rules]
+  set text [read $stream]
+  close $stream
+  set count [regsub -all {"space_to_non_fill": *1\.0\M} $text "\"space_to_non_fill\": $::env(FILL_SPACING)" text]
+  if {$count == 0} {
+    utl::error FLW 90 "$rules holds no space_to_non_fill of 1.0"
+  }
+  set rules $work/fill.json
+  set stream [open $rules w]
+  puts -nonewline $stream $text
+  close $stream
+}
+density_fill -rules $rules
 set block [ord::get_db_block]
 set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set counts [dict create]

@@ -132,7 +132,25 @@ Fill and density
 
 The block carries filler cells in every row but no metal, Activ or GatPoly fill, and it draws no fill keep-out, so the chip's fill must cover the block's area. The kit's density deck on the block's GDS (``make density``, run record Metal density and fill) finds every global minimum unmet but that of GatPoly: Activ 33.27%, Metal1 25.36%, Metal2 12.88%, Metal3 15.77%, Metal4 14.04%, Metal5 18.59% and TopMetal1 10.44%, against 35% (25% on TopMetal1). On Metal1 to Metal5 some 800 um windows over the block also lie under 25%. No maximum and no slit rule is broken, so fill alone can bring the block within the rules. Whether the chip's fill reaches every window over the block was not measured.
 
-The SPEF and the timing views leave fill out. With the platform's density fill (1.0 um from other metal) tied to VSS as an upper bound, net capacitance rose by 4.5% in the tile and 5.1% at the top, and setup at slow fell from +0.555 to +0.442 ns in the tile and from +0.203 to +0.169 ns at the top, while hold at fast stayed positive (estimate, ``make fill_estimate`` on the build of commit 003ef31). A fill that keeps less than 1.0 um from the block's wires will cost more, so we ask the chip to keep its fill at least 1.0 um from the block's own metal on Metal1 to TopMetal1.
+The SPEF and the timing views leave fill out. We bounded its cost with the platform's density fill tied to VSS (``make fill_estimate`` on the build of commit 003ef31, an estimate). Hold at fast stayed positive in every case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill's distance to other metal on Metal1 to Metal5
+     - Net capacitance, tile / top
+     - Setup at slow, tile / top (ns)
+   * - no fill
+     - as extracted
+     - +0.555 / +0.203
+   * - 1.0 um, the platform's
+     - +4.5% / +5.1%
+     - +0.442 / +0.169
+   * - 0.42 um, as the kit's fill keeps
+     - +7.1% / +7.0%
+     - +0.386 / +0.139
+
+A chip fill that keeps 1.0 um or more from the block's metal leaves more margin.
 
 Clocking
 --------

@@ -59,7 +59,7 @@ Fill can only add metal, so a minimum can be reached by the chip's fill over the
 What fill costs the timing
 --------------------------
 
-The flow's extraction does not see fill: with the platform's density fill added to a copy of the routed tile, the extracted capacitance came out the same to the last digit. ``make fill_estimate`` therefore ties every fill shape to VSS as a supply wire, which extraction counts, and times the level again on the flow's extraction and the sign-off corners' capacitance factors, without on-chip variation. Grounded fill couples more than floating fill, so the change bounds a fill at the platform's spacing of 1.0 um from other metal. The kit's own fill keeps only 0.42 um from other metal and will cost more.
+The flow's extraction does not see fill: with the platform's density fill added to a copy of the routed tile, the extracted capacitance came out the same to the last digit. ``make fill_estimate`` therefore ties every fill shape to VSS as a supply wire, which extraction counts, and times the level again on the flow's extraction and the sign-off corners' capacitance factors, without on-chip variation. Grounded fill couples more than floating fill, so the change bounds a fill at the same spacing. We ran it at the platform's 1.0 um between fill and other metal, and with ``FILL_SPACING=0.42`` at the 0.42 um that the kit's own fill keeps on Metal1 to Metal5, in a copy of the platform's rules.
 
 .. list-table::
    :header-rows: 1
@@ -74,23 +74,33 @@ The flow's extraction does not see fill: with the platform's density fill added 
      - 139.940 pF
      - +0.555
      - +0.045
-   * - alcor_tile, grounded fill
+   * - alcor_tile, grounded fill at 1.0 um
      - 48,659
      - 146.292 pF (+4.5%)
      - +0.442
      - +0.046
+   * - alcor_tile, grounded fill at 0.42 um
+     - 64,375
+     - 149.815 pF (+7.1%)
+     - +0.386
+     - +0.047
    * - alcor_suf, as delivered
      -
      - 195.979 pF
      - +0.203
      - +0.055
-   * - alcor_suf, grounded fill
+   * - alcor_suf, grounded fill at 1.0 um
      - 121,105
      - 205.877 pF (+5.1%)
      - +0.169
      - +0.060
+   * - alcor_suf, grounded fill at 0.42 um
+     - 142,762
+     - 209.629 pF (+7.0%)
+     - +0.139
+     - +0.060
 
-The top's run times the tiles on their views, which hold no fill, so the tile's loss of 0.113 ns on its own paths adds to what the top shows only on paths inside a tile. Flat timing with fill was not run.
+Setup keeps a positive margin in every case, and hold changes by a few ps. The top's run times the tiles on their views, which hold no fill, so the tile's loss (0.113 or 0.169 ns) on its own paths adds to what the top shows only on paths inside a tile. Flat timing with fill was not run. The platform's fill shapes (2 x 5 um on Metal1 to Metal5) are not the kit's (1 x 1 and 3.5 x 3.5 um), so the 0.42 um case matches the kit's fill in spacing only.
 
 A first version ran both extractions in one session, and the second one read 14% more capacitance than a fresh session on the same wires (setup at the tile -0.010 ns). The script now runs each extraction in a session of its own. The top's first run also read its port budgets before its parasitics and showed setup at +0.094 ns as delivered. The budgets count from the registers' mean clock arrival, so the constraints are now read after the parasitics, as the ECO stage reads them.
 
@@ -98,4 +108,4 @@ Not done
 --------
 
 - No fill is delivered, and the density after a fill was not measured, so it is not shown that the chip's fill can bring every window over the block to its minimum.
-- The fill estimate is an upper bound for one spacing only, on the flow's extraction. No extractor here sees floating fill.
+- The fill estimate is an upper bound for the platform's fill shapes at two spacings, on the flow's extraction. No extractor here sees floating fill.

@@ -45,7 +45,7 @@ Open (also in `signoff/pending` where it is a row):
 - Flat clock insertion passes with no margin at two points: the lowest port registers arrive at 4.300 ns against 4.3 ns, and the top's routed utilization is 51.994% against 52%. The tile's slow view gives its tree 0.026 ns less latency than flat timing finds inside the tile (run record Clock insertion at every sink).
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98 and 112, which are proved. The proof of 112 assumes an environment that rests on reasoning.
-- The GDS holds no metal, Activ or GatPoly fill, so density is left to the chip's fill. The kit's density deck (`make density`) finds every layer's global density but GatPoly's under its minimum (Metal2 12.88% against 35%) and no maximum or slit rule broken. The SPEF leaves fill out: with the platform's fill tied to VSS, setup at slow fell by 0.113 ns in the tile and 0.034 ns at the top (`make fill_estimate`, an upper bound for fill 1.0 um from other metal; run record Metal density and fill, on a rebuild of commit 003ef31). The release bars also leave out the kit's extra DRC rules on a level of over 10,000 cells, which `make signoff` runs.
+- The GDS holds no metal, Activ or GatPoly fill, so density is left to the chip's fill. The kit's density deck (`make density`) finds every layer's global density but GatPoly's under its minimum (Metal2 12.88% against 35%) and no maximum or slit rule broken. The SPEF leaves fill out: with the platform's fill tied to VSS at 0.42 um from other metal, setup at slow fell by 0.169 ns in the tile and 0.064 ns at the top and stayed positive (`make fill_estimate`, an upper bound; run record Metal density and fill, on a rebuild of commit 003ef31). The release bars also leave out the kit's extra DRC rules on a level of over 10,000 cells, which `make signoff` runs.
 - Not measured: peak current and dynamic IR drop. Power leaves out glitches, since the workload's activity comes from a run without cell delays.
 - The hand-off views' arcs of `scan_in[2]` and `scan_in[3]` came up to 63 ps off flat timing on an earlier build, because a Liberty pin holds their 0.25 pF nets as a lumped load. The release build's hand-off check passes within its 25 ps.
 
