@@ -59,7 +59,7 @@ Fill can only add metal, so a minimum can be reached by the chip's fill over the
 What fill costs the timing
 --------------------------
 
-The flow's extraction does not see fill: with the platform's density fill added to a copy of the routed tile, the extracted capacitance came out the same to the last digit. ``make fill_estimate`` therefore ties every fill shape to VSS as a supply wire, which extraction counts, and times the level again on the flow's extraction and the sign-off corners' capacitance factors, without on-chip variation. Grounded fill couples more than floating fill, so the change bounds a fill at the same spacing. We ran it at the platform's 1.0 um between fill and other metal, and with ``FILL_SPACING=0.42`` at the 0.42 um that the kit's own fill keeps on Metal1 to Metal5, in a copy of the platform's rules.
+The flow's extraction does not see fill: with the platform's density fill added to a copy of the routed tile, the extracted capacitance came out the same to the last digit. ``make fill_estimate`` therefore ties every fill shape to VSS as a supply wire, which extraction counts, and times the level again on the flow's extraction and the sign-off corners' capacitance factors, without on-chip variation. Grounded fill couples more than floating fill, so the change bounds a fill at the same spacing. We ran it at the platform's 1.0 um between fill and other metal, and with ``FILL_SPACING=0.42`` at the 0.42 um that the kit's own fill keeps on Metal1 to Metal5, in a copy of the platform's rules. Both ran on the build of commit 003ef31, with the script as it stands from commit 56a6499.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +103,23 @@ The flow's extraction does not see fill: with the platform's density fill added 
 Setup keeps a positive margin in every case, and hold changes by a few ps. The top's run times the tiles on their views, which hold no fill, so the tile's loss (0.113 or 0.169 ns) on its own paths adds to what the top shows only on paths inside a tile. Flat timing with fill was not run. The platform's fill shapes (2 x 5 um on Metal1 to Metal5) are not the kit's (1 x 1 and 3.5 x 3.5 um), so the 0.42 um case matches the kit's fill in spacing only.
 
 A first version ran both extractions in one session, and the second one read 14% more capacitance than a fresh session on the same wires (setup at the tile -0.010 ns). The script now runs each extraction in a session of its own. The top's first run also read its port budgets before its parasitics and showed setup at +0.094 ns as delivered. The budgets count from the registers' mean clock arrival, so the constraints are now read after the parasitics, as the ECO stage reads them.
+
+Clean checkout
+--------------
+
+Commit d747f94, which adds ``make density`` to ``make signoff``, was then cloned into an empty folder and built with ``make signoff`` at 8 threads. The run took 142 minutes while other runs shared the machine, 17 of them in the density deck, and passed every step:
+
+.. code-block:: text
+
+   SIGNOFF PASS alcor_tile: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS alcor_suf: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   STRICT ANTENNA PASS alcor_suf: 31 rules, no shape above its rule
+   DENSITY PASS alcor_suf: no maximum, slit or other rule broken; 13 rules below their minimum, left to the chip's fill
+   HANDOFF CHECK PASS
+   selftest: 0 checks gave the wrong verdict
+   make signoff: every step passed
+
+Setup, hold, utilization, IR drop, power and cell area came out equal to release 1.0's to the last digit at both levels (tile +0.555 and +0.044 ns, top +0.202 and +0.055 ns), and the densities equal those in the table above. Sign-off's antenna check, tried again with signoff 1.6d, passed. It still sees of a tile only what the tile's abstract states, so the 'tool:' row in ``signoff/pending`` stays.
 
 Not done
 --------

@@ -266,5 +266,25 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 253,793
      - Metal density and fill
+   * - alcor_tile
+     - d747f94
+     - route, sign-off PASS, clean checkout
+     - +0.555
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Metal density and fill
+   * - alcor_suf
+     - d747f94
+     - ECO, sign-off PASS, clean checkout
+     - +0.202
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 253,793
+     - Metal density and fill
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

@@ -6,7 +6,7 @@ Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes 
 
 ## Targets and results
 
-Release 1.0 is commit b877af8 (tag `v1.0`). Its figures come from the release run: a clean checkout of that commit with `make signoff` and `make handoff` at 8 threads, and then `signoff run --release` on each level (run record Release 1.0). CI (`bash .ci/run`) passed on that commit in a clean clone with an empty HOME. The RTL is frozen at commit 7ac8dd5.
+Release 1.0 is commit b877af8 (tag `v1.0`). Its figures come from the release run: a clean checkout of that commit with `make signoff` and `make handoff` at 8 threads, and then `signoff run --release` on each level (run record Release 1.0). CI (`bash .ci/run`) passed on that commit in a clean clone with an empty HOME. Commit d747f94 adds the own density check to `make signoff`. Its run from a clean checkout on another machine passed every step, and gave the same figures as the release run to the last digit (run record Metal density and fill). The RTL is frozen at commit 7ac8dd5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The flow's own timing reads what sign-off reads: setup at slow +0.555 ns in the 
 
 ## Status
 
-Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf`, the top with its die-area goal, and so does `signoff run --release` at both levels. Every own check in `make signoff` passes, flat clock insertion and the hand-off check included.
+Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf`, the top with its die-area goal, and so does `signoff run --release` at both levels. Every own check in `make signoff` passes, flat clock insertion, the density check and the hand-off check included.
 
 Closed:
 - The specification, the interface note, the integration notes, the review table and the test plan, in `doc/`.
@@ -38,7 +38,7 @@ Closed:
 - `alcor_tile` from RTL to GDS with its abstract (with each pin's antenna figures) and its timing views, one corner a session, each on its own corner's SPEF and without the port drivers and loads of the tile's constraints.
 - `alcor_suf` from RTL to GDS at the specification's utilization: scan chains one per clock, a clock tree balanced to the tiles' internal latency that puts every sink in its window, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database.
 - The hand-off views (`make handoff`: GDS, abstract, Liberty per corner, netlists, SPEF, integration constraints) and their check against the interface note, the layout and flat timing (`make handoff_check`).
-- The own checks: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup, hold and clock insertion in both modes, the hierarchy's IR drop and current density, average power flat at typical and slow, the routed floorplan check at both levels, the kit's antenna deck on the top's GDS with diodes credited only where joined, and the hand-off check. Each own check is seen to fail on a bad input by `make selftest`.
+- The own checks: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup, hold and clock insertion in both modes, the hierarchy's IR drop and current density, average power flat at typical and slow, the routed floorplan check at both levels, the kit's antenna deck on the top's GDS with diodes credited only where joined, the kit's density deck on the same GDS, and the hand-off check. Each own check is seen to fail on a bad input by `make selftest`.
 
 Open (also in `signoff/pending` where it is a row):
 - Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets and passes (a 'tool:' row).
@@ -70,7 +70,7 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `make unit_tests`, `make mutant_equivalence` | unit-level tests and the equivalence proofs of two mutant survivors |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and every own check; it fails unless each gives a pass |
 
-Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. A whole `make signoff` takes about 75 minutes.
+Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. A whole `make signoff` takes about 90 minutes on an otherwise idle machine, of which the density deck takes 17.
 
 ## Layout
 
