@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
-# Each check of the project's own is run once on a bad input and must fail there. Needs the
-# routed tile and its sign-off run (build/alcor_tile, build/signoff/alcor_tile), the hand-off
-# views (build/handoff), and the top's final netlist, SPEF and sign-off run.
 set -u
 work=build/checks/selftest
 rm -rf "$work"
 mkdir -p "$work"
+# Needs the routed tile and its sign-off run, the hand-off views (build/handoff), and the top's
+# final netlist, SPEF and sign-off run.
 tile_run=build/signoff/alcor_tile
 failures=0
 

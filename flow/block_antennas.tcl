@@ -1,5 +1,3 @@
-# The tile's abstract carries no antenna values, so each gate that a tile output drives gets a
-# diode beside its input. The tile's inputs carry their own diodes.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
@@ -12,6 +10,8 @@ proc place_diode {net x y} {
 }
 
 # GATES DRIVEN BY TILES
+# The tile's abstract carries no antenna values, so each gate that a tile output drives gets a
+# diode beside its input. The tile's inputs carry their own diodes.
 foreach tile [[ord::get_db_block] getInsts] {
   if {[[$tile getMaster] getName] ni $::env(BLOCKS)} {
     continue

@@ -1,10 +1,3 @@
-# The top's registers and SRAMs, and the registers inside each tile, all take the clock at
-# CLOCK_TARGET at the slow corner. A tile's registers sit its own tree's latency behind its
-# clock pin, so the tiles and the SRAMs are taken off the tree before it is built and get a
-# branch of their own each, a line of buffers from the port. Each group of sinks is then
-# delayed to the latest one, and the whole clock by a common chain at the port. Delays are
-# inserted one buffer at a time and timed, so the result needs no delay model.
-
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 proc port_net {port} {
@@ -39,8 +32,8 @@ proc tile_latency {} {
 }
 
 # MACRO CLOCK PINS
-# Taken off each clock port's net before the tree is built; the tree then holds registers and
-# clock gates alone.
+# Taken off each clock port's net before the tree is built, because a tile's registers sit its
+# own tree's latency behind its clock pin. The tree then holds registers and clock gates alone.
 proc detach_macro_clocks {} {
   set ::macro_clock_pins {}
   foreach {port clock} $::env(CLOCK_PORTS) {
@@ -88,9 +81,7 @@ proc branch_band {} {
   return [expr {($sram_top + $tile_bottom) / 2}]
 }
 
-# One branch a macro pin: from a root beside the port, a line of buffers no farther apart than
-# CLOCK_BRANCH_SPACING, up from the port into the logic band, along it, and to the pin. Tiles
-# and SRAMs have a root each, so that no buffer drives more than the kit's fanout limit.
+# MACRO BRANCHES
 proc build_macro_branches {port} {
   set box [[lindex [[lindex [[port_net $port] getBTerms] 0] getBPins] 0] getBBox]
   set port_x [$box xCenter]
@@ -98,6 +89,7 @@ proc build_macro_branches {port} {
   set band [branch_band]
   set roots {}
   foreach iterm [dict get $::macro_clock_pins $port] {
+    # Tiles and SRAMs get a root each, so that no buffer drives more than the kit's fanout limit.
     set kind [expr {[[[$iterm getInst] getMaster] getName] in $::env(BLOCKS) ? "tile" : "sram"}]
     if {![dict exists $roots $kind]} {
       dict set roots $kind [clock_buffer [port_net $port] $port_x $port_y]
@@ -257,10 +249,8 @@ proc port_registers {} {
 }
 
 # EARLY LEAVES
-# The tree's leaves end up to half a nanosecond apart across the die. The registers of each
-# clock net whose mean arrival lies more than CLOCK_REGISTER_SPREAD before the latest register
-# get stages of their own ahead of their clock pins, so that no other sink moves. A net that
-# clocks a port register is held within CLOCK_PORT_REGISTER_SPREAD instead.
+# The tree's leaves end up to half a nanosecond apart across the die. An early leaf gets stages
+# of its own ahead of its registers, so that no other sink moves.
 proc pad_early_leaves {clock} {
   set port_registers [port_registers]
   set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]

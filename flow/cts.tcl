@@ -57,11 +57,12 @@ repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(CAP_MARG
 # The SRAM's inputs allow 0.595 ns of slew, and routing along its crowded pin edge made their
 # nets up to half again as slow as estimated. Each input whose driver stands farther away
 # than SRAM_BUFFER_DISTANCE gets a buffer beside the pin, ahead of timing repair,
-# which then counts it. Only the level's own SRAMs are meant: a buffer at a tied tile input
-# took that pin's antenna diode with it into the logic band, 560 um from the pin.
+# which then counts it.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set count 0
 foreach sram [[ord::get_db_block] getInsts] {
+  # Only the level's own SRAMs. A buffer at a tied tile input took that pin's antenna diode
+  # with it into the logic band, 560 um from the pin.
   if {[[$sram getMaster] getName] ni $::env(SRAMS)} {
     continue
   }

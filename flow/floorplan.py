@@ -221,10 +221,6 @@ pitch_tracks = int(env["PIN_PITCH_TRACKS"])
 gap = 10.0
 
 if not blocks:
-    # South edge, east of the SRAM: seed write bus, clock, reset and test, slot word with
-    # the kernel word and enable, results. East and west edges: the exchange buses, centred
-    # on the logic above the SRAM, each west pin at the height of its partner on the east
-    # edge of the neighbouring tile.
     south = [
         select([r"seed_.*"], used),
         select([r"clk", r"rst_n", r"scan_en", r"scan_in.*", r"scan_out.*", r"edge_.*"], used),
@@ -236,6 +232,7 @@ if not blocks:
     east = select(east_order, used)
     west = select([r"west_.*"], used)
 
+    # South edge, east of the SRAM
     pitch = pitch_tracks * TRACK_X
     count = sum(len(group) for group in south)
     sram_box = srams[0].getBBox()
@@ -247,38 +244,39 @@ if not blocks:
         place_row(group, start, pitch, "Metal2", "x", 0.0)
         start = snap_up(start + len(group) * pitch + gap, TRACK_X)
 
+    # Exchange buses, centred on the logic above the SRAM
     pitch = pitch_tracks * TRACK_Y
     middle = (sram_box.yMax() / dbu + core[3]) / 2
     start = snap_down(middle - (len(east) - 1) * pitch / 2, TRACK_Y)
     heights = place_row(east, start, pitch, "Metal3", "y", die_width)
+    # Each west pin at the height of its partner on the neighbouring tile's east edge
     for name in west:
         partner = name.replace("west_in_", "east_out_").replace("west_out_", "east_in_")
         if partner not in heights:
             fail(f"{name} has no partner on the east edge")
         place_pin(name, "Metal3", 0.0, heights[partner])
 else:
-    # Tower stream on the west edge and result stream on the east edge, both in the band
-    # under the tiles; AXI4-Lite, the fabric clock and reset and the test pins on the south
-    # edge west of the kernel SRAM; the compute clock and reset on the south edge in the gap
-    # between the kernel and result SRAMs, near the middle of the die.
     west = select([r"s_tower_tdata.*", r"s_tower_tvalid", r"s_tower_tlast", r"s_tower_tready"], used)
     east = select([r"m_result_tdata.*", r"m_result_tvalid", r"m_result_tlast", r"m_result_tready"], used)
     south_west = select([r"s_axil_aw.*", r"s_axil_w.*", r"s_axil_b.*", r"s_axil_ar.*", r"s_axil_r.*",
                          r"axil_clk", r"axil_rst_n", r"test_mode", r"scan_en", r"scan_in.*", r"scan_out.*"], used)
     south_middle = select([r"clk", r"rst_n"], used)
 
+    # Streams in the band under the tiles
     band_top = blocks[0].getBBox().yMin() / dbu
     pitch = pitch_tracks * TRACK_Y
     for names, x in ((west, 0.0), (east, die_width)):
         start = snap_down((core[1] + band_top) / 2 - (len(names) - 1) * pitch / 2, TRACK_Y)
         place_row(names, start, pitch, "Metal3", "y", x)
 
+    # Fabric side and test pins west of the kernel SRAM
     pitch = pitch_tracks * TRACK_X
     kernel_box = kernel.getBBox()
     start = snap_up(core[0] + gap, TRACK_X)
     if start + len(south_west) * pitch > kernel_box.xMin() / dbu - gap:
         fail("the south pins do not fit west of the kernel SRAM")
     place_row(south_west, start, pitch, "Metal2", "x", 0.0)
+    # Compute clock and reset between the kernel and result SRAMs, near the die's middle
     west_result = min(inst.getBBox().xMin() for inst in results) / dbu
     middle = (kernel_box.xMax() / dbu + west_result) / 2
     place_row(south_middle, snap_down(middle - pitch / 2, TRACK_X), pitch, "Metal2", "x", 0.0)

@@ -1,5 +1,5 @@
-# Metal1 rails in the band under the tiles and TopMetal1 straps across the whole die, which
-# are the block's supply pins. Nothing is drawn on TopMetal2.
+# CORE GRID
+# The TopMetal1 straps are the block's supply pins. Nothing is drawn on TopMetal2.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 76.0 -offset 20.0

@@ -1,8 +1,9 @@
-# Metal1 rails, sparse Metal4 straps that leave most of the tile's top signal layer free, and
-# Metal5 straps close enough to cross every SRAM supply pin; the top joins the Metal5 straps,
-# which are the tile's supply pins.
+# CORE GRID
+# The Metal5 straps are the tile's supply pins, where the top's grid lands.
 define_pdn_grid -name core -voltage_domains CORE -pins Metal5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# Metal4 is sparse to leave most of the tile's top signal layer free, and Metal5 is close
+# enough to cross every SRAM supply pin.
 add_pdn_stripe -grid core -layer Metal4 -width 2.0 -spacing 2.0 -pitch 76.8 -offset 19.2
 add_pdn_stripe -grid core -layer Metal5 -width 4.0 -spacing 2.0 -pitch 37.8 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 Metal4}

@@ -1,9 +1,3 @@
-# Abstracts carry no antenna values, so a net that crosses a level's edge can break the antenna
-# rule in the merged GDS while check_antennas passes. Each input of the level gets a diode
-# beside its pin, inside the level, where the parent's wire can't move it. They go in ahead of
-# the tree and repair and are then fixed in place: placed at global routing, the tile's
-# diodes found the rows at its kernel pins full of hold buffers and landed 30 um away, joined
-# only through Metal3 and Metal4.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set port_diodes {}
@@ -15,6 +9,10 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+
+# Abstracts carry no antenna values, so a net that crosses a level's edge can break the antenna
+# rule in the merged GDS while check_antennas passes. The diode goes inside the level, where
+# the parent's wire can't move it.
 set core [[ord::get_db_block] getCoreArea]
 set diode_width [$diode_master getWidth]
 set diode_height [$diode_master getHeight]
@@ -36,6 +34,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 global_connect
 detailed_placement
 
+# Fixed in place ahead of the tree and repair. Placed at global routing, the tile's diodes
+# found the rows at its kernel pins full of hold buffers and landed 30 um away.
 set farthest 0.0
 foreach entry $port_diodes {
   lassign $entry diode x y

@@ -30,12 +30,10 @@ proc split_west_east {flops} {
 }
 
 # SHARED TIE CELLS
-# Every flop without a reset holds its reset pin through a tie cell, and one tie cell a load
-# took 1.6% of the top's core. Ties of one module standing in one square of TIE_REACH now
-# share a cell, up to TIE_LOADS loads. Ties on ports keep their own, since the scan stage
-# replaces those. The netlist is edited through the timer, which keeps the module nets, and
-# in this stage rather than after global placement, whose timing-driven mode leaves the
-# resizer a driver list that the edits made stale (repair_design then crashed).
+# One tie cell a load, mostly on the reset pins of flops without a reset, took 1.6% of the
+# top's core. The ties are shared in this stage rather than after global placement, whose
+# timing-driven mode leaves the resizer a driver list that the edits made stale (repair_design
+# then crashed).
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set reach [expr {round($::env(TIE_REACH) * $dbu)}]
 set removed 0
@@ -46,6 +44,7 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       continue
     }
     set net [[$inst findITerm $pin] getNet]
+    # Ties on ports keep their own, since the scan stage replaces those.
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
       continue
     }
@@ -62,6 +61,7 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
         set shared [llength $loads]
         continue
       }
+      # The netlist is edited through the timer, which keeps the module nets.
       foreach load $loads {
         disconnect_pin $net $load
         connect_pin $keep $load
