@@ -52,8 +52,9 @@ STAMP := python3 flow/stamp.py
 VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds check early clean FORCE \
-        scan_shift reset_x flat_timing ir_total power_corners strict_antenna density fill_estimate selftest signoff unit_tests mutant_equivalence \
+.PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds fill check early clean FORCE \
+        scan_shift reset_x flat_timing ir_total power_corners strict_antenna density fill_timing decap_capacitance selftest signoff \
+        unit_tests mutant_equivalence \
         handoff handoff_check
 FORCE:
 
@@ -179,8 +180,8 @@ ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_LOAD_SHARE
 export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_LOAD_SHARE ECO_LOAD_BUFFER ANTENNA_MARGIN
 FINAL := $(if $(ECO_HOLD_MARGIN),9_eco,8_final)
 
-$(B)/.stamp/9_eco: $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef FORCE
-	@$(STAMP) $@ flow/eco.tcl $(COMMON) $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef \
+$(B)/.stamp/9_eco: $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef $(B)/8_fill_slow.spef FORCE
+	@$(STAMP) $@ flow/eco.tcl $(COMMON) $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef $(B)/8_fill_slow.spef \
 	  $(call VARS,$(ECO_SETTINGS))
 
 $(B)/9_eco.odb: $(B)/.stamp/9_eco
@@ -193,7 +194,7 @@ eco: $(B)/9_eco.odb
 # KLayout reads the cells' LEFs by paths relative to the DEF, so the technology file is
 # written beside it; the platform's map puts pins and their labels on the kit's datatypes.
 SRAM_GDS := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
-BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/8_final.gds)
+BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/10_fill.gds)
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
@@ -201,31 +202,80 @@ $(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map
 
 # The database stands first: the DEF has no recipe of its own, so make would not see it renewed.
-$(B)/$(FINAL).gds: $(B)/$(FINAL).odb $(B)/$(FINAL).def $(B)/klayout.lyt $(BLOCK_GDS)
-	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(B)/$(FINAL).def \
+GDS_STAGES := $(sort $(B)/$(FINAL).gds $(if $(ECO_HOLD_MARGIN),$(B)/8_final.gds))
+$(GDS_STAGES): $(B)/%.gds: $(B)/%.odb $(B)/%.def $(B)/klayout.lyt $(BLOCK_GDS)
+	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(B)/$*.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(BLOCK_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/8_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/$*_gds.log
 
-gds: $(B)/$(FINAL).gds
+gds: $(B)/10_fill.gds
+
+# FILL
+# The kit's fill in the level's own cell, from the GDS, and the same shapes tied to VSS in a
+# session's copy of the routed database, which gives an upper bound of their parasitics. The
+# delivered fill is 10_fill, from the final stage. A level with an ECO also fills its routed
+# database first (8_fill), so that the ECO repairs setup on that bound.
+FILL_SETTINGS := FILL_LAYERS FILL_DIE_LAYERS FILL_EDGE FILL_METAL_SPACES FILL_CLOCK_SPACE FILL_TARGET BLOCKS
+
+# $(1) the fill's stem, $(2) the stage that it fills
+define fill_rules
+$(B)/.stamp/$(1): $(B)/$(2).gds $(B)/$(2).odb FORCE
+	@$$(STAMP) $$@ flow/fill.py flow/clock_shapes.py $(B)/$(2).gds $(B)/$(2).odb $$(call VARS,$$(FILL_SETTINGS))
+
+$(B)/$(1).gds: $(B)/.stamp/$(1)
+	CLOCK_DB=$(B)/$(2).odb CLOCK_SHAPES=$(B)/$(1)_clock_shapes.txt $$(OPENROAD_PYTHON) flow/clock_shapes.py \
+	  2>&1 | tee $(B)/logs/$(1)_clock_shapes.log
+	$$(PYTHON_EXE) flow/fill.py $(B)/$(2).gds $$@ --top $$(LEVEL) --layers "$$(FILL_LAYERS)" \
+	  --die-layers "$$(FILL_DIE_LAYERS)" --blocks "$$(BLOCKS)" --edge $$(FILL_EDGE) --metal-spaces "$$(FILL_METAL_SPACES)" \
+	  --clock-shapes $(B)/$(1)_clock_shapes.txt --clock-space $$(FILL_CLOCK_SPACE) --target $$(FILL_TARGET) \
+	  --threads $$(THREADS) --report $(B)/reports/$(1).json 2>&1 | tee $(B)/logs/$(1).log
+
+$(B)/.stamp/$(1)_parasitics: $(B)/$(1).gds $(B)/$(2).odb FORCE
+	@$$(STAMP) $$@ flow/fill_parasitics.tcl flow/fill_shapes.py $$(COMMON) $(B)/$(1).gds $(B)/$(2).odb
+
+$(B)/$(1)_slow.spef: $(B)/.stamp/$(1)_parasitics
+	$$(PYTHON_EXE) flow/fill_shapes.py $(B)/$(1).gds $$(LEVEL) $(B)/$(1)_shapes.txt
+	FILL_SOURCE=$(2) FILL_STEM=$(1) FILL_SHAPES=$(B)/$(1)_shapes.txt $$(OPENROAD) flow/fill_parasitics.tcl 2>&1 \
+	  | tee $(B)/logs/$(1)_parasitics.log
+	rm $(B)/$(1)_shapes.txt
+
+$(B)/$(1)_typ.spef $(B)/$(1)_fast.spef: $(B)/$(1)_slow.spef
+endef
+
+$(eval $(call fill_rules,10_fill,$(FINAL)))
+ifneq ($(ECO_HOLD_MARGIN),)
+$(eval $(call fill_rules,8_fill,8_final))
+endif
+
+fill: $(B)/10_fill.gds $(B)/10_fill_slow.spef
 
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, so that each view keeps its own clock-to-output. The views come from
 # the routed tile with its extracted parasitics; VIEW_SOURCE=4_place.odb gives early views
 # from the placed tile. Only the routed tile's abstract gets antenna figures, since the placed
 # tile's clock net still reaches the SRAMs' clock pins, which have none.
+# Each view takes the end of the fill bracket that is pessimistic for it: the slow and typical
+# views the grounded fill's parasitics, for setup, slew and power, the fast view the routed
+# wires alone, for hold.
 VIEW_SOURCE ?= 8_final.odb
-export VIEW_SOURCE
-VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(foreach c,slow typ fast,$(B)/8_final_$(c).spef))
+export VIEW_SOURCE VIEW_CLOCK_SLEW
+VIEW_PARASITICS := slow=10_fill_slow typ=10_fill_typ fast=8_final_fast
+VIEW_SPEFS := $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(foreach c,$(VIEW_PARASITICS),$(B)/$(lastword $(subst =, ,$(c))).spef))
+VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(VIEW_SPEFS)
 
 $(B)/.stamp/views: $(VIEW_INPUTS) FORCE
-	@$(STAMP) $@ flow/views.tcl flow/abstract_antennas.py flow/common.tcl $(SDC_FUNC) $(VIEW_INPUTS) --var VIEW_SOURCE=$(VIEW_SOURCE)
+	@$(STAMP) $@ flow/views.tcl flow/abstract_antennas.py flow/common.tcl $(SDC_FUNC) $(VIEW_INPUTS) \
+	  --var VIEW_SOURCE=$(VIEW_SOURCE) --var "VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW)"
 
 $(B)/views/$(LEVEL).lef: $(B)/.stamp/views
 	mkdir -p $(B)/views
-	for corner in slow typ fast; do \
+	for pair in $(VIEW_PARASITICS); do \
+	  corner=$${pair%%=*}; \
+	  spef=$(if $(VIEW_SPEFS),$(B)/$${pair#*=}.spef); \
 	  for step in slews views; do \
-	    CORNER=$$corner VIEW_STEP=$$step $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/$${step}_$$corner.log; \
+	    CORNER=$$corner VIEW_STEP=$$step VIEW_SPEF=$$spef $(OPENROAD) flow/views.tcl 2>&1 \
+	      | tee $(B)/logs/$${step}_$$corner.log; \
 	  done; \
 	done
 	$(if $(filter 8_final.odb,$(VIEW_SOURCE)),ANTENNA_DB=$(B)/$(VIEW_SOURCE) ANTENNA_LEF=$@ \
@@ -280,26 +330,28 @@ power_corners:
 	  --signoff build/signoff --out build/checks/power_corners
 
 strict_antenna:
-	python3 checks/strict_antenna.py build/alcor_suf/9_eco.gds alcor_suf --threads $(THREADS) \
+	python3 checks/strict_antenna.py build/alcor_suf/10_fill.gds alcor_suf --threads $(THREADS) \
 	  --work build/checks/strict_antenna
 
-# The kit's density rules on the top's merged GDS. The block carries no fill, so a minimum is
-# left to the chip's fill and only a rule that fill can't cure fails the check.
+# The kit's density rules on each level's filled GDS. Every marker fails, except the minimums
+# of the layers that a level leaves to the chip: TopMetal1 and TopMetal2 in the tile, which the
+# top fills and draws over, and TopMetal2 at the top.
 density:
-	python3 checks/density.py build/alcor_suf/9_eco.gds alcor_suf --threads $(THREADS) --work build/checks/density
+	python3 checks/density.py build/alcor_tile/10_fill.gds alcor_tile --chip-layers "TopMetal1 TopMetal2" \
+	  --threads $(THREADS) --work build/checks/density_alcor_tile
+	python3 checks/density.py build/alcor_suf/10_fill.gds alcor_suf --chip-layers TopMetal2 \
+	  --threads $(THREADS) --work build/checks/density_alcor_suf
 
-# Slack and net capacitance of a level with the platform's density fill tied to VSS, against the
-# level as delivered: an upper bound on what a fill at that spacing costs. FILL_SPACING sets the
-# fill's distance to other metal in um (the platform's is 1.0). Not part of make signoff, since
-# it judges nothing.
-FILL_SPACING ?=
-FILL_WORK := build/checks/fill_$(LEVEL)$(if $(FILL_SPACING),_$(FILL_SPACING))
-fill_estimate:
-	mkdir -p $(FILL_WORK)
-	for step in before grounded; do \
-	  FINAL=$(FINAL) FILL_WORK=$(FILL_WORK) FILL_STEP=$$step FILL_SPACING=$(FILL_SPACING) $(OPENROAD) \
-	    checks/fill_estimate.tcl 2>&1 | tee $(FILL_WORK)/fill_$$step.log; \
-	done
+# Both levels and flat timing on the delivered fill tied to VSS, the pessimistic end of the fill
+# bracket; sign-off and flat_timing time the other end, without fill.
+fill_timing:
+	python3 checks/fill_timing.py alcor_suf alcor_suf=build/alcor_suf/9_eco alcor_tile=build/alcor_tile/8_final \
+	  --out build/checks/fill_timing
+
+# The kit's decap cells' capacitance between the supplies at each corner, by AC simulation of their
+# netlists, for the integration notes' droop estimate.
+decap_capacitance:
+	python3 checks/decap_capacitance.py --work build/checks/decap_capacitance
 
 selftest:
 	bash checks/selftest.sh
@@ -333,9 +385,10 @@ mutant_equivalence:
 	python3 tb/formal/mutant_equivalence.py
 
 # HAND-OFF
-# The views of the signed-off top for the chip: the GDS that sign-off's DRC and LVS passed, the
-# abstract, a timing view a corner, both levels' netlists and SPEF by corner, and the boundary
-# constraints by mode. HANDOFF_SOURCE holds both levels' routed builds. Every run writes the
+# The views of the signed-off top for the chip: the filled GDS that sign-off's DRC and LVS
+# passed, the abstract, a timing view a corner, both levels' netlists and SPEF by corner, and the
+# boundary constraints by mode. The slow and typical SPEF and views carry the fill tied to VSS,
+# the fast ones the routed wires alone. HANDOFF_SOURCE holds both levels' routed builds. Every run writes the
 # whole set again, in about four minutes.
 HANDOFF_SOURCE ?= build
 HANDOFF_DIR ?= build/handoff
@@ -361,9 +414,9 @@ handoff:
 	  done; \
 	done
 	rm -rf $(HANDOFF_DIR)/work
-	cp $(HANDOFF_TOP).gds $(HANDOFF_DIR)/gds/alcor_suf.gds
-	python3 flow/handoff.py finish $(HANDOFF_DIR) $(HANDOFF_TOP).odb $(HANDOFF_TOP).gds $(HANDOFF_TILE).odb \
-	  $(HANDOFF_TILE).gds 2>&1 | tee $(HANDOFF_DIR)/logs/finish.log
+	cp $(HANDOFF_SOURCE)/alcor_suf/10_fill.gds $(HANDOFF_DIR)/gds/alcor_suf.gds
+	python3 flow/handoff.py finish $(HANDOFF_DIR) $(HANDOFF_TOP).odb $(HANDOFF_SOURCE)/alcor_suf/10_fill.gds \
+	  $(HANDOFF_TILE).odb $(HANDOFF_SOURCE)/alcor_tile/10_fill.gds 2>&1 | tee $(HANDOFF_DIR)/logs/finish.log
 
 # The views against the interface note, sign-off's layout and flat timing of the netlists.
 handoff_check:
@@ -378,13 +431,14 @@ signoff:
 	-$(MAKE) LEVEL=alcor_tile gds views || echo tile_flow >> build/signoff.status
 	-set +e; signoff run signoff/alcor_tile.toml -j $(THREADS) | tee build/signoff_alcor_tile.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_alcor_tile.log || echo tile_signoff >> build/signoff.status
-	-$(MAKE) LEVEL=alcor_suf gds || echo top_flow >> build/signoff.status
+	-$(MAKE) LEVEL=alcor_suf gds fill || echo top_flow >> build/signoff.status
 	-set +e; signoff run signoff/alcor_suf.toml -j $(THREADS) | tee build/signoff_alcor_suf.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_alcor_suf.log || echo top_signoff >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_tile scan_shift || echo tile_scan >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_suf scan_shift || echo top_scan >> build/signoff.status
 	-$(MAKE) reset_x || echo reset >> build/signoff.status
 	-$(MAKE) flat_timing || echo flat >> build/signoff.status
+	-$(MAKE) fill_timing || echo fill_timing >> build/signoff.status
 	-$(MAKE) ir_total || echo ir >> build/signoff.status
 	-$(MAKE) power_corners || echo power >> build/signoff.status
 	-$(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check || echo tile_routed >> build/signoff.status

@@ -15,9 +15,10 @@ DENSITY = re.compile(r": (\w+) +Density % = +([0-9.]+)%(?: +\[(?:Min = +([0-9.]+
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="The kit's density rules on a block's GDS, which carries no fill.")
+    parser = argparse.ArgumentParser(description="The kit's density rules on a level's filled GDS.")
     parser.add_argument("gds", type=Path)
     parser.add_argument("top", help="top cell, for example alcor_suf")
+    parser.add_argument("--chip-layers", default="", help="layers that the level leaves to the chip, whose minimums are listed only")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "density")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=3600, help="seconds for the kit's run")
@@ -48,6 +49,55 @@ def read_report(path):
             raise ValueError(f"{path}: an item of the unknown rule {rule!r}")
         counts[rule] = counts.get(rule, 0) + 1
     return descriptions, counts
+
+
+# Each rule's layer, by the deck's rule names.
+RULE_LAYERS = [(r"^AFil\.", "Activ"), (r"^GFil\.", "GatPoly"), (r"^M(\d)(\.|Fil\.)", "Metal{}"), (r"^TM1", "TopMetal1"),
+               (r"^TM2", "TopMetal2"), (r"^LBE\.", "LBE")]
+GDS_LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+              "TopMetal1": 126, "TopMetal2": 134}
+
+
+def rule_layer(rule):
+    for pattern, layer in RULE_LAYERS:
+        match = re.match(pattern, rule)
+        if match:
+            return layer.format(*match.groups()[:1])
+    return None
+
+
+def window_starts(low, high, size, step):
+    if high - low <= size:
+        return [low]
+    starts = [low + index * step for index in range(int((high - low - size) // step) + 1)]
+    if starts[-1] + size < high:
+        starts.append(high - size)
+    return starts
+
+
+def lowest_windows(gds, top, size=800.0, step=400.0):
+    """Lowest density of drawn and fill shapes (datatypes 0 and 22) in any window, per layer."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(gds))
+    cell = layout.cell(top)
+    if cell is None:
+        raise ValueError(f"{gds} has no cell {top}")
+    outline = cell.dbbox()
+    windows = [db.DBox(x, y, min(x + size, outline.right), min(y + size, outline.top))
+               for x in window_starts(outline.left, outline.right, size, step)
+               for y in window_starts(outline.bottom, outline.top, size, step)]
+    lowest = {}
+    for layer, number in GDS_LAYERS.items():
+        region = db.Region()
+        for datatype in (0, 22):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                region.insert(cell.begin_shapes_rec(index))
+        region.merge()
+        lowest[layer] = min(100.0 * region.area(window.to_itype(layout.dbu)) * layout.dbu ** 2 / window.area()
+                            for window in windows)
+    return lowest
 
 
 def main():
@@ -96,28 +146,44 @@ def main():
         print(f"DENSITY FAIL: the log gives no density for {' '.join(missing)}")
         return 1
 
-    print(f"{'layer':10} {'density':>8} {'min':>7} {'max':>7}")
+    # LOWEST WINDOW
+    # Windows of 800 um at a step of 400 um, with a last row and column on the outline's far
+    # edges, as the deck places them; clipped to the outline where it is smaller.
+    try:
+        windows = lowest_windows(options.gds, options.top)
+    except (OSError, RuntimeError, ValueError) as error:
+        print(f"DENSITY FAIL: the windows could not be measured: {error}")
+        return 1
+    print(f"{'layer':10} {'density':>8} {'min':>7} {'max':>7} {'lowest window':>14}")
     for layer in LAYERS:
         value, low, high = densities[layer]
         low_text = f"{low:6.2f}%" if low is not None else f"{'':>7}"
         high_text = f"{high:6.2f}%" if high is not None else f"{'':>7}"
-        print(f"{layer:10} {value:7.2f}% {low_text} {high_text}")
+        window = f"{windows[layer]:13.2f}%" if layer in windows else ""
+        print(f"{layer:10} {value:7.2f}% {low_text} {high_text} {window}")
 
-    # Fill can only add metal, so a minimum is left to the chip's fill. A maximum, a slit rule or
-    # any other marker is the block's own.
-    minimum, other = [], []
+    # Every marker fails, apart from the minimums of layers that the chip draws or fills.
+    chip_layers = set(options.chip_layers.split())
+    listed, broken = [], []
     for rule, count in sorted(counts.items()):
         description = descriptions[rule]
-        (minimum if re.search(r"\bMin\.", description) else other).append(f"{rule} ({count}): {description.strip()}")
-    for line in minimum:
-        print(f"  below its minimum, left to the chip's fill: {line}")
-    for line in other:
-        print(f"  broken by the block: {line}")
-    if other:
-        print(f"DENSITY FAIL {options.top}: {len(other)} rules that fill can't cure are broken")
+        owner = rule_layer(rule)
+        text = f"{rule} ({count}): {description.strip()}"
+        if owner is None:
+            broken.append(text + " (a rule of no known layer)")
+        elif owner in chip_layers and re.search(r"\bMin\.", description):
+            listed.append(text)
+        else:
+            broken.append(text)
+    for line in listed:
+        print(f"  below its minimum on a layer left to the chip: {line}")
+    for line in broken:
+        print(f"  broken: {line}")
+    if broken:
+        print(f"DENSITY FAIL {options.top}: {len(broken)} rules broken")
         return 1
-    print(f"DENSITY PASS {options.top}: no maximum, slit or other rule broken; "
-          f"{len(minimum)} rules below their minimum, left to the chip's fill")
+    print(f"DENSITY PASS {options.top}: no rule broken on the level's own layers; "
+          f"{len(listed)} minimums listed for the chip's layers ({' '.join(sorted(chip_layers)) or 'none'})")
     return 0
 
 

@@ -437,6 +437,17 @@ def main():
             else:
                 print(f"  {clock:9} skew {skew:.3f} ns")
         if judged:
+            # Margins to the window's floor and ceiling, and to the port registers' floor.
+            margins = {}
+            for clock, group, name, early, late in sinks:
+                low, high = options.port_insertion if group == "port" else options.insertion
+                insertion = (early + late) / 2
+                key = "port registers" if group == "port" else "other sinks"
+                floor, ceiling = margins.get(key, (None, None))
+                margins[key] = (min(insertion - low, floor if floor is not None else insertion - low),
+                                min(high - insertion, ceiling if ceiling is not None else high - insertion))
+            for key, (floor, ceiling) in sorted(margins.items()):
+                print(f"  margin of the {key}: {floor:+.3f} ns above the floor, {ceiling:+.3f} ns under the ceiling")
             outside = []
             for clock, group, name, early, late in sinks:
                 low, high = options.port_insertion if group == "port" else options.insertion

@@ -263,8 +263,8 @@ def check_netlists(views):
             continue
         differ = {master: physical.get(master, 0) - logical.get(master, 0) for master in set(physical) | set(logical)}
         differ = {master: count for master, count in differ.items() if count}
-        check(all(re.fullmatch(r"sg13g2_fill_\d+", master) and count > 0 for master, count in differ.items()),
-              f"{level}: the logical netlist leaves out only fill cells "
+        check(all(re.fullmatch(r"sg13g2_(fill|decap)_\d+", master) and count > 0 for master, count in differ.items()),
+              f"{level}: the logical netlist leaves out only fill and decap cells "
               f"({sum(differ.values())} of {sum(physical.values())}: {', '.join(sorted(differ))})")
         diodes = logical.get("sg13g2_antennanp", 0)
         print(f"        {level}: {sum(logical.values())} cells in the logical netlist, {diodes} of them antenna diodes")
@@ -296,7 +296,18 @@ def layout_facts(gds, tile_gds):
         return facts
     tile_cell = layout.cell(tile_index)
     facts["tile_fill"] = sum(1 for instance in tile_cell.each_inst()
-                             if layout.cell(instance.cell_index).name.startswith("sg13g2_fill_"))
+                             if layout.cell(instance.cell_index).name.startswith(("sg13g2_fill_", "sg13g2_decap_")))
+    facts["tile_decap"] = sum(1 for instance in tile_cell.each_inst()
+                              if layout.cell(instance.cell_index).name.startswith("sg13g2_decap_"))
+    # Fill shapes, datatype 22, drawn in each level's own cell.
+    facts["fill_shapes"] = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == 22:
+            for name, cell in ((TOP, top), (TILE, tile_cell)):
+                count = cell.shapes(index).size()
+                if count:
+                    facts["fill_shapes"].setdefault(name, {})[str(info.layer)] = count
     # Shapes and labels of every layer, flat, so that cells renamed by the merge do not count. The
     # merge reads each kit cell from the kit and again from the tile's GDS, which draws its shapes
     # and labels twice in the same places, so labels are compared as sets.
@@ -335,7 +346,7 @@ def layout_facts(gds, tile_gds):
 def check_gds(options, lef, source):
     print("GDS")
     gds = options.views / "gds" / f"{TOP}.gds"
-    tile_gds = source / TILE / "8_final.gds"
+    tile_gds = source / TILE / "10_fill.gds"
     # The top's sign-off passes its levels check only on the tile's own PASS on the same GDS, so
     # the top's report speaks for both.
     path = options.signoff / TOP / "report.json"
@@ -361,8 +372,15 @@ def check_gds(options, lef, source):
           f"{lef['size'][0]:.3f} x {lef['size'][1]:.3f}")
     check(facts["top_metal2"] == 0, f"{facts['top_metal2']} shapes on TopMetal2")
     check(facts["instances"].get(TILE) == 4, f"{facts['instances'].get(TILE, 0)} tiles merged")
-    fill = sum(count for name, count in facts["instances"].items() if name.startswith("sg13g2_fill_"))
-    check(fill > 0 and facts.get("tile_fill", 0) > 0, f"fill cells: {fill} in the top, {facts.get('tile_fill', 0)} in the tile")
+    fill = sum(count for name, count in facts["instances"].items() if name.startswith(("sg13g2_fill_", "sg13g2_decap_")))
+    decap = sum(count for name, count in facts["instances"].items() if name.startswith("sg13g2_decap_"))
+    check(decap > 0 and facts.get("tile_decap", 0) > 0, f"fill and decap cells: {fill} in the top, {decap} of them decap; "
+          f"{facts.get('tile_fill', 0)} in the tile, {facts.get('tile_decap', 0)} of them decap")
+    # Fill on Activ, GatPoly and Metal1 to Metal5 in each level, and on TopMetal1 at the top alone.
+    for level, layers in ((TOP, {"1", "5", "8", "10", "30", "50", "67", "126"}), (TILE, {"1", "5", "8", "10", "30", "50", "67"})):
+        shapes = facts["fill_shapes"].get(level, {})
+        check(set(shapes) == layers, f"{level}: fill shapes on GDS layers {', '.join(sorted(shapes, key=int)) or 'none'} "
+              f"({sum(shapes.values())} shapes), expected {', '.join(sorted(layers, key=int))}")
     check(facts["tile_equal"] == [], f"the merged tile equals {tile_gds} on every layer"
           + (f" (differs on {', '.join(facts['tile_equal'])})" if facts["tile_equal"] else ""))
     if facts["sram_labels"]:

@@ -142,33 +142,63 @@ else
 fi
 
 # DENSITY
-# A 100 um square with Metal2 over 81% of it breaks the kit's maximum of 60%, which fill can't
-# cure. With Metal2 over 9% it is only below minimums and must pass.
+# A 100 um square with Activ to Metal5 over 45% of it passes, TopMetal1 and TopMetal2 being
+# left to the chip. Metal2 over 81% breaks the kit's maximum of 60%, Metal2 over 9% its minimum
+# of 35%, and TopMetal1 fails its minimum once the square owns it. The routed tile without its
+# fill must fail too.
 mkdir -p "$work/density"
 cat > "$work/density/cases.py" <<'PY'
 import sys
 import klayout.db as db
 
 
-def write(name, side):
+def write(name, metal2):
     layout = db.Layout()
     layout.dbu = 0.001
     cell = layout.create_cell("case")
     cell.shapes(layout.layer(189, 0)).insert(db.DBox(0, 0, 100, 100))
-    cell.shapes(layout.layer(10, 0)).insert(db.DBox(5, 5, 5 + side, 5 + side))
+    for number in (1, 5, 8, 10, 30, 50, 67):
+        side = metal2 if number == 10 else 67
+        cell.shapes(layout.layer(number, 0)).insert(db.DBox(5, 5, 5 + side, 5 + side))
     layout.write(f"{sys.argv[1]}/{name}.gds")
 
 
+write("good", 67)
 write("dense", 90)
 write("sparse", 30)
 PY
 if "${PYTHON_EXE:-python3}" "$work/density/cases.py" "$work/density" > "$work/density/cases.log" 2>&1; then
-  expect_fail density_dense python3 checks/density.py "$work/density/dense.gds" case --threads 1 --work "$work/density/dense"
-  expect_pass density_sparse python3 checks/density.py "$work/density/sparse.gds" case --threads 1 --work "$work/density/sparse"
+  expect_pass density_good python3 checks/density.py "$work/density/good.gds" case --chip-layers "TopMetal1 TopMetal2" \
+    --threads 1 --work "$work/density/good"
+  expect_fail density_dense python3 checks/density.py "$work/density/dense.gds" case --chip-layers "TopMetal1 TopMetal2" \
+    --threads 1 --work "$work/density/dense"
+  expect_fail density_sparse python3 checks/density.py "$work/density/sparse.gds" case --chip-layers "TopMetal1 TopMetal2" \
+    --threads 1 --work "$work/density/sparse"
+  expect_fail density_owned python3 checks/density.py "$work/density/good.gds" case --chip-layers TopMetal2 \
+    --threads 1 --work "$work/density/owned"
 else
   echo "selftest density: the test layouts were not written (see $work/density/cases.log)"
   failures=$((failures + 1))
 fi
+expect_fail density_unfilled python3 checks/density.py build/alcor_tile/8_final.gds alcor_tile \
+  --chip-layers "TopMetal1 TopMetal2" --threads 4 --work "$work/density/unfilled"
+
+# DECAP CAPACITANCE
+# A supply with no AC part gives no current to measure.
+expect_fail decap_no_ac python3 checks/decap_capacitance.py --fault no-ac --work "$work/decap"
+
+# TIMING WITH FILL
+# The tile's fill report with one setup endpoint failing, beside its real parasitics.
+mkdir -p "$work/fill_timing/tile/reports"
+for file in 8_final.v 10_fill_slow.spef 10_fill_fast.spef; do
+  ln -s "$(realpath build/alcor_tile/$file)" "$work/fill_timing/tile/$file"
+done
+sed 's/^setup at slow: .*/setup at slow: worst slack -0.012 ns, total negative slack -0.012 ns, 1 failing endpoints/' \
+  build/alcor_tile/reports/10_fill.txt > "$work/fill_timing/tile/reports/10_fill.txt"
+expect_fail fill_timing_slack python3 checks/fill_timing.py alcor_suf alcor_suf=build/alcor_suf/9_eco \
+  alcor_tile=$work/fill_timing/tile/8_final --out "$work/fill_timing/out"
+expect_fail fill_timing_missing python3 checks/fill_timing.py alcor_suf alcor_suf=build/alcor_suf/9_eco \
+  alcor_tile=$work/fill_timing/none/8_final --out "$work/fill_timing/missing"
 
 # HAND-OFF VIEWS
 # Copies of the hand-off views with one fault each: a supply pin on TopMetal2, the typical

@@ -71,7 +71,9 @@ CLOCK_SETTLE := 0.10
 # The tile's cuts on Metal2 to Metal4; Metal5 and TopMetal1 pass over the tiles.
 GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 ANTENNA_MARGIN := 10
-FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Free row space takes the kit's decap cells, and plain fill cells where a gap is under four
+# sites. They go in before detailed routing, which then keeps Metal1 clear of their plates.
+FILL_CELLS := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 DRT_END_ITERATION := 64
 
 # ECO
@@ -83,3 +85,17 @@ ECO_SETUP_MARGIN := 0.10
 ECO_CLOCK_TARGET := 4.42
 ECO_LOAD_SHARE := 0.90
 ECO_LOAD_BUFFER := sg13g2_buf_8
+
+# FILL
+# TopMetal1 is filled over the tiles too, which draw nothing on it.
+FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_DIE_LAYERS := TopMetal1
+FILL_EDGE := 2.0
+FILL_METAL_SPACES := 1.2 0.8 0.42
+# The tile's distance from the clock wires.
+FILL_CLOCK_SPACE := 2.0
+FILL_TARGET := 38
+
+# TIMING VIEWS
+# The top's views are written by the hand-off.
+VIEW_CLOCK_SLEW :=

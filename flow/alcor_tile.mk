@@ -2,6 +2,7 @@
 PLAN_CELLS := 17000
 SRAMS := RM_IHPSG13_2P_256x16_c2_bm_bist
 BLOCKS :=
+BLOCK_SRAMS :=
 SYNTH_BLACKBOXES :=
 SYNTH_ARGS := -booth -noabc
 SYNTH_KEEP_COST := 1000
@@ -59,10 +60,38 @@ CLOCK_BRANCH_SPACING :=
 CLOCK_SETTLE :=
 CLOCK_BRANCH_BUFFER :=
 CLOCK_REGISTER_SPREAD :=
+CLOCK_PORT_REGISTER_SPREAD :=
 
 # ROUTING
 # Global-route capacity cut by layer: Metal2 serves most pin access, Metal4 holds the straps.
 GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15
 ANTENNA_MARGIN := 10
-FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Free row space takes the kit's decap cells, and plain fill cells where a gap is under four
+# sites. They go in before detailed routing, which then keeps Metal1 clear of their plates.
+FILL_CELLS := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 DRT_END_ITERATION := 64
+
+# ECO
+# None: the routed tile meets its targets. The top's make calls this level with its own
+# settings in the environment, so every one of them is set here too.
+ECO_HOLD_MARGIN :=
+ECO_SETUP_MARGIN :=
+ECO_CLOCK_TARGET :=
+ECO_LOAD_SHARE :=
+ECO_LOAD_BUFFER :=
+
+# FILL
+# The top's wires reach 1 um into the tile at its pins, inside the strip that the tile's fill
+# keeps clear along its edge.
+FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_DIE_LAYERS :=
+FILL_EDGE := 2.0
+FILL_METAL_SPACES := 1.2 0.8 0.42
+# Tied to VSS, fill 0.42 um from the clock wires made the tile's registers take the clock 0.067 ns
+# later at slow, and 2 um from them 0.041 ns later, for Metal2 at 38.6% in place of 42.1%.
+FILL_CLOCK_SPACE := 2.0
+FILL_TARGET := 38
+
+# TIMING VIEWS
+# The slew at the tiles' clock pins on the routed top of release 1.0, slow, typical and fast.
+VIEW_CLOCK_SLEW := slow 0.108 typ 0.067 fast 0.042

@@ -64,11 +64,19 @@ foreach {port clock} $::env(CLOCK_PORTS) {
   }
 }
 
+# FILL BOUND
+# Setup is repaired on the routed database's own fill tied to VSS, the pessimistic end of the
+# fill bracket, and hold on the routed wires alone. The trim above judged the clock without fill.
+read_spef -corner slow $build/8_fill_slow.spef
+
 # PORT BUDGETS
-# The port delays count from the registers' mean clock arrival, which the trim has moved.
+# The port delays count from the registers' mean clock arrival, which the trim and the fill
+# have moved.
 read_constraints $::env(SDC_FUNC)
 release_scan_enable
 set_propagated_clock [all_clocks]
+puts $report "with the routed database's fill tied to VSS at slow"
+puts $report "[report_timing_summary slow]"
 
 # REPAIR
 # Routing took the clock stage's margins away: hold at the SRAMs' address pins, whose branches
@@ -178,6 +186,9 @@ foreach net $trimmed {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Fill and decap cells go back before routing: decap cells put in after it broke M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
 global_route -end_incremental
 set route_options [list -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
   -output_drc $build/reports/9_eco_drc.rpt]
@@ -226,6 +237,7 @@ for {set round 0} {$round < 5} {incr round} {
     }
     break
   }
+  remove_fillers
   set before [placement_snapshot]
   global_route -start_incremental
   set nets {}
@@ -258,12 +270,12 @@ for {set round 0} {$round < 5} {incr round} {
   global_connect
   legalize_changed $before
   unroute_changed $before
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   global_route -end_incremental
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build/reports/9_eco_antennas.txt
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
 
 # DATABASE AND NETLIST

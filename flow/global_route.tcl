@@ -24,7 +24,6 @@ check_antennas -report_file $build/reports/7_global_route_antennas.txt
 check_placement -verbose
 
 # FILL
-# Plain fill cells only: the kit's decap cells break M1.b beside some wires.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -11,10 +11,9 @@ foreach lib [concat $::env(STD_LIB_$corner_name) $::env(MACRO_LIBS_$corner_name)
 # A routed tile is timed on its extracted parasitics with its built tree, and these are read
 # ahead of the constraints, whose port budgets count from the tree's mean arrival. A placed
 # tile is timed on estimates with an ideal clock.
-set spef $build/[file rootname $::env(VIEW_SOURCE)]_$corner.spef
-set ::clock_tree_built [file exists $spef]
+set ::clock_tree_built [expr {$::env(VIEW_SPEF) ne ""}]
 if {$::clock_tree_built} {
-  read_spef $spef
+  read_spef $::env(VIEW_SPEF)
 }
 if {$::env(VIEW_STEP) eq "views"} {
   set ::timing_view 1
@@ -52,6 +51,12 @@ foreach line [split [string trim [read $stream]] \n] {
   set_input_transition -fall -max $max_fall $port
 }
 close $stream
+
+# CLOCK SLEW
+# The view's clock tree latency is one value, whatever slew the clock pin gets, so the tree is
+# timed with the slew that the top delivers. At zero slew the slow view came 0.026 ns short of
+# flat timing inside the tiles.
+set_input_transition [dict get $::env(VIEW_CLOCK_SLEW) $corner] [get_ports clk]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -6,7 +6,7 @@ patience = 2
 [files]
 synth = "build/alcor_suf/1_synth.v"
 odb = "build/alcor_suf/9_eco.odb"
-gds = "build/alcor_suf/9_eco.gds"
+gds = "build/alcor_suf/10_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -21,7 +21,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "alcor_tile"
 lef = "build/alcor_tile/views/alcor_tile.lef"
-gds = "build/alcor_tile/8_final.gds"
+gds = "build/alcor_tile/10_fill.gds"
 lib = { slow = "build/alcor_tile/views/alcor_tile_slow.lib", typical = "build/alcor_tile/views/alcor_tile_typ.lib", fast = "build/alcor_tile/views/alcor_tile_fast.lib" }
 
 [[mode]]

@@ -4,7 +4,7 @@ design = "designs/alcor_tile.json"
 [files]
 synth = "build/alcor_tile/1_synth.v"
 odb = "build/alcor_tile/8_final.odb"
-gds = "build/alcor_tile/8_final.gds"
+gds = "build/alcor_tile/10_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
