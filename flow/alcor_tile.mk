@@ -87,8 +87,9 @@ FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
 FILL_DIE_LAYERS :=
 FILL_EDGE := 2.0
 FILL_METAL_SPACES := 1.2 0.8 0.42
-# Tied to VSS, fill 0.42 um from the clock wires made the tile's registers take the clock 0.067 ns
-# later at slow, and 2 um from them 0.041 ns later, for Metal2 at 38.6% in place of 42.1%.
+# Tied to VSS, fill 0.42 um from the clock wires made the tile's registers take the clock 0.065 ns
+# later at slow. Kept 2 um from them on the same layer it was 0.041 ns, and also on the layers
+# below and above 0.005 ns, for Metal2 at 35.6% in place of 42.1%.
 FILL_CLOCK_SPACE := 2.0
 FILL_TARGET := 38
 
