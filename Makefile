@@ -216,7 +216,7 @@ gds: $(B)/10_fill.gds
 # session's copy of the routed database, which gives an upper bound of their parasitics. The
 # delivered fill is 10_fill, from the final stage. A level with an ECO also fills its routed
 # database first (8_fill), so that the ECO repairs setup on that bound.
-FILL_SETTINGS := FILL_LAYERS FILL_DIE_LAYERS FILL_EDGE FILL_METAL_SPACES FILL_CLOCK_SPACE FILL_TARGET BLOCKS
+FILL_SETTINGS := FILL_LAYERS FILL_DIE_LAYERS FILL_EDGE FILL_METAL_SPACES FILL_CLOCK_SPACE FILL_CLOCK_COVER FILL_TARGET BLOCKS
 
 # $(1) the fill's stem, $(2) the stage that it fills
 define fill_rules
@@ -228,7 +228,8 @@ $(B)/$(1).gds: $(B)/.stamp/$(1)
 	  2>&1 | tee $(B)/logs/$(1)_clock_shapes.log
 	$$(PYTHON_EXE) flow/fill.py $(B)/$(2).gds $$@ --top $$(LEVEL) --layers "$$(FILL_LAYERS)" \
 	  --die-layers "$$(FILL_DIE_LAYERS)" --blocks "$$(BLOCKS)" --edge $$(FILL_EDGE) --metal-spaces "$$(FILL_METAL_SPACES)" \
-	  --clock-shapes $(B)/$(1)_clock_shapes.txt --clock-space $$(FILL_CLOCK_SPACE) --target $$(FILL_TARGET) \
+	  --clock-shapes $(B)/$(1)_clock_shapes.txt --clock-space $$(FILL_CLOCK_SPACE) \
+	  --clock-cover $$(FILL_CLOCK_COVER) --target $$(FILL_TARGET) \
 	  --threads $$(THREADS) --report $(B)/reports/$(1).json 2>&1 | tee $(B)/logs/$(1).log
 
 $(B)/.stamp/$(1)_parasitics: $(B)/$(1).gds $(B)/$(2).odb FORCE

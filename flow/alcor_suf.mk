@@ -92,8 +92,9 @@ FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
 FILL_DIE_LAYERS := TopMetal1
 FILL_EDGE := 2.0
 FILL_METAL_SPACES := 1.2 0.8 0.42
-# The tile's distance from the clock wires.
+# The tile's distances from the clock wires.
 FILL_CLOCK_SPACE := 2.0
+FILL_CLOCK_COVER := 0.5
 FILL_TARGET := 38
 
 # TIMING VIEWS

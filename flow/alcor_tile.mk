@@ -88,9 +88,11 @@ FILL_DIE_LAYERS :=
 FILL_EDGE := 2.0
 FILL_METAL_SPACES := 1.2 0.8 0.42
 # Tied to VSS, fill 0.42 um from the clock wires made the tile's registers take the clock 0.065 ns
-# later at slow. Kept 2 um from them on the same layer it was 0.041 ns, and also on the layers
-# below and above 0.005 ns, for Metal2 at 35.6% in place of 42.1%.
+# later at slow, and kept 2 um from them on their own layer 0.041 ns. Also kept 0.5 um beyond
+# their edges on the layers below and above, it was 0.009 ns, for Metal2 at 37.3% in place of
+# 42.1%; 2 um there gave 0.005 ns and 35.3%, too close to the kit's 35%.
 FILL_CLOCK_SPACE := 2.0
+FILL_CLOCK_COVER := 0.5
 FILL_TARGET := 38
 
 # TIMING VIEWS

@@ -33,7 +33,9 @@ def arguments():
     parser.add_argument("--metal-spaces", type=lambda text: [float(value) for value in text.split()], required=True,
                         help="distances from fill to other metal on Metal1 to Metal5 to try, widest first, um")
     parser.add_argument("--clock-shapes", help="the clock nets' wires, a line 'LAYER X0 Y0 X1 Y1' in um each")
-    parser.add_argument("--clock-space", type=float, default=0.0, help="fill to clock wires, um")
+    parser.add_argument("--clock-space", type=float, default=0.0, help="fill to clock wires on its own layer, um")
+    parser.add_argument("--clock-cover", type=float, default=0.0,
+                        help="fill to clock wires on the layers below and above, um beyond their edges")
     parser.add_argument("--target", type=float, default=38.0, help="density in percent up to which finer fill is added")
     parser.add_argument("--threads", type=int, default=4, help="layers filled side by side")
     parser.add_argument("--report", required=True)
@@ -122,16 +124,17 @@ STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
 def clock_wires(level, path, layer):
+    """The clock wires on the layer, and those on the layers below and above."""
     index = STACK.index(layer)
-    layers = set(STACK[max(index - 1, 0):index + 2])
-    region = db.Region()
+    own, near = db.Region(), db.Region()
     with open(path) as stream:
         for line in stream:
             name, *box = line.split()
-            if name in layers:
-                region.insert(db.DBox(*map(float, box)).to_itype(level.dbu))
-    region.merge()
-    return region
+            if name == layer:
+                own.insert(db.DBox(*map(float, box)).to_itype(level.dbu))
+            elif name in STACK[max(index - 1, 0):index + 2]:
+                near.insert(db.DBox(*map(float, box)).to_itype(level.dbu))
+    return own, near
 
 
 def metal_fill(level, layer, area, options, origin):
@@ -143,7 +146,8 @@ def metal_fill(level, layer, area, options, origin):
     metal = near(number, 0) + near(number, PIN) + near(number, FILLER)
     fixed = near(*TRANS).sized(level.um(1.0)) + near(number, NOFILL) + near(number, SLIT) + near(*NO_METAL_FILLER)
     if options.clock_shapes:
-        fixed += clock_wires(level, options.clock_shapes, layer).sized(level.um(options.clock_space))
+        own, near = clock_wires(level, options.clock_shapes, layer)
+        fixed += own.sized(level.um(options.clock_space)) + near.sized(level.um(options.clock_cover))
 
     # The kit's shape, 5 x 2 um at its 1.2 um spacing. Where the layer stays under the target,
     # the room that those shapes leave takes slotted fill as well, and failing that, slotted
@@ -158,10 +162,23 @@ def metal_fill(level, layer, area, options, origin):
             fill += slotted(level, free - fill.sized(level.um(0.42)), origin)
         if level.density(layer, fill) < target:
             fill = slotted(level, free, origin)
+        fill = clean(level, fill)
         print(f"{layer}: {100.0 * level.density(layer, fill):.2f}% with fill {space} um from the wires", flush=True)
         if level.density(layer, fill) >= target:
             break
     return fill
+
+
+def clean(level, fill):
+    """Fill less every part that breaks M*Fil.a1 (1 um wide) or M*Fil.b (0.42 um apart), notches included.
+
+    Slotted parts can meet at a corner, or leave a notch, where their room narrowed."""
+    for _ in range(3):
+        bad = fill.width_check(level.um(1.0)).polygons(1) + fill.space_check(level.um(0.42)).polygons(1)
+        if bad.is_empty():
+            return fill
+        fill = fill - fill.interacting(bad)
+    sys.exit("fill: parts that break M*Fil.a1 or M*Fil.b are left after three rounds")
 
 
 def slotted(level, room, origin):
@@ -254,7 +271,8 @@ def main():
     level = Level(options)
     area = level.area
     report = {"gds": options.gds, "out": options.out, "edge_um": options.edge,
-              "metal_spaces_um": options.metal_spaces, "clock_space_um": options.clock_space, "target_pct": options.target, "layers": {}}
+              "metal_spaces_um": options.metal_spaces, "clock_space_um": options.clock_space,
+              "clock_cover_um": options.clock_cover, "target_pct": options.target, "layers": {}}
     for result in results:
         for layer, boxes in result.items():
             fill = db.Region([db.Polygon([db.Point(*point) for point in hull]) for hull in boxes])
