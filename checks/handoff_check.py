@@ -402,10 +402,14 @@ def check_spef(views):
                 continue
             scale = float(unit.group(1)) * {"PF": 1.0, "FF": 1e-3}[unit.group(2).upper()]
             totals[corner] = scale * sum(float(value) for value in re.findall(r"^\*D_NET \S+ (\S+)$", text, re.M))
+        # Slow and typical carry the fill tied to VSS, fast the routed wires alone, so fast lies
+        # under its factor of the typical capacitance by what the fill adds.
         if len(totals) == 3:
-            for corner in ("slow", "fast"):
-                ratio = totals[corner] / totals["typ"]
-                check(abs(ratio - RC_SCALE[corner]) < 0.001, f"{level}: capacitance at {corner} {ratio:.4f} of typ")
+            ratio = totals["slow"] / totals["typ"]
+            check(abs(ratio - RC_SCALE["slow"]) < 0.001, f"{level}: capacitance at slow {ratio:.4f} of typ")
+            ratio = totals["fast"] / totals["typ"]
+            check(ratio < RC_SCALE["fast"] - 0.001, f"{level}: capacitance at fast {ratio:.4f} of typ, under "
+                  f"{RC_SCALE['fast']} without the fill")
 
 
 # TIMING

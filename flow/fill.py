@@ -74,8 +74,9 @@ class Level:
         return region
 
     def density(self, layer, fill):
+        """The layer's density over the outline with the fill, the blocks' own fill included."""
         if layer not in self.drawn:
-            self.drawn[layer] = self.shapes(DRAWN[layer], 0).area()
+            self.drawn[layer] = (self.shapes(DRAWN[layer], 0) + self.shapes(DRAWN[layer], FILLER)).merged().area()
         return (self.drawn[layer] + fill.area()) / self.area
 
     def own_shapes(self, layer, datatype):
@@ -277,13 +278,16 @@ def main():
         for layer, boxes in result.items():
             fill = db.Region([db.Polygon([db.Point(*point) for point in hull]) for hull in boxes])
             drawn = level.shapes(DRAWN[layer], 0)
-            level.add(layer, fill)
             report["layers"][layer] = {"shapes": fill.count(), "fill_um2": round(fill.area() * level.dbu ** 2, 1),
                                        "drawn_pct": round(100.0 * drawn.area() / area, 2),
-                                       "with_fill_pct": round(100.0 * (drawn.area() + fill.area()) / area, 2)}
+                                       "with_fill_pct": round(100.0 * level.density(layer, fill), 2)}
+            level.add(layer, fill)
             print(f"{layer}: {fill.count()} fill shapes, {report['layers'][layer]['drawn_pct']}% drawn, "
                   f"{report['layers'][layer]['with_fill_pct']}% with fill")
-    level.layout.write(options.out)
+    # No time stamps, so that the same fill gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    level.layout.write(options.out, save)
     report["seconds"] = round(time.time() - start, 1)
     with open(options.report, "w") as stream:
         json.dump(report, stream, indent=1)
