@@ -95,8 +95,9 @@ def lowest_windows(gds, top, size=800.0, step=400.0):
             if index is not None:
                 region.insert(cell.begin_shapes_rec(index))
         region.merge()
-        lowest[layer] = min(100.0 * region.area(window.to_itype(layout.dbu)) * layout.dbu ** 2 / window.area()
-                            for window in windows)
+        # Clipped by a boolean: area() of the merged region read 51% for the tile's Metal1 at 41%.
+        lowest[layer] = min(100.0 * (region & db.Region(window.to_itype(layout.dbu))).area() * layout.dbu ** 2
+                            / window.area() for window in windows)
     return lowest
 
 

@@ -1,0 +1,68 @@
+Decap cells and fill
+====================
+
+Release 1.0 left the free row space to plain filler cells and drew no fill, so every layer but GatPoly lay under the kit's global density minimum (run record Metal density and fill). We put the kit's decap cells in the rows, added a fill stage at both levels, and timed the fill tied to VSS as the pessimistic end of a bracket whose other end is sign-off's timing without fill.
+
+Decap cells
+-----------
+
+``FILL_CELLS`` now lists ``sg13g2_decap_8`` and ``sg13g2_decap_4`` ahead of ``sg13g2_fill_2`` and ``sg13g2_fill_1``, so every gap of four sites or more takes a decap cell. They go in at global routing, before detailed routing, and the top's ECO takes them out and puts them back before each of its routing passes. The tile routed with no violation, and its timing did not move (setup at slow +0.556 against +0.555 ns, hold at fast +0.048 against +0.044 ns, flow figures). The kit's netlists give the cells 17.9 fF (``decap_4``) and 35.5 fF (``decap_8``) between the supplies at typical (``make decap_capacitance``, an AC simulation of the kit's netlists).
+
+The decap cells' plates raise the tile's Metal1 from 26.2% to 40.7% and its Activ from 34.7% to 40.5%, so the tile meets both minimums without fill on them.
+
+Fill
+----
+
+``flow/fill.py`` fills a level's own cell from its GDS with the kit's layers (datatype 22) and shapes. It takes what it keeps clear of from the layout: the flattened shapes of each layer, every cell's outline for Activ and GatPoly, and a strip of 2 um inside the outline and around each tile. Metal fill starts with the kit's 5 x 2 um shape at 1.2 um. Where a layer stays under 38%, the room between those shapes and the wires takes slotted fill, and failing that the whole free area does, 5 um squares cut by 0.42 um slots with every part under 1 um wide taken out. The fill keeps the first of 1.2, 0.8 and 0.42 um from the wires that reaches 38%.
+
+The first sign-off run on the filled tile failed DRC: the slotted parts broke ``M2Fil.a1`` (255 markers), ``M2Fil.b`` (172), ``M3Fil.a1`` (163), ``M3Fil.b`` (100) and ``M4Fil.b`` (4). Two parts of the opened room could meet at a corner or leave a notch under 0.42 um. The stage now takes out every part that breaks a width of 1 um or a space of 0.42 um, notches included, and checks again, which cost Metal2 0.3 points on the tile.
+
+Clock wires
+-----------
+
+We timed the tile's routed database with each variant's fill tied to VSS, in an extraction session of its own, the last three rows with the parts that break the fill rules taken out, and read the clock arrival at slow over all registers (flow figures, ``reports/10_fill.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill
+     - Clock arrival at slow (ns)
+     - Setup at slow (ns)
+     - Metal2 with fill
+   * - none
+     - 1.606 to 1.764
+     - +0.556
+     - 12.4%
+   * - 0.42 um from the wires on every layer
+     - 1.688 to 1.850
+     - +0.138
+     - 42.1%
+   * - the widest of 1.2, 0.8 and 0.42 um that reaches 38%
+     - 1.671 to 1.832
+     - +0.230
+     - 42.1%
+   * - and 2 um from clock wires on their layer
+     - 1.647 to 1.803
+     - +0.252
+     - 38.6%
+   * - and 2 um beyond clock wires on the layers below and above
+     - 1.611 to 1.767
+     - +0.270
+     - 35.3%
+   * - and 1 um there
+     - 1.614 to 1.769
+     - +0.271
+     - 36.6%
+   * - and 0.5 um there (delivered)
+     - 1.615 to 1.771
+     - +0.266
+     - 37.3%
+
+Fill under and over a clock wire couples to it as much as fill beside it: the keep-out on the wire's own layer took away 40% of the shift, and the one on the layers next to it almost all of the rest. We kept 0.5 um on the neighbouring layers, since 2 um there left Metal2 0.3 points above the kit's 35%. The tile's clock then comes 0.009 ns later with the fill tied to VSS.
+
+The same fill on release 1.0's top, whose tiles had none, took setup at slow from +0.202 to -0.046 ns on a path inside ``u_window`` driven by an ``sg13g2_nor3_1``, and its latest register from 4.804 to 4.913 ns of late arrival with a keep-out on the clock's own layer only. A keep-out of 5 um there brought the latest register only to 4.896 ns. The top's ECO now repairs setup on its routed database's own fill tied to VSS (8_fill), and hold on the routed wires alone.
+
+Tile views
+----------
+
+The tile's slow view gave its tree 1.393 ns, against 1.419 ns inside each tile in flat timing. A view's clock tree latency is a single value, timed with no slew at the clock pin, while the top's last branch buffer delivers 0.108 ns at slow (0.067 ns at typical, 0.042 ns at fast, on release 1.0's routed top). The view step now sets that slew on the clock pin. The slow and typical views take the tile's fill tied to VSS, the fast view the routed wires alone.
