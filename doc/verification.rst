@@ -87,7 +87,7 @@ Some cases of the interface note hang on one chosen cycle, and the register cros
 
 ``make unit_tests`` builds the bench in Verilator and runs the four tests, in 12 s on two cores (the build takes 9 s of that). Each prints ``UNIT PASS`` or ``UNIT FAIL`` with its name and exits non-zero on a failure, and the target fails if any test fails or prints no ``UNIT PASS``. CI runs it. ``UNIT_RTL`` points the target at another copy of the RTL. Each test was seen to fail on a copy with its rule broken: a clear that wins over the drop, a kernel set guard without the beat-0 term, a KSET forwarded from the CTRL write to the same cycle's beat 0, and a FRAME_ERRORS that wraps or an EVENTS that saturates. The unaligned offsets of test=registers were seen to fail on a copy of ``regs_compute`` that decodes only address bits [11:2].
 
-``make mutant_equivalence`` proves the two surviving ``tower_in`` mutants equivalent (run record Mutants on the first passing bench).
+``make mutant_equivalence`` proves the surviving ``tower_in`` mutants 98 and 112 and the ``kernel_table`` mutant 106 equivalent, and checks that two changed inputs of 106 fail (run record Mutants on the first passing bench).
 
 Gaps
 ----
@@ -100,7 +100,7 @@ The unit tests now reach the cases that the bench could not. What is still not r
 
 Each scan chain ends on a flop with a working reset, so ``scan_out`` is known after reset on the final netlists as well.
 
-After the unaligned offsets were added, ``signoff run signoff/alcor_suf.toml --only bench -j 2`` passed all twelve runs, and the eleven other runs printed exactly what they printed before. The twelve runs took 38.9 s together, against the 40 s limit, and 34.9 s in the same command just before the change. test=registers grew from 157 us to 160 us of simulated time, so most of that difference is load on the machine, and the margin to the limit is small.
+After the unaligned offsets were added, ``signoff run signoff/alcor_suf.toml --only bench -j 2`` passed all twelve runs, and the eleven other runs printed exactly what they printed before. The twelve runs took 38.9 s together, against the 40 s limit, and 34.9 s in the same command just before the change. test=registers grew from 157 us to 160 us of simulated time, so most of that difference is load on the machine. The margin to the limit was small, and the section Bench run time below makes the runs cheaper.
 
 
 Sign-off
@@ -158,3 +158,94 @@ These scripts cover what ``signoff`` leaves to the project. Each has a make targ
      - ``make ir_total``
 
 The placed tile run reports the slow-corner setup of each loop stage (L1 to L4) apart, against the target of closing within 0.375 ns after placement.
+
+Bench run time
+--------------
+
+We timed each run of the bench by hand, with the binary and command line that ``signoff run signoff/alcor_suf.toml --only bench -j 2`` builds and logs (Verilator 5.046, ``--timing``, ``-O1``):
+
+.. code-block:: none
+
+   obj/bench +verilator+seed+1 +test=NAME +period_ns=7.5
+
+Almost all of the time is spent evaluating the design, not in the bench's own code. The design holds about 1,170 gated clocks, and the simulator computes every one of their triggers in each time step, several times over. Those trigger computations alone took 43% of the instructions of test=reset_fabric. A time step therefore costs about the same whether or not a clock edge falls in it. The old bench added one time step in every clk cycle, 0.2 ns after the rising edge, where it drove ``s_tower_*`` and ``m_result_tready``, and another 0.3 ns after the edge wherever a test waited cycle by cycle. The AXI4-Lite master also changed its outputs 0.2 ns after the rising edge of ``axil_clk``.
+
+The simulated time itself is almost all stimulus and checks. Register accesses take about nine ``axil_clk`` cycles each through the crossing. Loading the kernel table (768 writes) takes about 100 us in every run, and test=reset_transfer places 693 resets with about ten accesses each. We found no idle wait that checks nothing and is long enough to matter.
+
+We changed only the timing inside a cycle:
+
+- The tower stream and ``m_result_tready`` change at the falling edge of ``clk``, in one process, which then triggers the event ``clk_driven``.
+- Waits in the tests resume on ``clk_driven`` after their rising edge, so they still see that cycle's inputs in place. ``clk_wait(0)`` keeps its 0.3 ns step.
+- The AXI4-Lite master changes its outputs at the falling edge of ``axil_clk``.
+
+The design samples every input at a rising edge, so the drivers' values reach it in the same cycles as before. Every run keeps its stimulus generators, case events, frames and accesses, and checks every result beat, response and counter as before. Two things move. A request that a test starts after a clk wait now starts up to 3.5 ns later, and when an ``axil_clk`` edge falls in between, it crosses one cycle later. The bench also draws all its random numbers from one sequence, and the drivers and the tests now draw in a different order. The runs with random traffic therefore draw other random frames and accesses than before. test=registers makes 40 background accesses while events run instead of 38, test=reset_both accepts 35 events in all instead of 37, and test=random runs 155 us instead of 151 us. The figures stay at 64 cycles per event and 217 cycles of latency.
+
+Times in seconds, each the shortest of three runs. The old and new benches ran at the same time on two cores of a shared machine while other work ran, so the totals are well above the 38.9 s quoted above. We read only the ratio from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated (us)
+     - Before (s)
+     - After (s)
+   * - test=workload
+     - 146
+     - 2.76
+     - 1.87
+   * - test=latency
+     - 135
+     - 2.66
+     - 1.68
+   * - test=burst
+     - 176 / 175
+     - 3.38
+     - 2.34
+   * - test=corner
+     - 123
+     - 2.28
+     - 1.46
+   * - test=frames
+     - 134
+     - 2.49
+     - 2.11
+   * - test=registers
+     - 160
+     - 2.79
+     - 2.58
+   * - test=ksets
+     - 134
+     - 2.46
+     - 1.64
+   * - test=reset_compute
+     - 236
+     - 3.79
+     - 3.69
+   * - test=reset_fabric
+     - 122
+     - 1.81
+     - 1.64
+   * - test=reset_both
+     - 476 / 480
+     - 6.79
+     - 6.56
+   * - test=reset_transfer
+     - 1,408 / 1,412
+     - 23.44
+     - 20.28
+   * - test=random,seed=1
+     - 151 / 155
+     - 2.81
+     - 2.32
+   * - total
+     - 3,399 / 3,412
+     - 57.5
+     - 48.2
+
+The wall times on this machine scatter by up to 50% between repeats. Instruction counts under callgrind are exact, and test=reset_fabric fell from 5.25 to 4.23 billion instructions (19%). With the drivers and waits alone, before the AXI4-Lite change, it was 4.49 billion. In sign-off's own command, the runs took 72 s before and 50 s after, under different load.
+
+So the saving is about 16 to 20%, and we expect about 32 s on a quiet machine, which is an estimate. That is still short of a margin that a loaded machine can't eat. The remaining time is the design's evaluation over simulated time that the stimulus needs, and the bench can't make it cheaper without fewer accesses. The kernel loads make up about a third of all simulated time, and test=reset_transfer about 40%.
+
+We checked the bench against a fault. On a copy of the RTL whose ``regs_compute`` answers a kernel access with the error term of an unmapped offset only, test=ksets and test=registers print BENCH FAIL (a kernel write to a set in use answered OKAY, and KACCESS with ``wstrb[1:0]`` not 11 answered OKAY) and no BENCH PASS.
+
+After the change, ``signoff run signoff/alcor_suf.toml --only bench,mutants -j 2`` passed. It caught 28 of 30 mutants drawn over all modules and 16 of 20 in control logic, with survivors 0, 13, 98, 101, 106 and 112. Survivor 106 (``read_slot_enable`` in ``kernel_table`` never reset) is new against the run record Mutants on the first passing bench. The bench from before the change, built on the same mutated RTL, also passes all twelve runs with it, so the timing change did not lose it. It is equivalent at the ports in functional mode, because the flop loads the reset value from ``pin_slot_enable`` at the first ``clk`` edge of every compute reset and its only reader is held by that reset. The bench therefore gets no test for it. Sign-off's own proof of it did not finish within its CPU limit in that run. In a later run it finished in 9.7 s and counted 106 as equivalent (run record Mutants on the first passing bench, section Mutant 106 after the bench run-time change).

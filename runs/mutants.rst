@@ -67,3 +67,47 @@ At the tile's own level (``signoff run signoff/alcor_tile.toml --only lock,desig
    * - 96
      - ``tile_exchange``: ``l4_column == 3`` stuck at 1 in the east send
      - Equivalent. Columns 0 to 2 are also sent east into the neighbour's west halo of that row. The neighbour reads that entry only in its column 0 of the next sweep, which comes after column 3's send and before the next wrong one arrives, and a new event reads no west halo in sweep 1.
+
+Mutant 106 after the bench run-time change
+------------------------------------------
+
+The ``--only bench,mutants`` run on the bench of the verification notes' section Bench run time, and the full sign-off run before it with the older bench, left mutant 106 alive:
+
+.. code-block:: none
+
+   106,control,survived,,rtl/kernel_table.sv:140: u_kernel_table.read_slot_enable is never reset
+
+The mutant keeps the flop's clock and its D input (``pin_slot_enable``) and takes away only its asynchronous compute reset. The bench cannot catch it, and sign-off's own proof decides it only some of the time. That proof (ABC ``pdr`` on the whole design) runs under a 17 s CPU limit. In both runs it stopped at the limit with an empty log. In the run below it finished in 9.7 s, and 106 was replaced as equivalent.
+
+It is equivalent at the ports in functional mode:
+
+- ``read_slot_enable`` has one reader, the ``enable`` register of the slot word, and that register is held at 1 by the same compute reset.
+- During a reset ``pin_slot_enable`` is held at 1, so the first rising ``clk`` edge inside the reset loads 1 into the mutant's flop, the value that the reset would have given it. Until that edge the flop can still hold the 0 of a kernel access in flight, but ``enable`` ignores it.
+- The compute reset's synchronizer releases on a rising ``clk`` edge, and the flop loads 1 on that edge at the latest. Both copies therefore leave every reset in the same state.
+
+With ``test_mode`` at 1 the synchronizer is bypassed, and the mutant differs only for a ``rst_n`` pulse that holds over no rising ``clk`` edge. Such a pulse would leave ``enable`` low for one cycle after it, with the tiles empty. The interface note (section Resets) asks for 40 ``clk`` cycles.
+
+``make mutant_equivalence`` now proves it beside the ``tower_in`` mutants, with SymbiYosys (``abc pdr``, ``multiclock on``, so that a reset can fall and rise between clock edges). The script writes the mutant copy of ``kernel_table`` from the RTL at run time, with the flop moved to its own process without reset. The miter (``tb/formal/kernel_table_miter.sv``) holds ``reset_sync`` and both copies, with every other input free (``clk``, raw ``rst_n``, ``kernel_rst_n``, issue and command inputs) and all flops zero at the start. The kernel SRAM is replaced by a fixed function of its pins in both copies, since the mutant does not reach its cone. The miter asserts every output of ``kernel_table`` equal at every step. The two cases that must fail are part of the run, and the script passes them only on a counterexample on ``enable``. One case runs alone with its name (``python3 tb/formal/mutant_equivalence.py 106_scan``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Environment
+     - Result
+   * - 106
+     - ``test_mode`` 0
+     - PASS in 3.3 s
+   * - 106_scan
+     - ``test_mode`` free, every ``rst_n`` pulse over a rising ``clk`` edge
+     - PASS in 2.7 s
+   * - 106_short_reset
+     - ``test_mode`` free, any ``rst_n``
+     - FAIL as expected at step 2, a pulse with no ``clk`` edge at the start, then ``enable`` 0 in the mutant
+   * - 106_hold
+     - ``test_mode`` 0, a copy whose reset holds ``read_slot_enable`` instead of loading it
+     - FAIL as expected at step 5, ``enable`` 0 after the release
+
+The last case is not sign-off's mutant. It shows that the miter sees a lost reset of this flop when the flop really keeps a stale 0 through the reset. The whole target, with 98 and 112, took 53.7 s, one proof after another, and 42.3 s of that was 112. In the run before it the target took 38.4 s and 112 took 21.9 s, so the figure moves with the machine's load. A copy of the script that gave 106_hold the mutant's own change was seen to report ``NOT FAILED`` and exit 1.
+
+The bench is unchanged. ``signoff run signoff/alcor_suf.toml --only bench,mutants -j 4`` then passed all twelve runs and caught 28 of 30 mutants over all modules (2 proved equivalent, 2 set aside) and 17 of 20 in control logic (5 proved equivalent, 106 among them). The survivors are 0, 13, 98, 101 and 112, as after the new checks above. The twelve runs took 55 s in all in that run, with the miter's proofs running beside it for part of the time, and 45 s in an ``--only bench -j 4`` run right after it (test=reset_transfer 19.6 s of that). The machine carried other work in both, at a load average of about 8, so neither figure says whether the bench keeps to its 40 s on a quiet machine. When 106 comes back as a survivor because the proof ran out of time, the reasoning and ``make mutant_equivalence`` stand for it.

@@ -398,7 +398,9 @@ module alcor_suf_tb;
     if (stream_accepted) begin
       frame_beat(stream_current);
     end
-    #0.2;
+  end
+
+  task automatic drive_stream();
     if (!rst_n) begin
       s_tower_tvalid = 1'b0;
       gap_drawn = 1'b0;
@@ -418,7 +420,7 @@ module alcor_suf_tb;
           present_next();
       end
     end
-  end
+  endtask
 
   // A beat waiting at the release of the compute reset is presented in that very cycle.
   always @(posedge rst_n) begin
@@ -587,8 +589,7 @@ module alcor_suf_tb;
   int ready_held_frame = -1;
   int ready_held_beat = -1;
 
-  always @(posedge clk) begin
-    #0.2;
+  task automatic drive_ready();
     if (ready_hold_left == 0 && out_started && m_result_tvalid && ready_hold_beats[out_beat] &&
         !(ready_held_frame == frames_out && ready_held_beat == out_beat)) begin
       ready_held_frame = frames_out;
@@ -608,6 +609,18 @@ module alcor_suf_tb;
       m_result_tready = ($urandom_range(0, 99) < ready_percent);
       ready_run = $urandom_range(0, ready_burst);
     end
+  endtask
+
+  // CLK DOMAIN INPUTS
+  // Changed at the falling edge of clk, a time step that the clock needs anyway, because every
+  // extra time step evaluates the whole design. Waits in the tests resume on clk_driven.
+  event clk_driven;
+
+  always @(posedge clk) begin
+    #(clk_period / 2.0);
+    drive_stream();
+    drive_ready();
+    -> clk_driven;
   end
 
   // COMPUTE RESET BOOKKEEPING
@@ -746,7 +759,8 @@ module alcor_suf_tb;
     else fail("bench broke the read address rule");
 
   // AXI4-LITE MASTER
-  // One process per channel drives the handshakes, and tests hand it their requests.
+  // One process per channel drives the handshakes, and tests hand it their requests. Like the clk
+  // domain inputs, its outputs change at the falling edge of axil_clk.
   semaphore write_lock = new(1);
   semaphore read_lock = new(1);
   semaphore kernel_lock = new(1);
@@ -803,7 +817,7 @@ module alcor_suf_tb;
             aborted = 1'b1;
           end
         end
-        #0.2;
+        #(axil_period / 2.0);
         if (address_done || aborted)
           s_axil_awvalid = 1'b0;
         if (data_done || aborted)
@@ -813,12 +827,12 @@ module alcor_suf_tb;
     if (!aborted) begin
       repeat (response_wait) begin
         @(posedge axil_clk);
-        #0.2;
+        #(axil_period / 2.0);
       end
       if (response_delay_max > 0)
         repeat ($urandom_range(0, response_delay_max)) begin
           @(posedge axil_clk);
-          #0.2;
+          #(axil_period / 2.0);
         end
       s_axil_bready = 1'b1;
       waited = 0;
@@ -837,7 +851,7 @@ module alcor_suf_tb;
           end
         end
       end
-      #0.2;
+      #(axil_period / 2.0);
       s_axil_bready = 1'b0;
     end
     write_go = 1'b0;
@@ -871,7 +885,7 @@ module alcor_suf_tb;
             aborted = 1'b1;
           end
         end
-        #0.2;
+        #(axil_period / 2.0);
         if (address_done || aborted)
           s_axil_arvalid = 1'b0;
       end
@@ -879,12 +893,12 @@ module alcor_suf_tb;
     if (!aborted) begin
       repeat (response_wait) begin
         @(posedge axil_clk);
-        #0.2;
+        #(axil_period / 2.0);
       end
       if (response_delay_max > 0)
         repeat ($urandom_range(0, response_delay_max)) begin
           @(posedge axil_clk);
-          #0.2;
+          #(axil_period / 2.0);
         end
       s_axil_rready = 1'b1;
       waited = 0;
@@ -904,7 +918,7 @@ module alcor_suf_tb;
           end
         end
       end
-      #0.2;
+      #(axil_period / 2.0);
       s_axil_rready = 1'b0;
     end
     read_go = 1'b0;
@@ -982,8 +996,7 @@ module alcor_suf_tb;
     int waited;
     waited = 0;
     while ((stream_queue.size() > 0 || s_tower_tvalid) && waited < limit) begin
-      @(posedge clk);
-      #0.3;
+      next_cycle();
       waited++;
     end
     if (waited >= limit)
@@ -1149,8 +1162,7 @@ module alcor_suf_tb;
     int waited;
     waited = 0;
     while ((stream_queue.size() > 0 || s_tower_tvalid || expect_queue.size() > 0) && waited < limit) begin
-      @(posedge clk);
-      #0.3;
+      next_cycle();
       waited++;
     end
     if (waited >= limit)
@@ -1159,14 +1171,23 @@ module alcor_suf_tb;
                      expect_queue.size() > 0 ? event_name(expect_queue[0]) : "none", out_beat, s_tower_tready));
   endtask
 
+  task automatic next_cycle();
+    @(posedge clk);
+    @(clk_driven);
+  endtask
+
   task automatic clk_wait(input int n);
-    repeat (n) @(posedge clk);
-    #0.3;
+    if (n == 0)
+      #0.3;
+    else begin
+      repeat (n) @(posedge clk);
+      @(clk_driven);
+    end
   endtask
 
   task automatic axil_wait(input int n);
     repeat (n) @(posedge axil_clk);
-    #0.2;
+    #(axil_period / 2.0);
   endtask
 
   // No result beat may follow once every event has left.
