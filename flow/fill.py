@@ -246,7 +246,9 @@ def fill_group(options, group):
         fills = dict(zip(group, front_fill(level, own, origin)))
     else:
         fills = {group[0]: metal_fill(level, group[0], own, options, origin)}
-    return {layer: [[(point.x, point.y) for point in polygon.each_point_hull()] for polygon in fill.each()]
+    return {layer: {"polygons": [[(point.x, point.y) for point in polygon.each_point_hull()] for polygon in fill.each()],
+                    "before_pct": round(100.0 * level.density(layer, db.Region()), 2),
+                    "with_fill_pct": round(100.0 * level.density(layer, fill), 2)}
             for layer, fill in fills.items()}
 
 
@@ -270,20 +272,17 @@ def main():
     print(f"fill shapes placed in {time.time() - start:.1f} s", flush=True)
 
     level = Level(options)
-    area = level.area
     report = {"gds": options.gds, "out": options.out, "edge_um": options.edge,
               "metal_spaces_um": options.metal_spaces, "clock_space_um": options.clock_space,
               "clock_cover_um": options.clock_cover, "target_pct": options.target, "layers": {}}
     for result in results:
-        for layer, boxes in result.items():
-            fill = db.Region([db.Polygon([db.Point(*point) for point in hull]) for hull in boxes])
-            drawn = level.shapes(DRAWN[layer], 0)
+        for layer, found in result.items():
+            fill = db.Region([db.Polygon([db.Point(*point) for point in hull]) for hull in found["polygons"]])
             report["layers"][layer] = {"shapes": fill.count(), "fill_um2": round(fill.area() * level.dbu ** 2, 1),
-                                       "drawn_pct": round(100.0 * drawn.area() / area, 2),
-                                       "with_fill_pct": round(100.0 * level.density(layer, fill), 2)}
+                                       "before_pct": found["before_pct"], "with_fill_pct": found["with_fill_pct"]}
             level.add(layer, fill)
-            print(f"{layer}: {fill.count()} fill shapes, {report['layers'][layer]['drawn_pct']}% drawn, "
-                  f"{report['layers'][layer]['with_fill_pct']}% with fill")
+            print(f"{layer}: {fill.count()} fill shapes, {found['before_pct']}% before the level's fill, "
+                  f"{found['with_fill_pct']}% with it")
     # No time stamps, so that the same fill gives the same file.
     save = db.SaveLayoutOptions()
     save.gds2_write_timestamps = False
