@@ -52,7 +52,7 @@ STAMP := python3 flow/stamp.py
 VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds fill check early clean FORCE \
+.PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds fill image check early clean FORCE \
         scan_shift reset_x flat_timing ir_total power_corners strict_antenna density fill_timing decap_capacitance selftest signoff \
         unit_tests mutant_equivalence \
         handoff handoff_check
@@ -250,6 +250,10 @@ $(eval $(call fill_rules,8_fill,8_final))
 endif
 
 fill: $(B)/10_fill.gds $(B)/10_fill_slow.spef
+
+# A picture of the filled GDS.
+image: $(B)/10_fill.gds
+	klayout -zz -r flow/gds_image.py -rd gds=$< -rd image=$(B)/10_fill.png 2>&1 | tee $(B)/logs/10_fill_image.log
 
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, so that each view keeps its own clock-to-output. The views come from

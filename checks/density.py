@@ -6,6 +6,7 @@ import subprocess
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -75,8 +76,8 @@ def window_starts(low, high, size, step):
     return starts
 
 
-def lowest_windows(gds, top, size=800.0, step=400.0):
-    """Lowest density of drawn and fill shapes (datatypes 0 and 22) in any window, per layer."""
+def layer_lowest(gds, top, layer, size, step):
+    """Lowest density of a layer's drawn and fill shapes (datatypes 0 and 22) in any window."""
     import klayout.db as db
     layout = db.Layout()
     layout.read(str(gds))
@@ -87,18 +88,22 @@ def lowest_windows(gds, top, size=800.0, step=400.0):
     windows = [db.DBox(x, y, min(x + size, outline.right), min(y + size, outline.top))
                for x in window_starts(outline.left, outline.right, size, step)
                for y in window_starts(outline.bottom, outline.top, size, step)]
-    lowest = {}
-    for layer, number in GDS_LAYERS.items():
-        region = db.Region()
-        for datatype in (0, 22):
-            index = layout.find_layer(number, datatype)
-            if index is not None:
-                region.insert(cell.begin_shapes_rec(index))
-        region.merge()
-        # Clipped by a boolean: area() of the merged region read 51% for the tile's Metal1 at 41%.
-        lowest[layer] = min(100.0 * (region & db.Region(window.to_itype(layout.dbu))).area() * layout.dbu ** 2
-                            / window.area() for window in windows)
-    return lowest
+    region = db.Region()
+    for datatype in (0, 22):
+        index = layout.find_layer(GDS_LAYERS[layer], datatype)
+        if index is not None:
+            region.insert(cell.begin_shapes_rec(index))
+    region.merge()
+    # Clipped by a boolean: area() of the merged region read 51% for the tile's Metal1 at 41%.
+    return min(100.0 * (region & db.Region(window.to_itype(layout.dbu))).area() * layout.dbu ** 2 / window.area()
+               for window in windows)
+
+
+def lowest_windows(gds, top, threads, size=800.0, step=400.0):
+    """Lowest density in any window, per layer, a layer a process."""
+    with ProcessPoolExecutor(max_workers=max(1, threads)) as pool:
+        futures = {layer: pool.submit(layer_lowest, gds, top, layer, size, step) for layer in GDS_LAYERS}
+        return {layer: future.result() for layer, future in futures.items()}
 
 
 def main():
@@ -151,7 +156,7 @@ def main():
     # Windows of 800 um at a step of 400 um, with a last row and column on the outline's far
     # edges, as the deck places them; clipped to the outline where it is smaller.
     try:
-        windows = lowest_windows(options.gds, options.top)
+        windows = lowest_windows(options.gds, options.top, options.threads)
     except (OSError, RuntimeError, ValueError) as error:
         print(f"DENSITY FAIL: the windows could not be measured: {error}")
         return 1

@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+from handoff import escape_names  # noqa: E402
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SUMMARY = re.compile(r"^(setup|hold) at (slow|fast): worst slack (-?[0-9.]+) ns, total negative slack (-?[0-9.]+) ns, "
                      r"(\d+) failing endpoints$", re.M)
@@ -72,11 +74,15 @@ def main():
         sources = {folder / "layout" / "final.v": stem.with_suffix(".v")}
         sources.update({folder / "parasitics" / f"{name}.spef": stem.parent / f"10_fill_{corner}.spef"
                         for corner, name in CORNERS.items()})
-        for link, source in sources.items():
+        for target, source in sources.items():
             if not source.is_file():
                 failures.append(f"{level}: missing {source}")
-                continue
-            link.symlink_to(source.resolve())
+            elif target.suffix == ".spef":
+                # The flow's SPEF leaves slashes in flat names bare, as the hand-off's does.
+                shutil.copyfile(source, target)
+                escape_names(target)
+            else:
+                target.symlink_to(source.resolve())
         folders[level] = folder
     print()
     command = [sys.executable, str(ROOT / "checks" / "flat_timing.py"), options.top,
