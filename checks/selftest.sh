@@ -202,8 +202,8 @@ expect_fail fill_timing_missing python3 checks/fill_timing.py alcor_suf alcor_su
 
 # HAND-OFF VIEWS
 # Copies of the hand-off views with one fault each: a supply pin on TopMetal2, the typical
-# tile SPEF at 1/1.12 of its capacitance, as chained adjust_rc factors leave it, and a setup arc
-# of the slow view 0.1 ns short.
+# tile SPEF at 1/1.12 of its capacitance, as chained adjust_rc factors leave it, and the setup arcs
+# of the slow view, rise and fall, 0.1 ns short.
 views=build/handoff
 for fault in lef spef lib; do
   mkdir -p "$work/handoff_$fault"
@@ -217,8 +217,8 @@ done
 rm -f "$work/handoff_lef/lef/alcor_suf.lef" "$work/handoff_spef/spef/alcor_tile_typ.spef" "$work/handoff_lib/lib/alcor_suf_slow.lib"
 sed '/^  PIN VDD$/,/^  END VDD$/s/LAYER TopMetal1 ;/LAYER TopMetal2 ;/' "$views/lef/alcor_suf.lef" > "$work/handoff_lef/lef/alcor_suf.lef"
 sed 's/^\*C_UNIT 1 PF$/*C_UNIT 0.892857 PF/' "$views/spef/alcor_tile_typ.spef" > "$work/handoff_spef/spef/alcor_tile_typ.spef"
-awk '/pin\("s_tower_tvalid"\)/ {pin = 1} pin && /timing_type : setup_rising;/ {setup = 1}
-  setup && /values\("/ {match($0, /-?[0-9.]+/); $0 = substr($0, 1, RSTART - 1) sprintf("%.5f", substr($0, RSTART, RLENGTH) - 0.1) substr($0, RSTART + RLENGTH); setup = 0; pin = 0}
+awk '/pin\("s_tower_tvalid"\)/ {pin = 1} pin && /timing_type : setup_rising;/ {setup = 2}
+  setup && /values\("/ {match($0, /-?[0-9.]+/); $0 = substr($0, 1, RSTART - 1) sprintf("%.5f", substr($0, RSTART, RLENGTH) - 0.1) substr($0, RSTART + RLENGTH); if (--setup == 0) pin = 0}
   {print}' "$views/lib/alcor_suf_slow.lib" > "$work/handoff_lib/lib/alcor_suf_slow.lib"
 expect_fail handoff_lef python3 checks/handoff_check.py --views "$work/handoff_lef" --only lef --work "$work/handoff_lef/check"
 expect_fail handoff_spef python3 checks/handoff_check.py --views "$work/handoff_spef" --only spef --work "$work/handoff_spef/check"

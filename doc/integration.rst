@@ -3,7 +3,7 @@ Alcor-SUF integration
 
 Alcor-SUF is delivered as one hard macro, ``alcor_suf``, in IHP SG13G2. It holds four ``alcor_tile`` instances along its north edge and the kernel and result SRAMs along its south edge, runs on a 7.5 ns compute clock and a 14.99 ns fabric clock, and takes one 1.2 V supply. These notes give what the chip needs to place, power, clock, constrain and test it. What the ports do is in the interface note (Alcor-SUF interface), and the design itself in the specification (Alcor-SUF specification).
 
-Unless a table names another source, every figure comes from the release run of commit b877af8 (release 1.0): a clean checkout built with ``make signoff``, which gives SIGNOFF PASS at both levels and runs the project's own checks, and ``make handoff``. Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract.
+Unless a table names another source, every figure comes from the release run of commit b877af8 (release 1.0): a clean checkout built with ``make signoff``, which gives SIGNOFF PASS at both levels and runs the project's own checks, and ``make handoff``. Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract. The decap cells and the fill in sections Power and Fill and density are not in release 1.0. Their figures come from the build of commit a2a535b, which is not a release.
 
 Placement
 ---------
@@ -125,32 +125,118 @@ The specification's static IR-drop limit is 3% per rail. The specification share
 
 The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole.
 
-Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 7.28 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical agrees with sign-off's to 0.01%. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed. The block holds no decoupling cells, because the kit's decap cells break the Metal1 spacing rule beside some wires, so its rows carry plain filler cells only.
+Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 7.28 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical agrees with sign-off's to 0.01%. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed.
 
-Fill and density
-----------------
-
-The block carries filler cells in every row but no metal, Activ or GatPoly fill, and it draws no fill keep-out, so the chip's fill must cover the block's area. The kit's density deck on the block's GDS (``make density``, run record Metal density and fill) finds every global minimum unmet but that of GatPoly: Activ 33.27%, Metal1 25.36%, Metal2 12.88%, Metal3 15.77%, Metal4 14.04%, Metal5 18.59% and TopMetal1 10.44%, against 35% (25% on TopMetal1). On Metal1 to Metal5 some 800 um windows over the block also lie under 25%. No maximum and no slit rule is broken, so fill alone can bring the block within the rules. Whether the chip's fill reaches every window over the block was not measured.
-
-The SPEF and the timing views leave fill out. We bounded its cost with the platform's density fill tied to VSS (``make fill_estimate`` on the build of commit 003ef31, an estimate). Hold at fast stayed positive in every case:
+Every gap of four sites or more in the rows holds one of the kit's decap cells, and the narrower gaps hold plain filler cells. The decap cells go in before detailed routing, which keeps the router's Metal1 clear of their plates. An AC simulation of the kit's netlists at typical gives 35.5 fF between ``VDD`` and ``VSS`` for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` (``make decap_capacitance``). The charge that a level draws in one 7.5 ns cycle of the sustained workload is its sign-off power over 1.2 V times the period:
 
 .. list-table::
    :header-rows: 1
 
-   * - Fill's distance to other metal on Metal1 to Metal5
-     - Net capacitance, tile / top
-     - Setup at slow, tile / top (ns)
-   * - no fill
-     - as extracted
-     - +0.555 / +0.203
-   * - 1.0 um, the platform's
-     - +4.5% / +5.1%
-     - +0.442 / +0.169
-   * - 0.42 um, as the kit's fill keeps
-     - +7.1% / +7.0%
-     - +0.386 / +0.139
+   * - Level
+     - Decap cells
+     - Decap capacitance
+     - Power at typical
+     - Charge per cycle
+     - Droop if the decap alone gave it
+   * - ``alcor_tile``
+     - 20,313 ``decap_8``, 3,573 ``decap_4``
+     - 785 pF
+     - 7.29 mW
+     - 45.6 pC
+     - 58 mV (4.8%)
+   * - ``alcor_suf``, own cells
+     - 24,738 ``decap_8``, 3,074 ``decap_4``
+     - 933 pF
+     - 16.81 mW
+     - 105.1 pC
+     - 113 mV (9.4%)
+   * - ``alcor_suf`` with its four tiles
+     - 
+     - 4,072 pF
+     - 45.98 mW
+     - 287.4 pC
+     - 71 mV (5.9%)
 
-A chip fill that keeps 1.0 um or more from the block's metal leaves more margin.
+The droop is an estimate and a bound from above: the grid replenishes the charge within the cycle, and the logic's own capacitance between the rails adds to the decap cells'. Power and the static IR drop above were measured with the decap cells in (build of commit a2a535b: tile 7.29 mW and 0.090%, top 45.98 mW and 0.168%).
+
+Fill and density
+----------------
+
+The delivered GDS carries the kit's fill (datatype 22 of each layer) in both levels' own cells. Each tile fills its outline on Activ, GatPoly and Metal1 to Metal5, and the top fills the die outside the tiles on the same layers and the whole die on TopMetal1. Nothing is drawn on TopMetal2, so its fill is the chip's. Sign-off's DRC and LVS passed on the filled GDS at both levels.
+
+``flow/fill.py`` makes the fill from each level's GDS in the flow (``make gds``). It uses the kit's shapes: Activ 3.4 x 3.4 um at 1.6 um, GatPoly 5 x 1.4 um at 3.6 um, Metal1 to Metal5 5 x 2 um at 1.2 um and TopMetal1 5 x 10 um at 3 um. Where a metal layer stays under 38% with those, slotted fill (5 um squares cut by 0.42 um slots, every part at least 1 um wide) takes the room beside the wires, and the fill keeps the widest of 1.2, 0.8 and 0.42 um from the wires that reaches 38%. It keeps 2 um from clock wires on their own layer and 0.5 um beyond their edges on the layers below and above, which leaves a tile's clock 0.009 ns later at slow with the fill tied to VSS (run record Decap cells and fill). Every level keeps a strip of 2 um clear inside its outline and around each tile, where the wires that meet the pins lie.
+
+The kit's density deck on each level's filled GDS (``make density``) breaks no rule on the layers that the level owns. The tile leaves TopMetal1 and TopMetal2 to the top and the chip, and the top leaves TopMetal2 to the chip. The lowest window is the lowest density of any 800 um window of the deck's grid, measured by the same check, against the kit's 25% on Activ and Metal1 to Metal5 and 75% on the metals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's range, global
+     - ``alcor_tile``, global / lowest window
+     - ``alcor_suf``, global / lowest window
+   * - Activ
+     - 35 to 55%
+     - 40.63% / 40.64%
+     - 39.55% / 38.87%
+   * - GatPoly
+     - at least 15%
+     - 26.07% / 25.48%
+     - 24.86% / 23.31%
+   * - Metal1
+     - 35 to 60%
+     - 40.87% / 40.74%
+     - 40.03% / 39.19%
+   * - Metal2
+     - 35 to 60%
+     - 37.26% / 35.55%
+     - 38.31% / 35.55%
+   * - Metal3
+     - 35 to 60%
+     - 40.05% / 38.03%
+     - 38.44% / 33.67%
+   * - Metal4
+     - 35 to 60%
+     - 41.57% / 38.39%
+     - 43.40% / 36.82%
+   * - Metal5
+     - 35 to 60%
+     - 48.64% / 48.52%
+     - 42.99% / 36.64%
+   * - TopMetal1
+     - 25 to 70%
+     - 0%, the top's
+     - 45.10% / 44.83%
+   * - TopMetal2
+     - 25 to 70%
+     - 0%, the chip's
+     - 0%, the chip's
+
+Sign-off's extraction leaves fill out, and no extractor here takes floating fill, so timing is bracketed. Sign-off times the routed wires alone. ``make fill_timing`` times both levels and both levels flat with the delivered fill tied to VSS, an upper bound, and both ends must pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without fill (sign-off, flat timing)
+     - Fill tied to VSS
+   * - Setup at slow, tile / top / flat (ns)
+     - +0.556 / +0.183 / +0.195
+     - +0.266 / +0.133 / +0.155
+   * - Hold at fast, tile / top / flat (ns)
+     - +0.044 / +0.041 / +0.044
+     - +0.046 / +0.056 / +0.055
+   * - ``clk`` insertion at slow, flat, every sink (ns)
+     - 4.242 to 4.519
+     - 4.280 to 4.545
+   * - Port registers (ns)
+     - 4.299 to 4.519, one 0.001 ns under 4.3
+     - 4.315 to 4.545
+   * - ``clk`` skew at slow, flat (ns)
+     - 0.277
+     - 0.266
+
+The delivered SPEF and timing views take the end that is pessimistic for each corner: slow and typical the fill tied to VSS, fast the routed wires alone. The tile's views, on which the top was built and signed off, are written the same way. The top's ECO repaired setup on its routed database's own fill tied to VSS and hold without fill.
 
 Clocking
 --------
@@ -367,7 +453,7 @@ Views
 
 The block was signed off with 5% on-chip variation. A chip that times the block on its Liberty views should derate the views' arcs as it derates its own cells.
 
-The tile's own views, on which the top's sign-off times the tiles, are written the same way as the block's: without the tile's port drivers and loads, with each data input at its driver's slew. The tile's abstract gives every signal pin the gate and diffusion area on its net, so sign-off's antenna check at the top judges the wire that the top brings to a tile pin.
+The tile's own views, on which the top's sign-off times the tiles, are written the same way as the block's: without the tile's port drivers and loads, with each data input at its driver's slew. The tile's clock pin takes the slew that the top's last branch buffer gives it (0.108 ns at slow, 0.067 ns at typical and 0.042 ns at fast on release 1.0's routed top), since a view holds one clock tree latency whatever the slew. The tile's abstract gives every signal pin the gate and diffusion area on its net, so sign-off's antenna check at the top judges the wire that the top brings to a tile pin.
 
 ``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, the GDS as the one that sign-off read, with the four tiles merged equal to the tile's own GDS and nothing on TopMetal2, the SPEF at slow and fast at 1.12 and 0.88 of the typical capacitance, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.025 ns of flat timing of the netlists with the SPEF, both without on-chip variation. It passes every item (HANDOFF CHECK PASS). The largest difference in port slack is 0.022 ns at slow, on ``scan_in[0]``, and the views' clock insertion lies within 0.0001 ns of flat timing's at every corner. The check notes that 128 labels inside the tile's SRAM differ from the tile's GDS, because the merge takes the kit's SRAM cell of the same name.
 
@@ -377,5 +463,7 @@ Open at release
 - Flat clock insertion passes, with every sink in its window at slow, but without margin at the low end: the earliest port register arrives at 4.300 ns against the window's 4.3 ns (run record Clock insertion at every sink). The top's utilization is 51.994% against the specification's 52%.
 - Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS, stands in for it and finds no shape above its rule.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
-- The block holds no fill, and every layer's global density but GatPoly's lies under the kit's minimum. Fill is left to the chip, and its cost to the block's timing is an estimate (section Fill and density).
+- Release 1.0 holds no fill and no decap cells. The build of commit a2a535b holds both and is signed off at both levels, but it is not a release.
+- In that build, flat clock insertion without fill puts one port register of tile 2 at 4.299 ns, 0.001 ns under the port registers' 4.3 ns; with the fill tied to VSS the port registers start at 4.315 ns. The top's tree balances each tile against the midpoint of its slow view's earliest and latest register, 1.455 ns behind the tile's clock pin, while flat timing finds the tile's registers at a mean of 1.421 ns behind it.
+- The fill's effect on timing is bracketed, with the fill tied to VSS as the upper end, since no extractor here takes floating fill. The decap droop figure is an estimate from above.
 - Not measured: peak current and dynamic IR drop.

@@ -66,3 +66,77 @@ Tile views
 ----------
 
 The tile's slow view gave its tree 1.393 ns, against 1.419 ns inside each tile in flat timing. A view's clock tree latency is a single value, timed with no slew at the clock pin, while the top's last branch buffer delivers 0.108 ns at slow (0.067 ns at typical, 0.042 ns at fast, on release 1.0's routed top). The view step now sets that slew on the clock pin. The slow and typical views take the tile's fill tied to VSS, the fast view the routed wires alone.
+
+Build of commit a2a535b
+-----------------------
+
+Both levels were built stage by stage on this machine from the flow of commit a2a535b, the top from its floorplan on, at 8 threads, and signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS alcor_tile: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS alcor_suf: 31 passed; not applicable: frozen, rebuilt, faults
+   DENSITY PASS alcor_tile: no rule broken on the level's own layers; 2 minimums listed for the chip's layers (TopMetal1 TopMetal2)
+   DENSITY PASS alcor_suf: no rule broken on the level's own layers; 1 minimums listed for the chip's layers (TopMetal2)
+   FILL TIMING PASS
+   FLAT TIMING FAIL alcor_suf
+     4.299 ns  clk port u_tile2/pins.i_seed_data[0]_reg/CLK (4.30 to 4.60)
+   SCAN SHIFT PASS alcor_tile, SCAN SHIFT PASS alcor_suf, RESET X PASS, IR TOTAL PASS, POWER CORNERS PASS alcor_suf
+   STRICT ANTENNA PASS alcor_suf: 31 rules, no shape above its rule
+   HANDOFF CHECK PASS
+
+The routed floorplan check passed at both levels, with the top at 51.7%. No clean-checkout ``make signoff`` and no ``signoff run --release`` ran on this commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (b877af8)
+     - a2a535b, without fill
+     - a2a535b, fill tied to VSS
+   * - Setup at slow, tile / top / flat (ns)
+     - +0.555 / +0.202 / +0.195
+     - +0.556 / +0.183 / +0.195
+     - +0.266 / +0.133 / +0.155
+   * - Hold at fast, tile / top / flat (ns)
+     - +0.044 / +0.055 / +0.055
+     - +0.044 / +0.041 / +0.044
+     - +0.046 / +0.056 / +0.055
+   * - ``clk`` insertion at slow, every sink (ns)
+     - 4.267 to 4.575
+     - 4.242 to 4.519
+     - 4.280 to 4.545
+   * - Port registers (ns)
+     - 4.300 to 4.509
+     - 4.299 to 4.519
+     - 4.315 to 4.545
+   * - Margin above the port registers' floor / above the other sinks' floor / under the ceiling (ns)
+     - 0.000 / +0.167 / +0.025
+     - -0.001 / +0.142 / +0.081
+     - +0.015 / +0.180 / +0.055
+   * - ``clk`` skew (ns)
+     - 0.307
+     - 0.277
+     - 0.266
+   * - Routed utilization, tile / top
+     - 51.97% / 51.99%
+     - 51.97% / 51.7%
+     -
+   * - Static IR drop, tile / top
+     - 0.075% / 0.060%
+     - 0.090% / 0.168%
+     -
+   * - Power at typical, tile / top
+     - 7.28 / 46.07 mW
+     - 7.29 / 45.98 mW
+     -
+   * - Metal2 density, tile / die
+     - not measured / 12.88%
+     - 37.26% / 38.31%
+     -
+
+The sign-off figures are sign-off's, the flat ones the own flat timing on sign-off's outputs, and the fill column ``make fill_timing``. The top's IR drop rose to 0.168% at ``output2372`` by the east edge, still far under 1.5%; we did not look for the cause.
+
+One port register of tile 2 came 0.001 ns under the port registers' 4.3 ns without fill. The tree stage predicted tile 2's registers at a mean of 4.378 ns, and flat timing finds 4.327 ns. In flat timing the tile's root buffer takes the clock at 2.906 ns, midway between early and late, with a slew of 0.115 ns, and the tile's registers sit a mean of 1.421 ns behind it. The tree stage balances each tile against the midpoint of the slow view's earliest and latest register, 1.455 ns, which with the clock slew now set in the view lies above the mean where it lay 0.022 ns under it before. The view also carries the fill's 0.009 ns. The fix is in the tree stage: balance against the tiles' mean register latency rather than the midpoint of the extremes, which adds about 0.025 ns to every tile and leaves 0.03 ns under the ceiling with the fill. It has not been run.
+
+``make density`` fails on release 1.0's unfilled tile, as it must (``checks/density.py`` on the tile GDS of the rebuild of commit 003ef31, which equals release 1.0's): Activ 34.74%, Metal1 26.15%, Metal2 12.38%, Metal3 14.47%, Metal4 14.42% and Metal5 20.87% break their global minimums (``AFil.g``, ``M1.j`` to ``M5.j``), ``DENSITY FAIL alcor_tile: 6 rules broken``. The deck placed no window marker on the tile, whose outline is narrower than one window; the lowest window that our check measures there was 9.92% on Metal2.

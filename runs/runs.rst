@@ -286,5 +286,25 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 253,793
      - Metal density and fill
+   * - alcor_tile
+     - a2a535b
+     - decap and fill, sign-off PASS
+     - +0.556
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Decap cells and fill
+   * - alcor_suf
+     - a2a535b
+     - decap and fill, ECO on the fill bound, sign-off PASS; flat insertion 0.001 ns under at one port register
+     - +0.183
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 251,002
+     - Decap cells and fill
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.
