@@ -162,7 +162,7 @@ The droop is an estimate and a bound from above: the grid replenishes the charge
 Fill and density
 ----------------
 
-The delivered GDS carries the kit's fill (datatype 22 of each layer) in both levels' own cells. Each tile fills its outline on Activ, GatPoly and Metal1 to Metal5, and the top fills the die outside the tiles on the same layers and the whole die on TopMetal1. Nothing is drawn on TopMetal2, so its fill is the chip's. Sign-off's DRC and LVS passed on the filled GDS at both levels.
+The delivered GDS carries the kit's fill (datatype 22 of each layer) in both levels' own cells. Each tile fills its outline on Activ, GatPoly and Metal1 to Metal5, and the top fills the die outside the tiles on the same layers and the whole die on TopMetal1. Nothing is drawn on TopMetal2, so its fill is the chip's. The abstract still blocks Metal1 to TopMetal1 over the whole outline, so the chip's fill stays out of the block on those layers. Sign-off's DRC and LVS passed on the filled GDS at both levels.
 
 ``flow/fill.py`` makes the fill from each level's GDS in the flow (``make gds``). It uses the kit's shapes: Activ 3.4 x 3.4 um at 1.6 um, GatPoly 5 x 1.4 um at 3.6 um, Metal1 to Metal5 5 x 2 um at 1.2 um and TopMetal1 5 x 10 um at 3 um. Where a metal layer stays under 38% with those, slotted fill (5 um squares cut by 0.42 um slots, every part at least 1 um wide) takes the room beside the wires, and the fill keeps the widest of 1.2, 0.8 and 0.42 um from the wires that reaches 38%. It keeps 2 um from clock wires on their own layer and 0.5 um beyond their edges on the layers below and above, which leaves a tile's clock 0.009 ns later at slow with the fill tied to VSS (run record Decap cells and fill). Every level keeps a strip of 2 um clear inside its outline and around each tile, where the wires that meet the pins lie.
 

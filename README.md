@@ -19,7 +19,7 @@ Release 1.0 is commit b877af8 (tag `v1.0`), with its figures in the run record R
 | Utilization | 52% per level | tile 51.97%, top 51.7% (routed, decap and filler cells not counted) | floorplan check on the routed databases |
 | Die area | at most 3,730,000 um2 | 3,728,265 um2 | sign-off goals |
 | Outline | about 2.2:1, tiles in a row on the north edge, channels at most 25 um | die 2,858.88 x 1,304.10 um (2.19:1), tile 690.72 x 963.90 um, channels 24.96 um | floorplan check |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.090%, top 0.168%, tile and top together at most 0.102% | sign-off ir; `make ir_total` |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.090%, top 0.168%, a tile's worst point through the top at most 0.102% | sign-off ir; `make ir_total` |
 | DRC, LVS, antennas | clean | clean at both levels on the filled GDS; the kit's antenna deck with diodes credited only where joined finds no shape above its rule on the top's filled GDS | sign-off; `make strict_antenna` |
 | Density | the kit's rules | no rule broken on either level's own layers (Metal2 37.26% in the tile, 38.31% over the die, against 35%) | `make density` |
 | Power in the workload | none set | 45.98 mW at typical (tile 7.29 mW), 37.60 mW at slow | sign-off power; `make power_corners` |
@@ -27,7 +27,7 @@ Release 1.0 is commit b877af8 (tag `v1.0`), with its figures in the run record R
 
 ## Status
 
-The build of commit a2a535b is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS. The own checks ran one by one on that build, not as one `make signoff`. All of them pass but flat timing, which finds one of 10,572 clock sinks 0.001 ns under its window without fill (below): scan shift, the four-state reset runs, timing with the fill tied to VSS, IR of the hierarchy, power at two corners, the routed floorplan checks, the strict antenna deck, the density deck on both levels and the hand-off check. `make selftest` found one case that no longer failed, the hand-off view with a shortened setup arc, because the pin's other arc now binds; the case now shortens both.
+The build of commit a2a535b is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS. The own checks ran one by one on that build, not as one `make signoff`. Scan shift, the four-state reset runs, timing with the fill tied to VSS, IR of the hierarchy, power at two corners, the routed floorplan checks, the strict antenna deck, the density deck on both levels and the hand-off check pass. Flat timing fails: one of 10,572 clock sinks lies 0.001 ns under its window without fill (below). `make selftest` found one case that no longer failed, the hand-off view with a shortened setup arc, because the pin's other arc now binds; the case now shortens both.
 
 Closed:
 - The specification, the interface note, the integration notes, the review table and the test plan, in `doc/`.
