@@ -85,7 +85,7 @@ Both levels were built stage by stage on this machine from the flow of commit a2
    STRICT ANTENNA PASS alcor_suf: 31 rules, no shape above its rule
    HANDOFF CHECK PASS
 
-The routed floorplan check passed at both levels, with the top at 51.7%. No clean-checkout ``make signoff`` and no ``signoff run --release`` ran on this commit.
+The routed floorplan check passed at both levels, with the top at 51.7%. ``make selftest`` first found the hand-off case with a shortened setup arc passing, because the pin's fall arc now binds; with both arcs shortened it fails, and the whole selftest then ended with ``selftest: 0 checks gave the wrong verdict``. No clean-checkout ``make signoff`` and no ``signoff run --release`` ran on this commit.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ Release 1.0 is commit b877af8 (tag `v1.0`), with its figures in the run record R
 
 ## Status
 
-The build of commit a2a535b is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS. The own checks ran one by one on that build, not as one `make signoff`. Scan shift, the four-state reset runs, timing with the fill tied to VSS, IR of the hierarchy, power at two corners, the routed floorplan checks, the strict antenna deck, the density deck on both levels and the hand-off check pass. Flat timing fails: one of 10,572 clock sinks lies 0.001 ns under its window without fill (below). `make selftest` found one case that no longer failed, the hand-off view with a shortened setup arc, because the pin's other arc now binds; the case now shortens both.
+The build of commit a2a535b is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS. The own checks ran one by one on that build, not as one `make signoff`. Scan shift, the four-state reset runs, timing with the fill tied to VSS, IR of the hierarchy, power at two corners, the routed floorplan checks, the strict antenna deck, the density deck on both levels and the hand-off check pass. Flat timing fails: one of 10,572 clock sinks lies 0.001 ns under its window without fill (below). `make selftest` found one case that no longer failed, the hand-off view with a shortened setup arc, because the pin's other arc now binds. The case now shortens both, and `make selftest` then gave no wrong verdict.
 
 Closed:
 - The specification, the interface note, the integration notes, the review table and the test plan, in `doc/`.
