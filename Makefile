@@ -37,7 +37,8 @@ export MACRO_LIBS_FAST := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m
 export BLOCK_LIBS_SLOW := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_slow.lib)
 export BLOCK_LIBS_TYP := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_typ.lib)
 export BLOCK_LIBS_FAST := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_fast.lib)
-BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST)
+export BLOCK_LATENCIES_SLOW := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_clock_latency_slow.txt)
+BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW)
 
 # CONSTRAINTS
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
@@ -140,7 +141,7 @@ export CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_
        CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD CLOCK_PORT_REGISTER_SPREAD
 
 $(B)/.stamp/6_cts: $(B)/5_scan.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_balance.tcl flow/port_diodes.tcl $(COMMON) $(B)/5_scan.odb $(BLOCK_LIBS_SLOW) \
+	@$(STAMP) $@ flow/cts.tcl flow/clock_balance.tcl flow/port_diodes.tcl $(COMMON) $(B)/5_scan.odb $(BLOCK_LIBS_SLOW) $(BLOCK_LATENCIES_SLOW) \
 	  $(call VARS,$(CTS_SETTINGS))
 
 $(B)/6_cts.odb: $(B)/.stamp/6_cts
@@ -262,12 +263,14 @@ image: $(B)/10_fill.gds
 # tile's clock net still reaches the SRAMs' clock pins, which have none.
 # Each view takes the end of the fill bracket that is pessimistic for it: the slow and typical
 # views the grounded fill's parasitics, for setup, slew and power, the fast view the routed
-# wires alone, for hold.
+# wires alone, for hold. The tile's mean tree latency, on which the top's tree balances it, is
+# measured at slow without fill.
 VIEW_SOURCE ?= 8_final.odb
 export VIEW_SOURCE VIEW_CLOCK_SLEW
 VIEW_PARASITICS := slow=10_fill_slow typ=10_fill_typ fast=8_final_fast
 VIEW_SPEFS := $(if $(filter 8_final.odb,$(VIEW_SOURCE)),$(foreach c,$(VIEW_PARASITICS),$(B)/$(lastword $(subst =, ,$(c))).spef))
-VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(VIEW_SPEFS)
+LATENCY_SPEF := $(if $(VIEW_SPEFS),$(B)/8_final_slow.spef)
+VIEW_INPUTS := $(B)/$(VIEW_SOURCE) $(VIEW_SPEFS) $(LATENCY_SPEF)
 
 $(B)/.stamp/views: $(VIEW_INPUTS) FORCE
 	@$(STAMP) $@ flow/views.tcl flow/abstract_antennas.py flow/common.tcl $(SDC_FUNC) $(VIEW_INPUTS) \
@@ -283,6 +286,8 @@ $(B)/views/$(LEVEL).lef: $(B)/.stamp/views
 	      | tee $(B)/logs/$${step}_$$corner.log; \
 	  done; \
 	done
+	CORNER=slow VIEW_STEP=latency VIEW_SPEF=$(LATENCY_SPEF) $(OPENROAD) flow/views.tcl 2>&1 \
+	  | tee $(B)/logs/latency_slow.log
 	$(if $(filter 8_final.odb,$(VIEW_SOURCE)),ANTENNA_DB=$(B)/$(VIEW_SOURCE) ANTENNA_LEF=$@ \
 	  $(OPENROAD_PYTHON) flow/abstract_antennas.py 2>&1 | tee $(B)/logs/views_antennas.log)
 
@@ -291,7 +296,7 @@ ifneq ($(BLOCKS),)
 $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef) : FORCE
 	$(MAKE) LEVEL=$(patsubst build/%/views/,%,$(dir $@)) views
 
-$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) : $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW) : $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
 endif
 
 # CHECKS

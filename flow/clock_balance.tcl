@@ -13,20 +13,17 @@ proc um {value} {
 }
 
 # TILE LATENCY
-# The tile's slow view gives its tree's latency, without derates, as clock tree path arcs.
+# The mean latency of a tile's registers behind its clock pin, written beside its slow view.
 proc tile_latency {} {
   set latencies {}
-  foreach lib $::env(BLOCK_LIBS_SLOW) {
-    set file [open $lib]
-    set text [read $file]
+  foreach name $::env(BLOCK_LATENCIES_SLOW) {
+    set file [open $name]
+    set value [string trim [read $file]]
     close $file
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-      if {![regexp $pattern $text -> value]} {
-        utl::error FLW 41 "$lib has no $type arc on its clock pin"
-      }
-      lappend latencies $value
+    if {![string is double -strict $value] || $value <= 0.0} {
+      utl::error FLW 41 "$name gives no tree latency (\"$value\"): the tile's views come from a tile without its tree"
     }
+    lappend latencies $value
   }
   return [expr {[::tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
@@ -326,7 +323,7 @@ proc pad_early_leaves {clock} {
 # BALANCE
 proc balance_clocks {} {
   set tile_offset [tile_latency]
-  utl::info FLW 40 "tile clock tree latency [format %.3f $tile_offset] ns at slow, from its view"
+  utl::info FLW 40 "tile registers a mean of [format %.3f $tile_offset] ns behind the clock pin at slow"
   foreach {port clock} $::env(CLOCK_PORTS) {
     # Each clock's first chain is timed one stage at a time, since its stages' load differs.
     set ::clock_step 0.0

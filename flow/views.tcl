@@ -15,7 +15,7 @@ set ::clock_tree_built [expr {$::env(VIEW_SPEF) ne ""}]
 if {$::clock_tree_built} {
   read_spef $::env(VIEW_SPEF)
 }
-if {$::env(VIEW_STEP) eq "views"} {
+if {$::env(VIEW_STEP) ne "slews"} {
   set ::timing_view 1
 }
 read_constraints $::env(SDC_FUNC)
@@ -24,6 +24,21 @@ if {$::clock_tree_built} {
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+}
+
+# TREE LATENCY
+# The top's tree balances a tile on the mean latency of its registers, which the view's clock
+# tree path arcs don't give: they hold the earliest and latest register, whose midpoint was
+# 1.455 ns at slow while flat timing found the registers a mean of 1.421 ns behind the pin. The
+# top balances on its wires without fill, so the tile's latency is measured without fill too,
+# with the clock slew that the top delivers. The mean is taken as the port budgets take it,
+# midway between early and late, SRAMs left out; an ideal clock gives 0.
+if {$::env(VIEW_STEP) eq "latency"} {
+  set_input_transition [dict get $::env(VIEW_CLOCK_SLEW) $corner] [get_ports clk]
+  set latency [open $build/views/${design}_clock_latency_$corner.txt w]
+  puts $latency [format %.4f [mean_clock_arrival clk]]
+  close $latency
+  exit
 }
 
 # INPUT SLEWS
