@@ -76,12 +76,12 @@ The plan was reviewed against the requirements before design work, each finding 
      - A 700 x 1,000 um tile at 52% left 2% for growth instead of the 18% that taps, tree and repair add, and a 790 um tile made the die 2.5:1.
      - serious
      - The outline follows the first synthesis with 18% growth, the die width is set for 2.2:1, and growth goes into tile height (about 720 x 1,100 um, die about 3,000 x 1,370 um).
-     - floorplan check script on the routed databases (run records First route of the top, Second route of the top and Outline at the specification's utilization). The outline is now sized from the routed areas with 20% growth in the tile and 26% at the top. The die is 2,858.88 x 1,304.10 um (2.19:1, 3,728,265 um2 against the goal of 3,730,000), and in the release run of commit b877af8 the tile lands at 51.97% and the top at 51.99%.
+     - floorplan check script on the routed databases (run records First route of the top, Second route of the top and Outline at the specification's utilization). The outline is now sized from the routed areas with 20% growth in the tile and 26% at the top. The die is 2,858.88 x 1,304.10 um (2.19:1, 3,728,265 um2 against the goal of 3,730,000), and in the release run of commit 77eec95 (release 1.1) the tile lands at 51.97% and the top at 51.7%.
    * - R13
      - The 4.6 ns insertion was only a cap, but the link and readout blocks are balanced to 4.6 ns, so a port register clocked at 3.9 ns loses 0.7 ns of its port budget.
      - serious
      - Every flop and SRAM at 4.1 to 4.6 ns, port registers at 4.3 to 4.6 ns, skew within 0.5 ns.
-     - flat timing script, insertion and skew per sink group with port registers apart (run records First route of the top, Second route of the top and Clock insertion at every sink). The tree is balanced on estimates with sign-off's capacitance factors and on the tile's slow view written at the slow corner, to 4.42 ns, with its delay stages beside the pins that they feed and each port register's leaf padded to its floor. In the release run of commit b877af8 every sink lies in its window at slow (port registers 4.300 to 4.509 ns, latest sink 4.575 ns) and skew is 0.307 ns.
+     - flat timing script, insertion and skew per sink group with port registers apart (run records First route of the top, Second route of the top and Clock insertion at every sink). The tree is balanced on estimates with sign-off's capacitance factors, to 4.42 ns, with each tile at the mean latency of its registers behind its clock pin at slow, its delay stages beside the pins that they feed and each port register's leaf padded to its floor. In the release run of commit 77eec95 (release 1.1, run record Release 1.1) every sink lies in its window at slow at both ends of the fill bracket: without fill the port registers span 4.336 to 4.504 ns and the latest sink 4.536 ns, with the fill tied to VSS 4.359 to 4.532 ns and 4.548 ns. Skew is 0.287 ns.
    * - R14
      - One clock gate per register-file word drives 16 flops, against the kit's fanout limit of 8.
      - minor

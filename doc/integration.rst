@@ -3,7 +3,7 @@ Alcor-SUF integration
 
 Alcor-SUF is delivered as one hard macro, ``alcor_suf``, in IHP SG13G2. It holds four ``alcor_tile`` instances along its north edge and the kernel and result SRAMs along its south edge, runs on a 7.5 ns compute clock and a 14.99 ns fabric clock, and takes one 1.2 V supply. These notes give what the chip needs to place, power, clock, constrain and test it. What the ports do is in the interface note (Alcor-SUF interface), and the design itself in the specification (Alcor-SUF specification).
 
-Unless a table names another source, every figure comes from the release run of commit b877af8 (release 1.0): a clean checkout built with ``make signoff``, which gives SIGNOFF PASS at both levels and runs the project's own checks, and ``make handoff``. Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract. The decap cells and the fill in sections Power and Fill and density are not in release 1.0. Their figures come from the build of commit a2a535b, which is not a release.
+Unless a table names another source, every figure comes from the release run of commit 77eec95 (release 1.1): a clean checkout built with ``make signoff``, which gives SIGNOFF PASS at both levels and runs the project's own checks, and ``make handoff`` (run record Release 1.1). Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract.
 
 Placement
 ---------
@@ -62,7 +62,7 @@ Signal pins are 0.2 x 1.0 um rectangles on the block's edge, at a pitch of three
      -
      -
 
-The top routes signals on Metal2 to Metal5 and a little on TopMetal1 (98 um of wire), and its grid uses Metal1, Metal5 and TopMetal1. The tiles route signals on Metal2 to Metal4 and carry their grid on Metal1, Metal4 and Metal5. The abstract blocks Metal1 to TopMetal1 over the whole outline. Nothing is drawn on TopMetal2 (sign-off's wire length on it is 0), so TopMetal2 over the whole block is left to the chip for its power straps and for signals.
+The top routes signals on Metal2 to Metal5 and a little on TopMetal1 (198 um of wire), and its grid uses Metal1, Metal5 and TopMetal1. The tiles route signals on Metal2 to Metal4 and carry their grid on Metal1, Metal4 and Metal5. The abstract blocks Metal1 to TopMetal1 over the whole outline. Nothing is drawn on TopMetal2 (sign-off's wire length on it is 0), so TopMetal2 over the whole block is left to the chip for its power straps and for signals.
 
 Power
 -----
@@ -96,36 +96,36 @@ The specification's static IR-drop limit is 3% per rail. The specification share
      - Value
      - Source
    * - static IR drop of the top, from its pins
-     - 0.056% on VDD (0.676 mV), 0.060% on VSS (0.716 mV), estimate
+     - 0.168% on VDD (2.019 mV), 0.065% on VSS (0.785 mV), estimate
      - sign-off ir of ``alcor_suf``
    * - static IR drop inside a tile, from its pins
-     - 0.075% on VDD (0.903 mV), 0.042% on VSS (0.499 mV)
+     - 0.090% on VDD (1.083 mV), 0.043% on VSS (0.520 mV)
      - sign-off ir of ``alcor_tile``
    * - drop of the hierarchy at the worst tile
-     - 0.087% (tile 3, VDD: 0.144 mV at the tile's pins plus 0.903 mV inside), estimate
+     - 0.102% (tile 3, VDD: 0.144 mV at the tile's pins plus 1.083 mV inside), estimate
      - own IR script
    * - current density, worst segment
-     - 21.25% of the technology LEF's average limit, on a Metal1 pin of the top's VSS rail
+     - 27.69% of the technology LEF's average limit, on a Metal1 pin of the top's VSS rail
      - own IR script
    * - average power, sustained workload, typical corner (1.2 V, 25 C)
-     - 46.07 mW for the whole block, 7.28 mW per tile
+     - 45.99 mW for the whole block, 7.29 mW per tile
      - sign-off power, test=workload, mode ``func``
    * - the same, flat, typical corner
-     - 46.08 mW: top logic 16.63 mW, each tile 7.17 mW without its SRAM, the seven SRAMs 0.76 mW
+     - 45.90 mW: top logic 16.45 mW, each tile 7.17 mW without its SRAM, the seven SRAMs 0.76 mW
      - own power script (``make power_corners``)
    * - average power, sustained workload, slow corner (1.08 V, 125 C)
-     - 37.75 mW: top logic 13.58 mW, each tile 5.88 mW without its SRAM, the seven SRAMs 0.65 mW
+     - 37.61 mW: top logic 13.44 mW, each tile 5.88 mW without its SRAM, the seven SRAMs 0.65 mW
      - own power script (``make power_corners``)
    * - average current per rail
-     - about 38 mA at typical (46.07 mW / 1.2 V), about 35 mA at slow (37.75 mW / 1.08 V)
+     - about 38 mA at typical (45.99 mW / 1.2 V), about 35 mA at slow (37.61 mW / 1.08 V)
      - derived from the power figures
    * - peak current
      - not measured
      -
 
-The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole.
+The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole. The top's worst point lies in the 74 um strip between its last ``VDD`` strap (x = 2,772.56 um) and the core's east edge, where each row's Metal1 rail is fed from the west only, through one via stack a row, and three leaf clock buffers and the result registers stand in that strip. Release 1.0's top dropped 0.060%, and its worst point was not recorded, so the rise since then is not traced further.
 
-Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 7.28 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical agrees with sign-off's to 0.01%. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed.
+Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 7.29 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical lies 0.20% under sign-off's. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed.
 
 Every gap of four sites or more in the rows holds one of the kit's decap cells, and the narrower gaps hold plain filler cells. The decap cells go in before detailed routing, which keeps the router's Metal1 clear of their plates. An AC simulation of the kit's netlists at typical gives 35.5 fF between ``VDD`` and ``VSS`` for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` (``make decap_capacitance``). The charge that a level draws in one 7.5 ns cycle of the sustained workload is its sign-off power over 1.2 V times the period:
 
@@ -145,19 +145,19 @@ Every gap of four sites or more in the rows holds one of the kit's decap cells, 
      - 45.6 pC
      - 58 mV (4.8%)
    * - ``alcor_suf``, own cells
-     - 24,738 ``decap_8``, 3,074 ``decap_4``
-     - 933 pF
+     - 24,732 ``decap_8``, 3,075 ``decap_4``
+     - 932 pF
      - 16.81 mW
      - 105.1 pC
      - 113 mV (9.4%)
    * - ``alcor_suf`` with its four tiles
      - 
-     - 4,072 pF
-     - 45.98 mW
+     - 4,071 pF
+     - 45.99 mW
      - 287.4 pC
      - 71 mV (5.9%)
 
-The droop is an estimate and a bound from above: the grid replenishes the charge within the cycle, and the logic's own capacitance between the rails adds to the decap cells'. Power and the static IR drop above were measured with the decap cells in (build of commit a2a535b: tile 7.29 mW and 0.090%, top 45.98 mW and 0.168%).
+The droop is an estimate and a bound from above: the grid replenishes the charge within the cycle, and the logic's own capacitance between the rails adds to the decap cells'. Power and the static IR drop above were measured with the decap cells in.
 
 Fill and density
 ----------------
@@ -178,7 +178,7 @@ The kit's density deck on each level's filled GDS (``make density``) breaks no r
    * - Activ
      - 35 to 55%
      - 40.63% / 40.64%
-     - 39.55% / 38.87%
+     - 39.55% / 38.86%
    * - GatPoly
      - at least 15%
      - 26.07% / 25.48%
@@ -190,11 +190,11 @@ The kit's density deck on each level's filled GDS (``make density``) breaks no r
    * - Metal2
      - 35 to 60%
      - 37.26% / 35.55%
-     - 38.31% / 35.55%
+     - 38.30% / 35.54%
    * - Metal3
      - 35 to 60%
      - 40.05% / 38.03%
-     - 38.44% / 33.67%
+     - 38.47% / 33.62%
    * - Metal4
      - 35 to 60%
      - 41.57% / 38.39%
@@ -202,11 +202,11 @@ The kit's density deck on each level's filled GDS (``make density``) breaks no r
    * - Metal5
      - 35 to 60%
      - 48.64% / 48.52%
-     - 42.99% / 36.64%
+     - 42.95% / 36.52%
    * - TopMetal1
      - 25 to 70%
      - 0%, the top's
-     - 45.10% / 44.83%
+     - 45.09% / 44.83%
    * - TopMetal2
      - 25 to 70%
      - 0%, the chip's
@@ -221,20 +221,23 @@ Sign-off's extraction leaves fill out, and no extractor here takes floating fill
      - Without fill (sign-off, flat timing)
      - Fill tied to VSS
    * - Setup at slow, tile / top / flat (ns)
-     - +0.556 / +0.183 / +0.195
-     - +0.266 / +0.133 / +0.155
+     - +0.556 / +0.308 / +0.280
+     - +0.266 / +0.249 / +0.230
    * - Hold at fast, tile / top / flat (ns)
-     - +0.044 / +0.041 / +0.044
-     - +0.046 / +0.056 / +0.055
+     - +0.044 / +0.050 / +0.050
+     - +0.046 / +0.062 / +0.062
    * - ``clk`` insertion at slow, flat, every sink (ns)
-     - 4.242 to 4.519
-     - 4.280 to 4.545
+     - 4.249 to 4.536
+     - 4.283 to 4.548
    * - Port registers (ns)
-     - 4.299 to 4.519, one 0.001 ns under 4.3
-     - 4.315 to 4.545
+     - 4.336 to 4.504
+     - 4.359 to 4.532
+   * - Margin above the port registers' floor / above the other sinks' floor / under the ceiling (ns)
+     - +0.036 / +0.149 / +0.064
+     - +0.059 / +0.183 / +0.052
    * - ``clk`` skew at slow, flat (ns)
-     - 0.277
-     - 0.266
+     - 0.287
+     - 0.265
 
 The delivered SPEF and timing views take the end that is pessimistic for each corner: slow and typical the fill tied to VSS, fast the routed wires alone. The tile's views, on which the top was built and signed off, are written the same way. The top's ECO repaired setup on its routed database's own fill tied to VSS and hold without fill.
 
@@ -254,16 +257,16 @@ Clocking
      - south, x = 1,351.20
      - 7.5 ns
      - 10,474 clock pins of flops and SRAMs (13 SRAM pins), tiles included
-     - 4.267 / 4.402 / 4.575 (port registers 4.300 / 4.448 / 4.509)
-     - 1.799 / 1.855 / 1.918 (port registers 1.818 / 1.858 / 1.886)
+     - 4.249 / 4.397 / 4.536 (port registers 4.336 / 4.427 / 4.504)
+     - 1.781 / 1.852 / 1.916 (port registers 1.821 / 1.858 / 1.891)
    * - ``axil_clk``
      - south, x = 173.28
      - 14.99 ns
      - 98 flops
-     - 4.387 / 4.395 / 4.404
-     - 1.847 / 1.850 / 1.853
+     - 4.440 / 4.451 / 4.459
+     - 1.864 / 1.867 / 1.869
 
-Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.307 ns at slow, against the specification's 0.7 ns, and 0.119 ns at fast. Sign-off's worst clock slew at typical is 49.6 ps in the top and 73.4 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
+Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.287 ns at slow, against the specification's 0.7 ns, and 0.135 ns at fast. Sign-off's worst clock slew at typical is 49.7 ps in the top and 73.4 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
 
 The port budgets count from the mean clock arrival at the block's own registers, so the link and readout blocks on the ``clk`` root must take the clock at that mean:
 
@@ -275,17 +278,17 @@ The port budgets count from the mean clock arrival at the block's own registers,
      - Mean arrival at fast
      - Neighbours
    * - ``clk``
-     - 4.395 ns
-     - 1.834 ns
+     - 4.371 ns
+     - 1.833 ns
      - link deserializer (tower stream), readout (result stream)
    * - ``axil_clk``
-     - 4.395 ns
-     - 1.850 ns
+     - 4.451 ns
+     - 1.867 ns
      - AXI4-Lite manager of the slow-control fabric
 
-These are sign-off's mean arrivals at the top's own registers (1,985 on ``clk``, 98 on ``axil_clk``), which flat timing gives to the same 0.001 ns at slow. The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.205 ns later than the budgets assume, which is more than the worst flat setup slack from a port (+0.195 ns, from ``s_tower_tvalid``), so the chip must balance its neighbours to the mean above or time the ports on the delivered views.
+These are sign-off's mean arrivals at the top's own registers (1,985 on ``clk``, 98 on ``axil_clk``), which flat timing gives to the same 0.001 ns at slow. The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.229 ns later than the budgets assume, which leaves 0.051 ns of the worst flat setup slack from a port (+0.280 ns, from ``m_result_tready``) and shifts every hold check at the ports by as much, so the chip should balance its neighbours to the mean above or time the ports on the delivered views.
 
-The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, so there the same mean lies at 4.361 ns for ``clk`` and 4.356 ns for ``axil_clk`` at slow, and at 1.824 and 1.838 ns at fast.
+The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, and on the delivered parasitics, which carry the fill tied to VSS at slow, so there the same mean lies at 4.364 ns for ``clk`` and 4.415 ns for ``axil_clk`` at slow, and at 1.823 and 1.855 ns at fast.
 
 ``axil_clk`` is asynchronous to ``clk``. Inside the block every path between them goes through the register crossing or a reset synchronizer and is bounded by ``set_max_delay 7.5`` in the delivered constraints. A chip that times the block flat must keep those bounds, because declaring the clocks asynchronous with a clock-group exception would cut them.
 
@@ -448,22 +451,21 @@ Views
      - the flow's extraction of each level, per corner, with capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off scales it
      - the join at the tile pins (each level stops at them), resistance scaling, crosstalk
    * - ``sdc/alcor_suf.func.sdc``, ``sdc/alcor_suf.shift.sdc``
-     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them (``clk`` 4.361 and 1.824 ns, ``axil_clk`` 4.356 and 1.838 ns), so that the budgets count from the clock ports
+     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them (``clk`` 4.364 and 1.823 ns, ``axil_clk`` 4.415 and 1.855 ns), so that the budgets count from the clock ports
      - the chip's own clocks, and a capture mode
 
 The block was signed off with 5% on-chip variation. A chip that times the block on its Liberty views should derate the views' arcs as it derates its own cells.
 
-The tile's own views, on which the top's sign-off times the tiles, are written the same way as the block's: without the tile's port drivers and loads, with each data input at its driver's slew. The tile's clock pin takes the slew that the top's last branch buffer gives it (0.108 ns at slow, 0.067 ns at typical and 0.042 ns at fast on release 1.0's routed top), since a view holds one clock tree latency whatever the slew. The tile's abstract gives every signal pin the gate and diffusion area on its net, so sign-off's antenna check at the top judges the wire that the top brings to a tile pin.
+The tile's own views, on which the top's sign-off times the tiles, are written the same way as the block's: without the tile's port drivers and loads, with each data input at its driver's slew. The tile's clock pin takes the slew that the top's last branch buffer gives it (0.108 ns at slow, 0.067 ns at typical and 0.042 ns at fast on release 1.0's routed top), since a view holds one clock tree latency whatever the slew. The view's clock tree path arcs give the latency of the tile's earliest and latest register (1.381 and 1.529 ns in the slow view, on the fill tied to VSS), not their mean, so the tile's views are written with a file of their own that holds the mean latency of the tile's registers behind its clock pin, at slow on the routed wires without fill: 1.436 ns. The top's tree balances each tile on that mean, since the top balances its own registers on wires without fill too. The tile's abstract gives every signal pin the gate and diffusion area on its net, so sign-off's antenna check at the top judges the wire that the top brings to a tile pin.
 
 ``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, the GDS as the one that sign-off read, with the four tiles merged equal to the tile's own GDS and nothing on TopMetal2, the SPEF at slow and fast at 1.12 and 0.88 of the typical capacitance, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.025 ns of flat timing of the netlists with the SPEF, both without on-chip variation. It passes every item (HANDOFF CHECK PASS). The largest difference in port slack is 0.022 ns at slow, on ``scan_in[0]``, and the views' clock insertion lies within 0.0001 ns of flat timing's at every corner. The check notes that 128 labels inside the tile's SRAM differ from the tile's GDS, because the merge takes the kit's SRAM cell of the same name.
 
 Open at release
 ---------------
 
-- Flat clock insertion passes, with every sink in its window at slow, but without margin at the low end: the earliest port register arrives at 4.300 ns against the window's 4.3 ns (run record Clock insertion at every sink). The top's utilization is 51.994% against the specification's 52%.
+- Flat clock insertion passes at both ends of the fill bracket. The smallest margins are +0.036 ns above the port registers' 4.3 ns without fill and +0.052 ns under the 4.6 ns ceiling with the fill tied to VSS. The top's utilization is 51.7% against the specification's 52%.
 - Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS, stands in for it and finds no shape above its rule.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
-- Release 1.0 holds no fill and no decap cells. The build of commit a2a535b holds both and is signed off at both levels, but it is not a release.
-- In that build, flat clock insertion without fill puts one port register of tile 2 at 4.299 ns, 0.001 ns under the port registers' 4.3 ns; with the fill tied to VSS the port registers start at 4.315 ns. The top's tree balances each tile against the midpoint of its slow view's earliest and latest register, 1.455 ns behind the tile's clock pin, while flat timing finds the tile's registers at a mean of 1.421 ns behind it.
+- The top's static IR drop rose from 0.060% in release 1.0 to 0.168% (section Power), still far under the 1.5% given to the block.
 - The fill's effect on timing is bracketed, with the fill tied to VSS as the upper end, since no extractor here takes floating fill. The decap droop figure is an estimate from above.
 - Not measured: peak current and dynamic IR drop.

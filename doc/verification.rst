@@ -246,6 +246,8 @@ The wall times on this machine scatter by up to 50% between repeats. Instruction
 
 So the saving is about 16 to 20%, and we expect about 32 s on a quiet machine, which is an estimate. That is still short of a margin that a loaded machine can't eat. The remaining time is the design's evaluation over simulated time that the stimulus needs, and the bench can't make it cheaper without fewer accesses. The kernel loads make up about a third of all simulated time, and test=reset_transfer about 40%.
 
+In release 1.1's runs (run record Release 1.1), sign-off timed the twelve runs at 49 s in the tile's run of ``make signoff``, 56 s in the top's and 51 s in each release run, each on a machine shared with other runs. Each run then printed its note that runs over 40 s make gatesim and mutants slow; it is a note, not a failed item.
+
 We checked the bench against a fault. On a copy of the RTL whose ``regs_compute`` answers a kernel access with the error term of an unmapped offset only, test=ksets and test=registers print BENCH FAIL (a kernel write to a set in use answered OKAY, and KACCESS with ``wstrb[1:0]`` not 11 answered OKAY) and no BENCH PASS.
 
 After the change, ``signoff run signoff/alcor_suf.toml --only bench,mutants -j 2`` passed. It caught 28 of 30 mutants drawn over all modules and 16 of 20 in control logic, with survivors 0, 13, 98, 101, 106 and 112. Survivor 106 (``read_slot_enable`` in ``kernel_table`` never reset) is new against the run record Mutants on the first passing bench. The bench from before the change, built on the same mutated RTL, also passes all twelve runs with it, so the timing change did not lose it. It is equivalent at the ports in functional mode, because the flop loads the reset value from ``pin_slot_enable`` at the first ``clk`` edge of every compute reset and its only reader is held by that reset. The bench therefore gets no test for it. Sign-off's own proof of it did not finish within its CPU limit in that run. In a later run it finished in 9.7 s and counted 106 as equivalent (run record Mutants on the first passing bench, section Mutant 106 after the bench run-time change).

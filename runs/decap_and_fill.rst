@@ -137,6 +137,6 @@ The routed floorplan check passed at both levels, with the top at 51.7%. ``make 
 
 The sign-off figures are sign-off's, the flat ones the own flat timing on sign-off's outputs, and the fill column ``make fill_timing``. The top's IR drop rose to 0.168% at ``output2372`` by the east edge, still far under 1.5%; we did not look for the cause.
 
-One port register of tile 2 came 0.001 ns under the port registers' 4.3 ns without fill. The tree stage predicted tile 2's registers at a mean of 4.378 ns, and flat timing finds 4.327 ns. In flat timing the tile's root buffer takes the clock at 2.906 ns, midway between early and late, with a slew of 0.115 ns, and the tile's registers sit a mean of 1.421 ns behind it. The tree stage balances each tile against the midpoint of the slow view's earliest and latest register, 1.455 ns, which with the clock slew now set in the view lies above the mean where it lay 0.022 ns under it before. The view also carries the fill's 0.009 ns. The fix is in the tree stage: balance against the tiles' mean register latency rather than the midpoint of the extremes, which adds about 0.025 ns to every tile and leaves 0.03 ns under the ceiling with the fill. It has not been run.
+One port register of tile 2 came 0.001 ns under the port registers' 4.3 ns without fill. The tree stage predicted tile 2's registers at a mean of 4.378 ns, and flat timing finds 4.327 ns. In flat timing the tile's root buffer takes the clock at 2.906 ns, midway between early and late, with a slew of 0.115 ns, and the tile's registers sit a mean of 1.421 ns behind it. The tree stage balances each tile against the midpoint of the slow view's earliest and latest register, 1.455 ns, which with the clock slew now set in the view lies above the mean where it lay 0.022 ns under it before. The view also carries the fill's 0.009 ns. The fix is in the tree stage: balance against the tiles' mean register latency rather than the midpoint of the extremes, which adds about 0.025 ns to every tile and leaves 0.03 ns under the ceiling with the fill. It had not been run in this build. Commit 77eec95 measures the mean without fill (1.436 ns, 0.019 ns under the midpoint), and its release run puts the earliest port register at 4.336 ns without fill and leaves 0.052 ns under the ceiling with the fill (run record Release 1.1).
 
 ``make density`` fails on release 1.0's unfilled tile, as it must (``checks/density.py`` on the tile GDS of the rebuild of commit 003ef31, which equals release 1.0's): Activ 34.74%, Metal1 26.15%, Metal2 12.38%, Metal3 14.47%, Metal4 14.42% and Metal5 20.87% break their global minimums (``AFil.g``, ``M1.j`` to ``M5.j``), ``DENSITY FAIL alcor_tile: 6 rules broken``. The deck placed no window marker on the tile, whose outline is narrower than one window; the lowest window that our check measures there was 9.92% on Metal2.

@@ -306,5 +306,25 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 251,002
      - Decap cells and fill
+   * - alcor_tile
+     - 77eec95
+     - release 1.1, clean checkout, sign-off PASS with and without the release bars
+     - +0.556
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Release 1.1
+   * - alcor_suf
+     - 77eec95
+     - release 1.1, clean checkout, tree balanced on the tiles' mean latency, sign-off PASS with and without the release bars
+     - +0.308
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 251,064
+     - Release 1.1
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

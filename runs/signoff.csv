@@ -1,19 +1,19 @@
 name,figure,value
 alcor_suf,bench_cycles_per_event,64
 alcor_suf,bench_latency_cycles,217
-alcor_suf,cell_area_um2,253793
+alcor_suf,cell_area_um2,251064
 alcor_suf,core_area_um2,3.65782e+06
 alcor_suf,die_area_um2,3.72827e+06
 alcor_suf,excepted_endpoints,2124
 alcor_suf,exceptions,16
-alcor_suf,hold_slack_ns,0.054974
+alcor_suf,hold_slack_ns,0.050236
 alcor_suf,max_delays_ns,47.5
 alcor_suf,period_ns,7.5
-alcor_suf,power_mw,46.0742
-alcor_suf,setup_slack_ns,0.202331
+alcor_suf,power_mw,45.9907
+alcor_suf,setup_slack_ns,0.307943
 alcor_suf,synth_cells,9895
 alcor_suf,timed_endpoints,11266
-alcor_suf,wire_length_um,1.06676e+06
+alcor_suf,wire_length_um,1.0628e+06
 alcor_tile,bench_cycles_per_event,64
 alcor_tile,bench_latency_cycles,217
 alcor_tile,cell_area_um2,281023
@@ -21,10 +21,10 @@ alcor_tile,core_area_um2,651382
 alcor_tile,die_area_um2,665785
 alcor_tile,excepted_endpoints,0
 alcor_tile,exceptions,2
-alcor_tile,hold_slack_ns,0.044163
+alcor_tile,hold_slack_ns,0.044203
 alcor_tile,period_ns,7.5
-alcor_tile,power_mw,7.27601
-alcor_tile,setup_slack_ns,0.55541
+alcor_tile,power_mw,7.29329
+alcor_tile,setup_slack_ns,0.555603
 alcor_tile,synth_cells,13285
 alcor_tile,timed_endpoints,9260
-alcor_tile,wire_length_um,814477
+alcor_tile,wire_length_um,814458

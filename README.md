@@ -2,49 +2,49 @@
 
 Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes the tower energies of one 4 (eta) x 16 (phi) trigger region on a 64-bit AXI4-Stream, forms each seed's 3x3 sum, runs four Gauss-Seidel sweeps of a cell-sharing kernel over the 64 seeds in four identical tiles, and returns the unfolded energies on a 32-bit AXI4-Stream. Configuration and the kernel table sit behind AXI4-Lite on a separate fabric clock. The block is hardened in IHP SG13G2 at a 7.5 ns compute clock as two levels, `alcor_tile` (four instances) and the top `alcor_suf`, with seven SRAMs.
 
-![Filled top level, build of commit a2a535b: four tiles along the north edge, the kernel and result SRAMs along the south edge](runs/alcor_suf_fill.png)
+![Filled top level of release 1.1, commit 77eec95: four tiles along the north edge, the kernel and result SRAMs along the south edge](runs/alcor_suf_fill.png)
 
 ## Targets and results
 
-Release 1.0 is commit b877af8 (tag `v1.0`), with its figures in the run record Release 1.0. Since then the rows hold the kit's decap cells, and both levels carry the kit's fill, made in the flow. The figures below come from the build of commit a2a535b on this machine, made stage by stage and not from a clean checkout, and its sign-off runs (run record Decap cells and fill). Release 1.1 has not been made yet. The RTL is frozen at commit 7ac8dd5.
+Release 1.1 is commit 77eec95 (tag `v1.1`). Every figure below comes from its release run: a clean checkout built with `make signoff` and `make handoff` at 8 threads, and `signoff run --release` and `--record` at both levels (run record Release 1.1). Release 1.0 is commit b877af8 (tag `v1.0`, run record Release 1.0). The RTL is frozen at commit 7ac8dd5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 64 cycles per event | 64 | bench test=workload |
 | Latency, last input beat to first result beat | at most 280 cycles | 217 | bench test=latency |
-| Setup at 7.5 ns, slow corner | met | tile +0.556 ns, top +0.183 ns (top on the tile's views), flat +0.195 ns; with the fill tied to VSS tile +0.266, top +0.133, flat +0.155 ns | sign-off; flat timing; `make fill_timing` |
-| Hold, fast corner | met | tile +0.044 ns, top +0.041 ns, flat +0.044 ns; with the fill tied to VSS +0.046, +0.056 and +0.055 ns | sign-off; flat timing; `make fill_timing` |
-| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | every sink 4.242 to 4.519 ns, port registers 4.299 to 4.519 ns; one port register 0.001 ns under its window (open, below); with the fill tied to VSS every sink 4.280 to 4.545 ns, port registers 4.315 to 4.545 ns | flat timing; `make fill_timing` |
-| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.277 ns flat on `clk`; 0.150 ns inside a tile | flat timing; tile sign-off |
+| Setup at 7.5 ns, slow corner | met | tile +0.556 ns, top +0.308 ns (top on the tile's views), flat +0.280 ns; with the fill tied to VSS tile +0.266, top +0.249, flat +0.230 ns | sign-off; flat timing; `make fill_timing` |
+| Hold, fast corner | met | tile +0.044 ns, top +0.050 ns, flat +0.050 ns; with the fill tied to VSS +0.046, +0.062 and +0.062 ns | sign-off; flat timing; `make fill_timing` |
+| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | every sink 4.249 to 4.536 ns, port registers 4.336 to 4.504 ns; with the fill tied to VSS every sink 4.283 to 4.548 ns, port registers 4.359 to 4.532 ns. Smallest margins: +0.036 ns above the port registers' floor (without fill), +0.149 ns above the other sinks' floor (without fill), +0.052 ns under the ceiling (with fill) | flat timing; `make fill_timing` |
+| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.287 ns flat on `clk` (0.265 ns with the fill tied to VSS); 0.150 ns inside a tile | flat timing; tile sign-off |
 | Utilization | 52% per level | tile 51.97%, top 51.7% (routed, decap and filler cells not counted) | floorplan check on the routed databases |
 | Die area | at most 3,730,000 um2 | 3,728,265 um2 | sign-off goals |
 | Outline | about 2.2:1, tiles in a row on the north edge, channels at most 25 um | die 2,858.88 x 1,304.10 um (2.19:1), tile 690.72 x 963.90 um, channels 24.96 um | floorplan check |
 | Static IR drop | 1.5% per level, 3% in all | tile 0.090%, top 0.168%, a tile's worst point through the top at most 0.102% | sign-off ir; `make ir_total` |
 | DRC, LVS, antennas | clean | clean at both levels on the filled GDS; the kit's antenna deck with diodes credited only where joined finds no shape above its rule on the top's filled GDS | sign-off; `make strict_antenna` |
-| Density | the kit's rules | no rule broken on either level's own layers (Metal2 37.26% in the tile, 38.31% over the die, against 35%) | `make density` |
-| Power in the workload | none set | 45.98 mW at typical (tile 7.29 mW), 37.60 mW at slow | sign-off power; `make power_corners` |
+| Density | the kit's rules | no rule broken on either level's own layers (Metal2 37.26% in the tile, 38.30% over the die, against 35%; the lowest 800 um window on Activ and Metal1 to Metal5 33.62%, against 25%) | `make density` |
+| Power in the workload | none set | 45.99 mW at typical (tile 7.29 mW), 37.61 mW at slow | sign-off power; `make power_corners` |
+| Decoupling | none set | 785 pF a tile, 4,071 pF in the block | `make decap_capacitance` and cell counts |
 | Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 9,895 in the top (synthesized) | synthesis |
 
 ## Status
 
-The build of commit a2a535b is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS. The own checks ran one by one on that build, not as one `make signoff`. Scan shift, the four-state reset runs, timing with the fill tied to VSS, IR of the hierarchy, power at two corners, the routed floorplan checks, the strict antenna deck, the density deck on both levels and the hand-off check pass. Flat timing fails: one of 10,572 clock sinks lies 0.001 ns under its window without fill (below). `make selftest` found one case that no longer failed, the hand-off view with a shortened setup arc, because the pin's other arc now binds. The case now shortens both, and `make selftest` then gave no wrong verdict.
+Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS, with and without the release bars, and `make signoff` passed every step of a clean checkout. The own checks all pass: scan shift, the four-state reset runs, flat timing, timing with the fill tied to VSS, IR of the hierarchy, power at two corners, the routed floorplan checks, the strict antenna deck, the density deck on both levels and the hand-off check, and `make selftest` gave no wrong verdict.
 
 Closed:
 - The specification, the interface note, the integration notes, the review table and the test plan, in `doc/`.
 - The reference model with its tests, and the vectors in `tests/cases/`.
 - The full RTL of both levels, frozen at commit 7ac8dd5, and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage and mutant checks pass at both levels, and CI runs them.
 - Unit tests of the register, tower-input, sequencer and kernel-table units for the coincidences that the bench can't place from the ports, and formal proofs that three surviving mutants are equivalent (`make unit_tests`, `make mutant_equivalence`, both in CI).
-- `alcor_tile` from RTL to filled GDS with its abstract (with each pin's antenna figures) and its timing views, one corner a session, the slow and typical views on the fill tied to VSS and the fast view without it, each with the clock slew that the top delivers.
-- `alcor_suf` from RTL to filled GDS at the specification's utilization: scan chains one per clock, a clock tree balanced to the tiles' internal latency that puts every sink in its window, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database that repairs setup on its own fill tied to VSS.
+- `alcor_tile` from RTL to filled GDS with its abstract (with each pin's antenna figures) and its timing views, one corner a session, the slow and typical views on the fill tied to VSS and the fast view without it, each with the clock slew that the top delivers, and beside them the mean latency of the tile's registers behind its clock pin.
+- `alcor_suf` from RTL to filled GDS at the specification's utilization: scan chains one per clock, a clock tree that balances each tile on its registers' mean latency and puts every sink in its window at both ends of the fill bracket, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database that repairs setup on its own fill tied to VSS.
 - Decap cells in every gap of four sites or more, placed before detailed routing, and the kit's fill at both levels, with Activ, GatPoly and Metal1 to Metal5 in each tile and outside the tiles, and TopMetal1 over the whole die.
 - The hand-off views (`make handoff`: filled GDS, abstract, Liberty per corner, netlists, SPEF, integration constraints) and their check against the interface note, the layout and flat timing on the same parasitics (`make handoff_check`).
 - The own checks: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup, hold and clock insertion in both modes, timing of both levels and flat with the fill tied to VSS, the hierarchy's IR drop and current density, average power flat at typical and slow, the routed floorplan check at both levels, the kit's antenna deck on the top's GDS with diodes credited only where joined, the kit's density deck on both levels' filled GDS, and the hand-off check. Each own check is seen to fail on a bad input by `make selftest`.
 
 Open (also in `signoff/pending` where it is a row):
-- Release 1.1: a clean-checkout `make signoff`, `make handoff` and `signoff run --release` at both levels of one commit, with its records and tag, has not been run.
-- Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets (a 'tool:' row).
-- Flat clock insertion without fill misses by 0.001 ns: the port register `u_tile2/pins.i_seed_data[0]_reg` arrives at 4.299 ns against 4.3 ns. The top's tree balances each tile against the midpoint of its slow view's earliest and latest register (1.455 ns behind the tile's clock pin), while flat timing finds the tile's registers at a mean of 1.421 ns, so tile 2 came 0.051 ns under the tree stage's estimate. The margins to the window at slow are, without fill, -0.001 ns above the port registers' floor, +0.142 ns above the other sinks' floor and +0.081 ns under the ceiling, and with the fill tied to VSS +0.015, +0.180 and +0.055 ns (run record Decap cells and fill). The top's utilization now has 0.3 points of room (51.7%).
-- The bench's twelve runs are 16 to 20% cheaper, with every run and check kept, but still take about 32 s on a quiet machine by our estimate and 45 to 50 s on a loaded one, so a loaded machine can eat the margin to 40 s (Alcor-SUF verification, section Bench run time).
+- Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets (a 'tool:' row, tried again on release 1.1).
+- The bench's twelve runs took 49 to 56 s in the release run's sign-off runs, on a machine shared with other runs, against the 40 s beyond which sign-off notes that gatesim and mutants slow down; the quiet-machine estimate is about 32 s (Alcor-SUF verification, section Bench run time). A loaded machine eats the margin.
+- The top's static IR drop rose from 0.060% in release 1.0 to 0.168%, still far under 1.5%. Its worst point lies in the strip east of the last supply strap, where each row's rail is fed from one side (integration notes, section Power); the rise against release 1.0 is not traced further.
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98, 106 and 112, which are proved. The proofs of 106 and 112 assume environments that rest on reasoning (a reset spans a clock edge; an event is delivered before a seed is freed). Sign-off's own proof of 106 can run out of time and leave it a survivor.
 - Fill timing is a bracket: no extractor here takes floating fill, so the fill is timed tied to VSS, an upper bound. The decap droop figure is an estimate. Not measured: peak current and dynamic IR drop. Power leaves out glitches, since the workload's activity comes from a run without cell delays.
@@ -72,7 +72,7 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `make unit_tests`, `make mutant_equivalence` | unit-level tests and the equivalence proofs of two mutant survivors |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and every own check; it fails unless each gives a pass |
 
-Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. A clean-checkout `make signoff` of commit 0402527, before decap and fill, took 134 minutes at these 8 threads on an otherwise idle machine of 15 cores and 48 GB. The filled flow's whole `make signoff` has not been timed yet; on the build of commit a2a535b the fill stage took about 1.5 minutes in the tile and 4.5 at the top, and the density deck 2.5 and 9.5 minutes.
+Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. Release 1.1's clean-checkout `make signoff` took 216 minutes at these 8 threads on a machine of 15 cores and 48 GB that ran other work beside it for much of the time (run record Release 1.1, section Run time): 21 minutes for the tile's flow, 20 for its sign-off run, 55 for the top's flow, 35 for its sign-off run and 84 for the own checks. A clean-checkout run of commit 0402527, before decap and fill, took 134 minutes on an otherwise idle machine. An idle run of release 1.1 has not been timed.
 
 ## Layout
 
