@@ -10,7 +10,7 @@ Release 1.1 is commit 77eec95. It adds the kit's decap cells and fill at both le
    signoff run signoff/alcor_tile.toml --record -j 4 --out build/signoff-record/alcor_tile
    signoff run signoff/alcor_suf.toml --record -j 4 --out build/signoff-record/alcor_suf
 
-``signoff`` refuses ``--release`` and ``--record`` in one run, so the figures were recorded in runs of their own. The two release runs started once ``make signoff`` had finished both levels' sign-off runs and ran beside its own checks, and the two record runs after them. The top's record run ran from a second clone of the same commit that shared the build folder, so that each record run wrote its own ``runs/signoff.csv``; the committed file takes the tile's rows from the one and the top's from the other.
+``signoff`` refuses ``--release`` and ``--record`` in one run, so the figures were recorded in runs of their own. The two release runs started once ``make signoff`` had finished both levels' sign-off runs and ran beside its own checks, and the two record runs once the tile's release run had ended. The top's record run ran from a second clone of the same commit that shared the build folder, so that each record run wrote its own ``runs/signoff.csv``; the committed file takes the tile's rows from the one and the top's from the other.
 
 ``make signoff`` ended with ``make signoff: every step passed``, and all six ``signoff`` runs gave SIGNOFF PASS:
 
@@ -168,14 +168,14 @@ The lowest windows on Activ and Metal1 to Metal5 lie above the kit's 25% window 
 Clock tree
 ----------
 
-The top's tree now balances each tile on the mean latency of the tile's registers behind its clock pin, which the tile's view run measures at slow on the routed wires without fill and with the clock slew that the top delivers: 1.436 ns. It used the midpoint of the slow view's earliest and latest register, 1.455 ns, which with the fill in the view lay 0.034 ns above flat timing's mean and left one port register of tile 2 at 4.299 ns in the build of commit a2a535b (run record Decap cells and fill). The tiles now come 0.019 ns later against the top's registers, and the earliest port register arrives at 4.336 ns.
+The top's tree now balances each tile on the mean latency of the tile's registers behind its clock pin, which the tile's view run measures at slow on the routed wires without fill and with the clock slew that the top delivers: 1.436 ns. It used the midpoint of the slow view's earliest and latest register, 1.455 ns, which with the fill in the view lay 0.034 ns above flat timing's mean and left one port register of tile 2 at 4.299 ns in the build of commit a2a535b (run record Decap cells and fill). The change moves the tiles' target 0.019 ns later against the top's registers, and the earliest port register now arrives at 4.336 ns.
 
-The tree stage predicted, on placement estimates, the top's registers at a mean of 4.414 ns and the tiles at 4.413, 4.467, 4.458 and 4.412 ns (tiles 0 to 3). Flat timing of the routed block finds 4.364 ns and 4.373, 4.447, 4.428 and 4.363 ns: every group lands 0.020 to 0.050 ns under its prediction, as in release 1.0. Tiles 1 and 2 took one delay stage more than tiles 0 and 3, which leaves them 0.06 to 0.08 ns later than those; every sink still lies in its window, with the smallest margin 0.036 ns above the port registers' floor without fill and 0.052 ns under the ceiling with it.
+The tree stage predicted, on placement estimates, the top's registers at a mean of 4.414 ns and the tiles at 4.413, 4.467, 4.458 and 4.412 ns (tiles 0 to 3). Flat timing of the routed block finds 4.364 ns and 4.373, 4.447, 4.428 and 4.363 ns: every group lands 0.020 to 0.050 ns under its prediction. Tiles 1 and 2 took one delay stage more than tiles 0 and 3 and were predicted 0.045 to 0.055 ns later than those, and flat timing finds them 0.06 to 0.08 ns later; every sink still lies in its window, with the smallest margin 0.036 ns above the port registers' floor without fill and 0.052 ns under the ceiling with it.
 
 Run time
 --------
 
-``make signoff`` ran at the Makefile's 8 threads on a machine of 15 cores and 48 GB and took 216 minutes from the clean checkout to ``make signoff: every step passed``. The machine was not idle. For the first 53 minutes a rebuild of the top's flow from the floorplan ran beside it at 8 threads, in another checkout of the same commit; for 21 minutes during the top's flow a CI run of the commit ran at lower priority; and for 74 of the 84 minutes of the own checks the release and record runs ran beside them at 4 threads each. The steps took:
+``make signoff`` ran at the Makefile's 8 threads on a machine of 15 cores and 48 GB and took 216 minutes from the clean checkout to ``make signoff: every step passed``. The machine was not idle. For the first 53 minutes a rebuild of the top's flow from the floorplan ran beside it at 8 threads, in another checkout with the same files; for 21 minutes during the top's flow a CI run of the commit ran at lower priority; and for 74 of the 84 minutes of the own checks the release and record runs ran beside them at 4 threads each. The steps took:
 
 .. list-table::
    :header-rows: 1
