@@ -54,6 +54,7 @@ VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
 COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds fill image check early clean FORCE \
+        signoff_tile_run signoff_top_flow $(addprefix signoff_check_,$(SIGNOFF_CHECKS)) \
         scan_shift reset_x flat_timing ir_total power_corners power_points power_points_cts strict_antenna density fill_timing decap_capacitance selftest signoff \
         unit_tests tile_wake_test mutant_equivalence \
         handoff handoff_check
@@ -475,32 +476,49 @@ handoff_check:
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks.
-# Every step runs; the summary names each one that failed. Only SIGNOFF PASS counts.
+# Every step runs; the summary names each one that failed. Only SIGNOFF PASS counts. The tile's
+# sign-off run shares the machine with the top's flow, and the own checks run four at a time,
+# each with its log in build/signoff_logs.
+SIGNOFF_CHECKS := tile_scan top_scan reset flat fill_timing ir power power_points tile_routed top_routed \
+                  strict_antenna density handoff
+check_command_tile_scan := $(MAKE) LEVEL=alcor_tile scan_shift
+check_command_top_scan := $(MAKE) LEVEL=alcor_suf scan_shift
+check_command_reset := $(MAKE) reset_x
+check_command_flat := $(MAKE) flat_timing
+check_command_fill_timing := $(MAKE) fill_timing
+check_command_ir := $(MAKE) ir_total
+check_command_power := $(MAKE) power_corners
+check_command_power_points := $(MAKE) power_points
+check_command_tile_routed := $(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check
+check_command_top_routed := $(MAKE) LEVEL=alcor_suf CHECK_DB=9_eco.odb check
+check_command_strict_antenna := $(MAKE) strict_antenna
+check_command_density := $(MAKE) density
+check_command_handoff := $(MAKE) handoff
+
 signoff:
-	@mkdir -p build && rm -f build/signoff.status
+	@mkdir -p build/signoff_logs && rm -f build/signoff.status
 	-$(MAKE) LEVEL=alcor_tile gds views || echo tile_flow >> build/signoff.status
-	-set +e; signoff run signoff/alcor_tile.toml -j $(THREADS) | tee build/signoff_alcor_tile.log; \
-	  grep -q '^SIGNOFF PASS' build/signoff_alcor_tile.log || echo tile_signoff >> build/signoff.status
-	-$(MAKE) LEVEL=alcor_suf gds fill || echo top_flow >> build/signoff.status
+	-$(MAKE) -j2 signoff_tile_run signoff_top_flow
 	-set +e; signoff run signoff/alcor_suf.toml -j $(THREADS) | tee build/signoff_alcor_suf.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_alcor_suf.log || echo top_signoff >> build/signoff.status
-	-$(MAKE) LEVEL=alcor_tile scan_shift || echo tile_scan >> build/signoff.status
-	-$(MAKE) LEVEL=alcor_suf scan_shift || echo top_scan >> build/signoff.status
-	-$(MAKE) reset_x || echo reset >> build/signoff.status
-	-$(MAKE) flat_timing || echo flat >> build/signoff.status
-	-$(MAKE) fill_timing || echo fill_timing >> build/signoff.status
-	-$(MAKE) ir_total || echo ir >> build/signoff.status
-	-$(MAKE) power_corners || echo power >> build/signoff.status
-	-$(MAKE) power_points || echo power_points >> build/signoff.status
-	-$(MAKE) LEVEL=alcor_tile CHECK_DB=8_final.odb check || echo tile_routed >> build/signoff.status
-	-$(MAKE) LEVEL=alcor_suf CHECK_DB=9_eco.odb check || echo top_routed >> build/signoff.status
-	-$(MAKE) strict_antenna || echo strict_antenna >> build/signoff.status
-	-$(MAKE) density || echo density >> build/signoff.status
-	-$(MAKE) handoff || echo handoff >> build/signoff.status
+	-$(MAKE) -j4 $(addprefix signoff_check_,$(SIGNOFF_CHECKS))
 	-$(MAKE) handoff_check || echo handoff_check >> build/signoff.status
 	-$(MAKE) selftest || echo selftest >> build/signoff.status
 	@if [ -s build/signoff.status ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff.status)"; exit 1; fi
 	@echo "make signoff: every step passed"
+
+signoff_tile_run:
+	-set +e; signoff run signoff/alcor_tile.toml -j $(THREADS) > build/signoff_alcor_tile.log 2>&1; \
+	  grep '^SIGNOFF' build/signoff_alcor_tile.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_alcor_tile.log || echo tile_signoff >> build/signoff.status
+
+signoff_top_flow:
+	-$(MAKE) LEVEL=alcor_suf gds fill > build/signoff_logs/top_flow.log 2>&1 || echo top_flow >> build/signoff.status
+	@tail -3 build/signoff_logs/top_flow.log
+
+$(addprefix signoff_check_,$(SIGNOFF_CHECKS)): signoff_check_%:
+	@if $(check_command_$*) > build/signoff_logs/$*.log 2>&1; then echo "$*: passed"; \
+	  else echo "$*: failed, see build/signoff_logs/$*.log"; echo $* >> build/signoff.status; fi
 
 clean:
 	rm -rf $(B)

@@ -34,13 +34,15 @@ TIE_REACH := 80
 TIE_LOADS := 8
 
 # CLOCK TREE
-# Leaf clusters of 8 for the kit's fanout limit, and a buffered root. A tree of sg13g2_buf_2 and
-# sg13g2_buf_4 below the roots drew 1.1 mW less than this one on one placement's estimates, but
-# on the next placement its leaves spread so far that 782 delay stages went ahead of the early
-# ones and the registers' mean arrival came out at 4.62 ns, beyond the window.
+# Leaf clusters of 8 for the kit's fanout limit, and a buffered root. The trunk keeps
+# sg13g2_buf_8, and the leaf buffers, which drive 8 registers within 40 um, are sg13g2_buf_4.
+# With sg13g2_buf_8 leaves the leaves ended far enough apart that 513 delay stages went ahead of
+# the early ones, against 90 with sg13g2_buf_4. A tree of sg13g2_buf_2 and sg13g2_buf_4 in the
+# trunk as well spread its leaves so far on one placement that 782 stages went in and the
+# registers' mean arrival came out at 4.62 ns, beyond the window.
 CTS_ROOT_BUFFER := sg13g2_buf_8
 CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
-CTS_LEAF_BUFFER := sg13g2_buf_8
+CTS_LEAF_BUFFER := sg13g2_buf_4
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 40
 CTS_BUFFER_DISTANCE := 100
@@ -55,15 +57,15 @@ HOLD_MARGIN := 0.08
 SRAM_BUFFER := sg13g2_buf_2
 SRAM_BUFFER_DISTANCE := 60
 # Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.42 ns at
-# slow, with the top's leaves within 0.15 ns of the latest register and its port registers'
-# leaves at or above 0.10 ns under it. With the delay stages beside the pins they feed, each
-# stage gives less delay, and 0.12 ns for the top's leaves took 0.2% more utilization than the
-# 52% of the specification. Their window is 4.1 to 4.6 ns, which 0.15 ns leaves room in.
+# slow, with the top's leaves within 0.25 ns of the latest register and its port registers'
+# leaves at or above 0.10 ns under it. Their window is 4.1 to 4.6 ns. At 0.15 ns the other
+# registers kept 0.20 ns above the window's floor after routing, while 513 delay stages took the
+# top's routed utilization to 52.1%; at 0.25 ns the same placement took 246.
 CLOCK_PORTS := clk clk axil_clk axil_clk
 CLOCK_TARGET := 4.42
 CLOCK_DELAY_BUFFER := sg13g2_buf_2
 CLOCK_BRANCH_BUFFER := sg13g2_buf_8
-CLOCK_REGISTER_SPREAD := 0.15
+CLOCK_REGISTER_SPREAD := 0.25
 CLOCK_PORT_REGISTER_SPREAD := 0.10
 CLOCK_BRANCH_SPACING := 200
 # Legalizing the delay stages added about 0.1 ns on the first tree, so the chains are first

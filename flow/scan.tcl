@@ -141,39 +141,118 @@ if {$::env(SCAN_CLOCKS) eq ""} {
   }
 }
 
-# The last flop drives scan_out, which must be known after reset, and a flop whose reset pin
-# is tied holds an unknown until data reaches it. Each chain therefore ends on the flop with a
-# working reset that stands nearest to the chain's end. A synchronizer's first stage never
-# ends a chain, since it would carry a crossing to the scan output.
+# The last flop drives scan_out, which must be known after reset. A flop whose reset pin is
+# tied holds an unknown until data reaches it, and a reset flop that loads unreset data (a
+# queue entry, an SRAM word) loses its reset value at the first edge. Each chain therefore ends
+# on the flop nearest to its end whose value stays known: it has a working reset, and its data
+# and clock enable come only from ports, ties and flops that stay known themselves. A
+# synchronizer's first stage never ends a chain, since it would carry a crossing to the scan
+# output.
 proc has_reset {flop} {
   set iterm [$flop findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match *first_stage* [$flop getName]]} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return 0
   }
   set driver [[$iterm getNet] getFirstOutput]
   return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# A flop on a loop through its own cone counts as known while it is being decided. A cone
+# wider than 400 nets is a datapath and counts as unknown.
+set ::known_cone_limit 400
+proc stays_known {flop} {
+  if {[string match *first_stage* [$flop getName]]} {
+    return 0
+  }
+  set ::cone_nets 0
+  set ::deciding [dict create]
+  return [flop_known $flop]
+}
+
+proc flop_known {flop} {
+  if {[dict exists $::deciding $flop]} {
+    return 1
+  }
+  if {![has_reset $flop]} {
+    return 0
+  }
+  dict set ::deciding $flop 1
+  set nets [list [[$flop findITerm D] getNet]]
+  # The clock enables on the way from the clock port.
+  set clock [[$flop findITerm CLK] getNet]
+  while {$clock ne "NULL" && [$clock getFirstOutput] ne "NULL"} {
+    set driver [[$clock getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      lappend nets [[$driver findITerm GATE] getNet]
+      set clock [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set clock [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  foreach net $nets {
+    if {![net_known $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_known {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 1
+  }
+  if {[incr ::cone_nets] > $::known_cone_limit} {
+    return 0
+  }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set inst [$output getInst]
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match sg13g2_tie* $name]} {
+    return 1
+  }
+  if {[string match sg13g2_sdf* $name]} {
+    return [flop_known $inst]
+  }
+  if {[$master isBlock] || [string match {sg13g2_dl[hl]*} $name] || [string match sg13g2_slgcp* $name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![net_known [$iterm getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set chains [lmap chain $chains {
   lassign [[lindex $chain end] getLocation] end_x end_y
-  set nearest -1
-  set best 0
+  set candidates {}
   set position 0
   foreach flop $chain {
-    if {[has_reset $flop]} {
-      lassign [$flop getLocation] x y
-      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-      if {$nearest < 0 || $distance < $best} {
-        set nearest $position
-        set best $distance
-      }
-    }
+    lassign [$flop getLocation] x y
+    lappend candidates [list [expr {abs($x - $end_x) + abs($y - $end_y)}] $position $flop]
     incr position
   }
+  set nearest -1
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance position flop
+    if {[stays_known $flop]} {
+      set nearest $position
+      break
+    }
+  }
   if {$nearest < 0} {
-    utl::error FLW 22 "a scan chain of [llength $chain] flops holds no flop with a reset"
+    utl::error FLW 22 "a scan chain of [llength $chain] flops holds no flop whose value stays known after reset"
   }
   set last [lindex $chain $nearest]
+  utl::info FLW 23 "chain ends on [$last getName]"
   concat [lreplace $chain $nearest $nearest] [list $last]
 }]
 
