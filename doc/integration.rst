@@ -362,7 +362,7 @@ Both resets are active low, asserted asynchronously and released through a synch
 Test
 ----
 
-The block is full scan with 10 chains. Every flop is on a chain, no chain mixes clocks, and each chain ends on a flop with a working reset, so ``scan_out`` is known after reset.
+The block is full scan with 10 chains. Every flop is on a chain, no chain mixes clocks, and each chain ends on a flop with a working reset whose inputs stay known, so ``scan_out`` is known after reset.
 
 .. list-table::
    :header-rows: 1

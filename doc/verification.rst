@@ -100,7 +100,7 @@ The unit tests now reach the cases that the bench could not. What is still not r
 - The counter limits are reached by loading the counters near their ends, not by 65,535 dropped frames or 2^32 events. Only the top end of each counter and the wrap of EVENTS are seen, and the carries in between are not.
 - The unit tests are not part of sign-off's bench, so sign-off's coverage and mutant checks don't count them.
 
-Each scan chain ends on a flop with a working reset. That kept ``scan_out`` known after reset on the final netlists up to release 1.1, but on the build of commit cf3ffe0 the top's ``clk`` chain ended on a reset flop that loads unreset data in every cycle, and ``scan_out[8]`` was unknown after reset (a listed miss).
+Each scan chain ends on a flop whose value stays known after reset. Up to commit cf3ffe0 the flow took the nearest flop with a working reset, and on that build the top's ``clk`` chain ended on the window's ``seed_data[17]``, a reset flop that loads the unreset queue entry in every cycle, so ``scan_out[8]`` was unknown after reset in the final netlists' four-state run. The flow now also asks that the flop's data and clock enable come only from ports, ties and flops that stay known themselves, a cone of at most 400 nets. In the top that leaves the reset synchronizers' second stages, so the ``clk`` chain ends on ``u_compute_reset`` and the ``axil_clk`` chain on ``u_compute_reset_fabric``. The rule reads the structure only, so it rejects flops that a controlling value keeps known, such as the sequencer's state, which is safe.
 
 After the unaligned offsets were added, ``signoff run signoff/alcor_suf.toml --only bench -j 2`` passed all twelve runs, and the eleven other runs printed exactly what they printed before. The twelve runs took 38.9 s together, against the 40 s limit, and 34.9 s in the same command just before the change. test=registers grew from 157 us to 160 us of simulated time, so most of that difference is load on the machine. The margin to the limit was small, and the section Bench run time below makes the runs cheaper.
 

@@ -34,15 +34,14 @@ TIE_REACH := 80
 TIE_LOADS := 8
 
 # CLOCK TREE
-# Leaf clusters of 8 for the kit's fanout limit, and a buffered root. The trunk keeps
-# sg13g2_buf_8, and the leaf buffers, which drive 8 registers within 40 um, are sg13g2_buf_4.
-# With sg13g2_buf_8 leaves the leaves ended far enough apart that 513 delay stages went ahead of
-# the early ones, against 90 with sg13g2_buf_4. A tree of sg13g2_buf_2 and sg13g2_buf_4 in the
-# trunk as well spread its leaves so far on one placement that 782 stages went in and the
-# registers' mean arrival came out at 4.62 ns, beyond the window.
+# Leaf clusters of 8 for the kit's fanout limit, and a buffered root. With sg13g2_buf_4 leaves
+# the leaves that drive clock gates came late, the routed registers spread 0.34 ns, and 41 of
+# them ended up to 0.028 ns over the 4.6 ns ceiling with the fill tied to VSS. A tree of
+# sg13g2_buf_2 and sg13g2_buf_4 in the trunk as well spread its leaves so far on one placement
+# that 782 delay stages went in and the registers' mean arrival came out at 4.62 ns.
 CTS_ROOT_BUFFER := sg13g2_buf_8
 CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
-CTS_LEAF_BUFFER := sg13g2_buf_4
+CTS_LEAF_BUFFER := sg13g2_buf_8
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 40
 CTS_BUFFER_DISTANCE := 100

@@ -204,6 +204,33 @@ The gate saved the predicted amount at idle: each tile fell from 3.80 to 0.02 mW
 
 Against the targets of this work at typical: idle is 12.1% of the sustained workload's (at most 20%, met); sign-off's ``power_mw`` fell from 45.99 to 33.82 mW for the block and from 7.29 to 4.30 mW for the tile (no higher, met); power at the accept rate is 2.2% under release 1.1's (at least 20%, missed). Three attempts have been made at the sustained and accept figures, the tile gate and the two smaller clock trees, and the accept target stays open with its best figure, 67.22 mW. What limits it is the tiles' power at a quarter of their slots: their clock tree (13.4 mW of the tiles' 47.6 mW at the accept rate), repair buffers (5.6 mW) and the register file's and update unit's data paths.
 
+Clock tree behind the group gates
+---------------------------------
+
+The tile's 260 group gates each drive 8 registers at most, and the tree builder gives each gated net a root buffer and two leaf buffers, all ``sg13g2_buf_8``: 788 of the tile's 924 clock buffers and 18,587 um2 of their 21,795 um2. At the accept rate they drew 1.71 mW of tile 0's 11.88 mW (the root-side tree 1.79 mW). Two trees without them were built at the clock tree stage of the tile's placement of commit cf3ffe0, in builds of their own, and timed on placement estimates at slow:
+
+.. list-table:: Tile clock tree stage, slow, placement estimates; power with every clock at the full rate and data at an activity of 0.1
+   :header-rows: 1
+
+   * - Tree
+     - Clock buffers (um2)
+     - Clock network power (mW)
+     - Register arrivals (ns)
+   * - the flow's tree
+     - 924 (21,795)
+     - 12.5
+     - 1.620 to 1.808, spread 0.188
+   * - no tree behind the gates (``-clk_nets clk``)
+     - 136 (3,208)
+     - 5.29
+     - 1.260 to 1.877, spread 0.617
+   * - one ``sg13g2_buf_4`` behind each gate, early leaves padded
+     - not counted
+     - not measured
+     - 1.260 to 2.002 before padding, spread 0.743; padding took 470 delay stages
+
+With the gates driving their registers directly, the tree balances the gates' clock pins against the ungated registers, and the gate's own delay into its registers comes on top, unbalanced: the latest register moved from 1.808 to 1.877 ns and the earliest sink from 1.620 to 1.260 ns (the seed SRAM's clock pin). A buffer behind each gate made the latest register later still (2.002 ns), and padding the early leaves to within 0.10 ns of it took 470 delay stages, more cells than it saved. Neither tree was taken. The script of each experiment was not committed; the flow's tree is unchanged. Taking the buffers out would also lower the tile's utilization by several points, and the outline would then have to follow by the floorplan's rule.
+
 Not done
 --------
 
