@@ -150,6 +150,7 @@ Changes and measured savings
 
 - Tile clock gate (commit 7578824, completed in cf3ffe0): one gate at the root of the tiles' clock branches, open in reset, in a cycle with a tile bus word and for eight advances after the last one (Alcor-SUF specification, section Clock gating). The report predicted up to 15.2 mW at idle and, from the tiles' idle share of the accept run, about 8 mW at the accept rate.
 - Top clock tree on ``sg13g2_buf_2`` and ``sg13g2_buf_4`` below the roots. At the clock tree stage of one placement the clock network came out 1.1 mW lower (8.39 to 7.26 mW at slow on placement estimates, every clock net at the full rate), with 145 more delay stages. On the next placement its leaves spread so far that 782 delay stages went in and the registers' mean arrival came out at 4.62 ns, beyond the window. The change was taken back before routing.
+- Top leaf buffers on ``sg13g2_buf_4``, the trunk kept on ``sg13g2_buf_8`` (commit 0a49a75). At the clock tree stage the top's early leaves took 90 delay stages instead of 513 and its utilization fell from 52.0% to 51.5%, and sign-off's ``power_mw`` for the block fell from 33.82 to 32.72 mW. The leaves that drive clock gates came late, though, and flat timing of the routed block found one register at the 4.6 ns ceiling without fill and 41 above it, by up to 0.028 ns, with the fill tied to VSS. The leaves went back to ``sg13g2_buf_8`` for release 1.2 (run record Release 1.2).
 - Tile clock tree on ``sg13g2_buf_2`` and ``sg13g2_buf_4`` below its root, built to the views in a build of its own: the tile's clock network fell from 3.00 to 2.37 mW (slow, placement estimates), but its latency rose from 1.44 to 1.87 ns, its spread from 0.157 to 0.268 ns, and hold at fast came out at -0.001 ns after routing. It was not taken.
 
 .. list-table:: Release 1.1 against the build of commit cf3ffe0, typical (mW)

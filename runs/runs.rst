@@ -357,5 +357,35 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 254,896
      - Tile clock gate and centred straps
+   * - alcor_suf
+     - 0a49a75
+     - signed off after its record run; leaf buffers sg13g2_buf_4, 90 early-leaf delay stages, 316 diodes beside tile inputs; flat timing found one register at the 4.6 ns ceiling and 41 above it with the fill tied to VSS; stopped during the own checks
+     - +0.297
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 251,429
+     - Release 1.2
+   * - alcor_tile
+     - f7ed80d
+     - release 1.2, signed off; netlist and layout as in release 1.1
+     - +0.556
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Release 1.2
+   * - alcor_suf
+     - f7ed80d
+     - release 1.2, signed off after its record run; 44 registers above the 4.6 ns ceiling with the fill tied to VSS, 2 shapes above the strict antenna deck's rule
+     - +0.330
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 252,886
+     - Release 1.2
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.
