@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, each finding 
      - A 700 x 1,000 um tile at 52% left 2% for growth instead of the 18% that taps, tree and repair add, and a 790 um tile made the die 2.5:1.
      - serious
      - The outline follows the first synthesis with 18% growth, the die width is set for 2.2:1, and growth goes into tile height (about 720 x 1,100 um, die about 3,000 x 1,370 um).
-     - floorplan check script on the routed databases (run records First route of the top, Second route of the top and Outline at the specification's utilization). The outline is now sized from the routed areas with 20% growth in the tile and 26% at the top. The die is 2,858.88 x 1,304.10 um (2.19:1, 3,728,265 um2 against the goal of 3,730,000), and in the release run of commit 77eec95 (release 1.1) the tile lands at 51.97% and the top at 51.7%.
+     - floorplan check script on the routed databases (run records First route of the top, Second route of the top and Outline at the specification's utilization). The outline is now sized from the routed areas with 20% growth in the tile and 26% at the top. The die is 2,858.88 x 1,304.10 um (2.19:1, 3,728,265 um2 against the goal of 3,730,000), and in the release run of commit 77eec95 (release 1.1) the tile lands at 51.97% and the top at 51.7%, in that of commit f7ed80d (release 1.2) at 51.97% and 51.9%.
    * - R13
      - The 4.6 ns insertion was only a cap, but the link and readout blocks are balanced to 4.6 ns, so a port register clocked at 3.9 ns loses 0.7 ns of its port budget.
      - serious

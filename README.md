@@ -51,7 +51,7 @@ Open (also in `signoff/pending` where it is a row):
 - The strict antenna deck finds two gate shapes in tile 3 behind `seed_data[11]` at a ratio of 211.8 against 200, where the tile's diode is joined through Metal3 and the gate on Metal2. A diode beside each tile input with a far driver cleared it on commit 0a49a75, but takes the top's routed utilization to about 52.1%.
 - Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets (a 'tool:' row, tried again on the build of commit cf3ffe0).
 - The hand-off check in `make signoff` read the verdict of the top's run there, which failed `record`, and failed on it; on the release runs' reports it passed.
-- The bench's twelve runs take about 40 to 56 s in sign-off's runs on a shared machine, against the 40 s beyond which sign-off notes that gatesim and mutants slow down (Alcor-SUF verification, section Bench run time).
+- The bench's twelve runs took 27.2 to 31.5 s in release 1.2's six sign-off runs, under the 40 s beyond which sign-off notes that gatesim and mutants slow down, but 49 to 56 s in release 1.1's on a more loaded machine (Alcor-SUF verification, section Bench run time). A loaded machine can still eat the margin.
 - Mutant 25 (the tile gate's reset term inverted) survives sign-off's draw; `make tile_wake_test` fails on it.
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98, 106 and 112, which are proved. The proofs of 106 and 112 assume environments that rest on reasoning (a reset spans a clock edge; an event is delivered before a seed is freed). Sign-off's own proof of 106 can run out of time and leave it a survivor.
