@@ -203,7 +203,7 @@ Changes and measured savings
 
 The gate saved the predicted amount at idle: each tile fell from 3.80 to 0.02 mW, and the top's branch buffers ahead of the tiles from 0.84 to 0.44 mW. At the accept rate it saved only 0.44 mW a tile. An event keeps the tiles busy for about 250 cycles (its 64 slots are issued one position in four, and its latency is 217 cycles), so at a mean of one event per 133 cycles the tiles almost never go idle, and the prediction from the idle share was wrong. The accept rate's power is the tiles' power at a quarter of their slots, which a whole-tile gate can't reach. The sustained figure rose by 0.46 mW: the top's tree on this placement took 738 delay stages instead of 345, which drew 0.58 mW more.
 
-Against the targets of this work at typical: idle is 12.1% of the sustained workload's (at most 20%, met); sign-off's ``power_mw`` fell from 45.99 to 33.82 mW for the block and from 7.29 to 4.30 mW for the tile (no higher, met); power at the accept rate is 2.2% under release 1.1's (at least 20%, missed). Three attempts have been made at the sustained and accept figures, the tile gate and the two smaller clock trees, and the accept target stays open with its best figure, 67.22 mW. What limits it is the tiles' power at a quarter of their slots: their clock tree (13.4 mW of the tiles' 47.6 mW at the accept rate), repair buffers (5.6 mW) and the register file's and update unit's data paths.
+Against the targets of this work at typical: idle is 12.1% of the sustained workload's (at most 20%, met); sign-off's ``power_mw`` fell from 45.99 to 33.82 mW for the block and from 7.29 to 4.30 mW for the tile (no higher, met); power at the accept rate is 2.2% under release 1.1's (at least 20%, missed). Three attempts had been made at the sustained and accept figures by then, the tile gate and the two smaller clock trees, and two more followed (section Clock tree behind the group gates, and the top's leaf buffers above). Release 1.2 (run record Release 1.2) draws 66.96 mW at the accept rate, the best figure so far, 2.5% under release 1.1's. What limits it is the tiles' power at a quarter of their slots: their clock tree (13.4 mW of the tiles' 47.6 mW at the accept rate), repair buffers (5.6 mW) and the register file's and update unit's data paths.
 
 Clock tree behind the group gates
 ---------------------------------
