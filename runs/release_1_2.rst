@@ -38,7 +38,7 @@ Release 1.2 is commit f7ed80d. Against release 1.1 it adds the tile clock gate i
 
 The hand-off check failed only because it read the verdict of the top's run in ``make signoff``. Run again on the release runs' reports (``python3 checks/handoff_check.py --views build/handoff --signoff build/signoff-release``), it passed with ``HANDOFF CHECK PASS``.
 
-Both levels are signed off. Two own checks failed, and both stay listed in ``signoff/pending`` and the README:
+Both levels are signed off. The top's mutant runs left survivors 0, 13, 25, 98, 101, 106 and 112, as on the build of commit cf3ffe0 (run record Mutants), and the bench's twelve runs took 27.2 to 31.5 s in the six sign-off runs. Two own checks failed, and both stay listed in ``signoff/pending`` and the README:
 
 - Timing with the fill tied to VSS finds 44 of the top's registers above the 4.6 ns ceiling, the latest at 4.611 ns (margin -0.011 ns). Without fill the latest is at 4.581 ns (+0.019 ns). The tree brings the registers' mean to 4.42 ns. With the early leaves padded only to within 0.25 ns of the latest register, the registers' mean came out lower ahead of their branch, which then took 7 delay stages instead of the 6 of the build of commit cf3ffe0 and moved the latest leaves later with the rest. That build kept +0.023 ns under the ceiling with the fill tied to VSS.
 - The strict antenna deck finds the same two gate shapes as on the build of commit cf3ffe0, at (2,623.4, 343.2) um in tile 3 with a cumulative ratio of 211.8 against 200. They lie behind ``seed_data[11]``, whose input pin drives a hold buffer on Metal2 while the tile's own diode is joined through Metal3. The clean-checkout run of commit 0a49a75, which put a diode beside every tile input whose driver stands more than 100 um away (316 diodes), passed the deck (``STRICT ANTENNA PASS alcor_suf: 31 rules, no shape above its rule``), but with the tree of this release those diodes would take the top's routed utilization to about 52.1%, so they were taken out again.
