@@ -38,6 +38,7 @@ export BLOCK_LIBS_SLOW := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_slow.lib)
 export BLOCK_LIBS_TYP := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_typ.lib)
 export BLOCK_LIBS_FAST := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_fast.lib)
 export BLOCK_LATENCIES_SLOW := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_clock_latency_slow.txt)
+export BLOCK_ANTENNA_PINS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_antenna_pins.txt)
 BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW)
 
 # CONSTRAINTS
@@ -135,11 +136,11 @@ $(B)/5_scan.odb: $(B)/.stamp/5_scan
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                 CTS_BUFFER_DISTANCE ELECTRICAL_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE \
                 CLOCK_PORTS CLOCK_TARGET CLOCK_DELAY_BUFFER CLOCK_BRANCH_SPACING \
-                CLOCK_SETTLE CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD CLOCK_PORT_REGISTER_SPREAD
+                CLOCK_SETTLE CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD CLOCK_PORT_REGISTER_SPREAD CLOCK_REGISTER_TARGETS CLOCK_TRIM_BUFFERS CLOCK_PORT_REGISTER_FLOOR
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
        ELECTRICAL_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN SRAM_BUFFER SRAM_BUFFER_DISTANCE \
        CLOCK_PORTS CLOCK_TARGET CLOCK_DELAY_BUFFER CLOCK_BRANCH_SPACING CLOCK_SETTLE \
-       CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD CLOCK_PORT_REGISTER_SPREAD
+       CLOCK_BRANCH_BUFFER CLOCK_REGISTER_SPREAD CLOCK_PORT_REGISTER_SPREAD CLOCK_REGISTER_TARGETS CLOCK_TRIM_BUFFERS CLOCK_PORT_REGISTER_FLOOR
 
 $(B)/.stamp/6_cts: $(B)/5_scan.odb FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/clock_balance.tcl flow/port_diodes.tcl $(COMMON) $(B)/5_scan.odb $(BLOCK_LIBS_SLOW) $(BLOCK_LATENCIES_SLOW) \
@@ -153,8 +154,8 @@ $(B)/6_cts.odb: $(B)/.stamp/6_cts
 ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
 export GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
 
-$(B)/.stamp/7_global_route: $(B)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/global_route.tcl flow/block_antennas.tcl $(COMMON) $(B)/6_cts.odb \
+$(B)/.stamp/7_global_route: $(B)/6_cts.odb $(BLOCK_ANTENNA_PINS) FORCE
+	@$(STAMP) $@ flow/global_route.tcl flow/block_antennas.tcl $(COMMON) $(B)/6_cts.odb $(BLOCK_ANTENNA_PINS) \
 	  $(call VARS,$(ROUTE_SETTINGS))
 
 $(B)/7_global_route.odb: $(B)/.stamp/7_global_route
@@ -290,7 +291,8 @@ $(B)/views/$(LEVEL).lef: $(B)/.stamp/views
 	CORNER=slow VIEW_STEP=latency VIEW_SPEF=$(LATENCY_SPEF) $(OPENROAD) flow/views.tcl 2>&1 \
 	  | tee $(B)/logs/latency_slow.log
 	$(if $(filter 8_final.odb,$(VIEW_SOURCE)),ANTENNA_DB=$(B)/$(VIEW_SOURCE) ANTENNA_LEF=$@ \
-	  $(OPENROAD_PYTHON) flow/abstract_antennas.py 2>&1 | tee $(B)/logs/views_antennas.log)
+	  ANTENNA_PINS=$(B)/views/$(LEVEL)_antenna_pins.txt $(OPENROAD_PYTHON) flow/abstract_antennas.py 2>&1 | tee $(B)/logs/views_antennas.log,\
+	  printf '# Views of the unrouted $(LEVEL) ($(VIEW_SOURCE)): no wire to read and no pins listed.\n' > $(B)/views/$(LEVEL)_antenna_pins.txt)
 
 # A hardened block's views are made by its own level's run, in its own build folder even when
 # this level's BUILD is set on the command line.
@@ -298,7 +300,7 @@ ifneq ($(BLOCKS),)
 $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef) : FORCE
 	$(MAKE) LEVEL=$(patsubst build/%/views/,%,$(dir $@)) BUILD=$(patsubst %/views/,%,$(dir $@)) views
 
-$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW) : $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW) $(BLOCK_ANTENNA_PINS) : $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
 endif
 
 # CHECKS

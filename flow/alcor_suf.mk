@@ -56,16 +56,30 @@ HOLD_MARGIN := 0.08
 SRAM_BUFFER := sg13g2_buf_2
 SRAM_BUFFER_DISTANCE := 60
 # Every register and SRAM of the top and of the tiles takes the clock at a mean of 4.42 ns at
-# slow, with the top's leaves within 0.25 ns of the latest register and its port registers'
-# leaves at or above 0.10 ns under it. Their window is 4.1 to 4.6 ns. At 0.15 ns the other
-# registers kept 0.20 ns above the window's floor after routing, while 513 delay stages took the
-# top's routed utilization to 52.1%; at 0.25 ns the same placement took 246.
+# slow, except the top's clk registers, at 4.33 ns, with the top's leaves within 0.27 ns of the
+# latest register and its port registers' leaves at or above 0.12 ns under it, and once the
+# chains stand, the clk port registers' leaves at or above 4.44 ns. Their window is 4.1 to 4.6 ns,
+# and 4.3 to 4.6 ns for port registers. The top's latest register comes about 0.21 ns after its
+# registers' mean at the tree stage, and a delay stage moves that mean by about 0.09 ns, so the
+# registers' branch ends in a trim stage of whichever buffer, or none, brings the mean nearest its
+# target. Routing moved the port registers 0.004 to 0.099 ns earlier than the tree stage's
+# estimate, and the fill bracket's lower end lies about 0.03 ns under its upper end: 4.44 ns
+# leaves 0.01 ns over the floor for both. The latest leaves came 0.006 to 0.112 ns earlier once
+# routed. At a mean of 4.42 ns and port leaves within 0.10 ns, the port leaves became the latest
+# and 44 registers came up to 0.011 ns over the ceiling with the fill tied to VSS; at 4.31 ns and
+# 0.15 ns, 30 port registers came up to 0.019 ns under their floor without fill. The floor of
+# 4.44 ns at a mean of 4.31 ns took 31 to 34 more hold buffers than at 4.33 to 4.35 ns, and the
+# leaf spread of 0.27 ns 86 fewer delay stages than 0.25 ns (run record Clock ceiling and tile
+# pin diodes). The tiles' own port registers keep their 4.42 ns.
 CLOCK_PORTS := clk clk axil_clk axil_clk
 CLOCK_TARGET := 4.42
+CLOCK_REGISTER_TARGETS := clk 4.33
+CLOCK_TRIM_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CLOCK_DELAY_BUFFER := sg13g2_buf_2
 CLOCK_BRANCH_BUFFER := sg13g2_buf_8
-CLOCK_REGISTER_SPREAD := 0.25
-CLOCK_PORT_REGISTER_SPREAD := 0.10
+CLOCK_REGISTER_SPREAD := 0.27
+CLOCK_PORT_REGISTER_SPREAD := 0.12
+CLOCK_PORT_REGISTER_FLOOR := clk 4.44
 CLOCK_BRANCH_SPACING := 200
 # Legalizing the delay stages added about 0.1 ns on the first tree, so the chains are first
 # built that much short and then brought up to the target.

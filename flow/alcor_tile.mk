@@ -61,6 +61,9 @@ CLOCK_SETTLE :=
 CLOCK_BRANCH_BUFFER :=
 CLOCK_REGISTER_SPREAD :=
 CLOCK_PORT_REGISTER_SPREAD :=
+CLOCK_REGISTER_TARGETS :=
+CLOCK_TRIM_BUFFERS :=
+CLOCK_PORT_REGISTER_FLOOR :=
 
 # ROUTING
 # Global-route capacity cut by layer: Metal2 serves most pin access, Metal4 holds the straps.

@@ -195,6 +195,18 @@ proc mean_arrival {pins offset} {
   return [expr {$total / [llength $pins] * (0.95 / 1.05 + 1.0) / 2.0 + $offset}]
 }
 
+# Earliest arrival at the slow corner over clock pins, taken as mean_arrival takes it.
+proc earliest_arrival {pins} {
+  set earliest {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return [expr {$earliest * (0.95 / 1.05 + 1.0) / 2.0}]
+}
+
 # One stage of delay ahead of the given input pins. The stages of one chain stand in a block
 # of rows beside the chain's first driver, each beside the last, so that legalization moves
 # them little.
@@ -255,6 +267,49 @@ proc delay_to {iterms pins offset goal} {
   return [list $stages $mean]
 }
 
+# TRIM
+# A delay stage moves a group's mean by about 0.09 ns, while the top's latest register comes
+# about 0.21 ns after its registers' mean at this stage and the window ends at 4.6 ns. One stage
+# more goes in ahead of the loads, and it takes whichever of the trim cells, or no stage at all,
+# brings the pins' mean nearest the goal.
+proc trim_to {iterms pins offset goal} {
+  estimate_parasitics -placement
+  set before [mean_arrival $pins $offset]
+  set best_cell ""
+  set best_error [expr {abs($before - $goal)}]
+  set tried [list none [format %.3f $before]]
+  set stage [[insert_stage $iterms [chain_origin $iterms] 0] getInst]
+  foreach cell $::env(CLOCK_TRIM_BUFFERS) {
+    $stage swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins $offset]
+    lappend tried $cell [format %.3f $mean]
+    set error [expr {abs($mean - $goal)}]
+    if {$error < $best_error} {
+      set best_cell $cell
+      set best_error $error
+    }
+  }
+  if {$best_cell eq ""} {
+    set source [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  } else {
+    $stage swapMaster [[ord::get_db] findMaster $best_cell]
+  }
+  estimate_parasitics -placement
+  set after [mean_arrival $pins $offset]
+  utl::info FLW 56 "trim stage [expr {$best_cell eq "" ? "left out" : $best_cell}]: mean arrival [format %.3f $before] to [format %.3f $after] ns, goal [format %.3f $goal] ns (tried: $tried)"
+  return $after
+}
+
 # Registers with a timed path from a data input or to an output. Their window is 0.2 ns
 # narrower than the other registers' one. Scan enable is left free in the flow, so the scan
 # ports are left out here.
@@ -278,7 +333,7 @@ proc port_registers {} {
 # EARLY LEAVES
 # The tree's leaves end up to half a nanosecond apart across the die. An early leaf gets stages
 # of its own ahead of its registers, so that no other sink moves.
-proc pad_early_leaves {clock} {
+proc pad_early_leaves {clock {port_floor ""}} {
   set port_registers [port_registers]
   set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]
   set leaves {}
@@ -304,13 +359,17 @@ proc pad_early_leaves {clock} {
         set ports 1
       }
     }
-    # A port register's leaf gets enough stages to reach its floor, since the port registers'
-    # window is only 0.3 ns wide. Other leaves end within half a stage of theirs.
+    # A port register's leaf gets enough stages to bring its earliest register to its floor,
+    # since the port registers' window is only 0.3 ns wide; once the chains stand, that floor is
+    # also at least port_floor. Other leaves end within half a stage of theirs.
     set spread [expr {$ports ? $::env(CLOCK_PORT_REGISTER_SPREAD) : $::env(CLOCK_REGISTER_SPREAD)}]
     set floor [expr {$latest * $scale - $spread}]
-    set before [mean_arrival $pins 0.0]
+    if {$ports && $port_floor ne ""} {
+      set floor [expr {max($floor, $port_floor)}]
+    }
+    set before [expr {$ports ? [earliest_arrival $pins] : [mean_arrival $pins 0.0]}]
     set gap [expr {$floor - $before}]
-    if {$gap <= ($ports ? 0.02 : max($step / 2, 0.02))} {
+    if {$gap <= ($ports ? 0.0 : max($step / 2, 0.02))} {
       continue
     }
     set count [expr {$step > 0.0 ? max(1, int($ports ? ceil($gap / $step) : round($gap / $step))) : 1}]
@@ -350,6 +409,15 @@ proc pad_early_leaves {clock} {
   utl::info FLW 49 "$clock: $padded stages ahead of early registers, latest register at [format %.3f [expr {$latest * $scale}]] ns"
 }
 
+# The mean arrival that a clock's own registers are balanced to: CLOCK_REGISTER_TARGETS names it
+# for a clock, and CLOCK_TARGET stands for the rest.
+proc register_target {clock} {
+  if {[dict exists $::env(CLOCK_REGISTER_TARGETS) $clock]} {
+    return [dict get $::env(CLOCK_REGISTER_TARGETS) $clock]
+  }
+  return $::env(CLOCK_TARGET)
+}
+
 # BALANCE
 proc balance_clocks {} {
   set tile_offset [tile_latency]
@@ -387,20 +455,32 @@ proc balance_clocks {} {
       lassign [delay_to $loads $pins $offset $latest] stages mean
       utl::info FLW 43 "$clock $group: $stages stages, mean arrival [format %.3f $mean] ns"
     }
-    set goal [expr {$::env(CLOCK_TARGET) - $::env(CLOCK_SETTLE)}]
+    # The common chain is timed on the top's registers, whose target may lie under the macros'
+    # one (CLOCK_REGISTER_TARGETS); the macros' branches then take the difference.
+    set register_target [register_target $clock]
+    set goal [expr {$register_target - $::env(CLOCK_SETTLE)}]
     lassign [delay_to [net_loads [port_net $port]] $registers 0.0 $goal] stages mean
     utl::info FLW 44 "$clock common chain: $stages stages"
     detailed_placement
     foreach {group loads pins offset} $groups {
-      lassign [delay_to $loads $pins $offset $::env(CLOCK_TARGET)] stages mean
+      set target [expr {$group eq "registers" ? $register_target : $::env(CLOCK_TARGET)}]
+      lassign [delay_to $loads $pins $offset $target] stages mean
       utl::info FLW 45 "$clock $group: $stages more stages, mean arrival [format %.3f $mean] ns"
+      if {$group eq "registers" && [dict exists $::env(CLOCK_REGISTER_TARGETS) $clock]} {
+        trim_to $loads $pins $offset $target
+      }
     }
   }
   detailed_placement
 
-  # Legalizing the stages moved the leaves apart again, so they are padded once more.
+  # Legalizing the stages moved the leaves apart again, so they are padded once more, and the
+  # port registers' leaves also to the floor that CLOCK_PORT_REGISTER_FLOOR names for a clock.
+  # Routing moved the port registers of the trials 0.004 to 0.099 ns earlier than the tree
+  # stage's estimate, and the fill bracket's lower end lies about 0.03 ns under its upper end.
   foreach {port clock} $::env(CLOCK_PORTS) {
-    pad_early_leaves $clock
+    set port_floor [expr {[dict exists $::env(CLOCK_PORT_REGISTER_FLOOR) $clock] ?
+                          [dict get $::env(CLOCK_PORT_REGISTER_FLOOR) $clock] : ""}]
+    pad_early_leaves $clock $port_floor
   }
   detailed_placement
 }
