@@ -179,12 +179,12 @@ $(B)/8_final.def $(B)/8_final.v $(B)/8_final_slow.spef $(B)/8_final_typ.spef $(B
 # ECO
 # A level whose routed database keeps misses gets a scripted ECO on it (ECO_HOLD_MARGIN in the
 # level's settings), and the ECO's database, netlist and GDS stand in for the final ones.
-ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_LOAD_SHARE ECO_LOAD_BUFFER CLOCK_PORTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
-export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_LOAD_SHARE ECO_LOAD_BUFFER ANTENNA_MARGIN
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_REGISTER_WINDOW ECO_LOAD_SHARE ECO_LOAD_BUFFER CLOCK_PORTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_TARGET ECO_REGISTER_WINDOW ECO_LOAD_SHARE ECO_LOAD_BUFFER ANTENNA_MARGIN
 FINAL := $(if $(ECO_HOLD_MARGIN),9_eco,8_final)
 
 $(B)/.stamp/9_eco: $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef $(B)/8_fill_slow.spef FORCE
-	@$(STAMP) $@ flow/eco.tcl $(COMMON) $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef $(B)/8_fill_slow.spef \
+	@$(STAMP) $@ flow/eco.tcl flow/clock_balance.tcl $(COMMON) $(B)/8_final.odb $(B)/8_final_slow.spef $(B)/8_final_fast.spef $(B)/8_fill_slow.spef \
 	  $(call VARS,$(ECO_SETTINGS))
 
 $(B)/9_eco.odb: $(B)/.stamp/9_eco

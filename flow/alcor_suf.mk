@@ -101,6 +101,10 @@ ECO_HOLD_MARGIN := 0.05
 ECO_SETUP_MARGIN := 0.10
 # The tree stage's own target: a stage comes out only where routing left the mean later.
 ECO_CLOCK_TARGET := 4.42
+# The top registers' window for the branch trim: floor, port registers' floor and ceiling, each
+# 0.05, 0.05 and 0.03 ns inside the specification's, since the trim is judged with the fill tied
+# to VSS, whose lower end lies about 0.03 ns under it.
+ECO_REGISTER_WINDOW := clk 4.15 4.35 4.57
 ECO_LOAD_SHARE := 0.90
 ECO_LOAD_BUFFER := sg13g2_buf_8
 

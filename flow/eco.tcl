@@ -69,6 +69,77 @@ foreach {port clock} $::env(CLOCK_PORTS) {
 # fill bracket, and hold on the routed wires alone. The trim above judged the clock without fill.
 read_spef -corner slow $build/8_fill_slow.spef
 
+# REGISTER BRANCH TRIM
+# The tree stage places the top's latest register on placement estimates, and routing moved the
+# latest leaves of one build 0.03 to 0.07 ns later and of another 0.01 to 0.11 ns earlier. Where,
+# with the fill tied to VSS, a clock's latest top register lies above the ceiling that
+# ECO_REGISTER_WINDOW names for it, and its earliest port register and earliest other register
+# stay at or above their floors there with one stage less, the first delay stage of the top
+# registers' own branch goes, and its loads move to its input's net. The tiles and SRAMs keep
+# their branches.
+source flow/clock_balance.tcl
+foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
+  set ports [port_registers]
+  set latest 0.0
+  set earliest 1e9
+  set earliest_port 1e9
+  set sample ""
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+      continue
+    }
+    set arrival [expr {[get_property $pin arrival_max_rise] * (0.95 / 1.05 + 1.0) / 2.0}]
+    set latest [expr {max($latest, $arrival)}]
+    if {[dict exists $ports [get_full_name $cell]]} {
+      set earliest_port [expr {min($earliest_port, $arrival)}]
+    } else {
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+    set sample $pin
+  }
+  # The branch's first stage: walking up from a register's clock pin, the stage just below the
+  # first branch buffer.
+  set stage ""
+  set below ""
+  set net [[sta::sta_to_db_pin $sample] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match clock_branch_* [$inst getName]]} {
+      set stage $below
+      break
+    }
+    set below $inst
+    set input [$inst findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  if {$stage eq "" || ![string match clock_delay_* [$stage getName]]} {
+    utl::error FLW 68 "$clock: no delay stage below the top registers' branch buffer"
+  }
+  set step [expr {([get_property [get_pins [$stage getName]/X] arrival_max_rise] -
+                   [get_property [get_pins [$stage getName]/A] arrival_max_rise]) * (0.95 / 1.05 + 1.0) / 2.0}]
+  set verdict "kept"
+  if {$latest > $ceiling && $earliest_port - $step >= $port_floor && $earliest - $step >= $floor} {
+    set source [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    lappend trimmed $source
+    set verdict "taken out"
+  }
+  utl::info FLW 69 "$clock: top registers at [format %.3f $earliest] to [format %.3f $latest] ns, port registers from [format %.3f $earliest_port] ns with the fill tied to VSS; the branch's first stage ([format %.3f $step] ns) $verdict"
+}
+
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which the trim and the fill
 # have moved.
