@@ -387,5 +387,55 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 252,886
      - Release 1.2
+   * - alcor_suf
+     - f7ed80d's placement, attempt B
+     - routed and filled, signed off; 30 port registers up to 0.019 ns under their floor without fill
+     - +0.265
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 252,760
+     - Clock ceiling and tile pin diodes
+   * - alcor_suf
+     - f7ed80d's placement, attempt C
+     - routed and filled (flow figures, no sign-off run); 5 port registers 0.015 ns under their floor with the fill tied to VSS
+     - +0.270
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 253,083
+     - Clock ceiling and tile pin diodes
+   * - alcor_tile
+     - 659d8e2
+     - release 1.2.1, signed off; netlist and layout as in release 1.1
+     - +0.556
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Release 1.2.1
+   * - alcor_suf
+     - 659d8e2
+     - release 1.2.1, signed off; 26 registers above the 4.6 ns ceiling with the fill tied to VSS
+     - +0.241
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 252,753
+     - Release 1.2.1
+   * - alcor_suf
+     - release 1.2.1's routed database, attempt G
+     - ECO with the register branch trim, routed and filled, signed off
+     - +0.252
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 253,092
+     - Clock ceiling and tile pin diodes
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.
