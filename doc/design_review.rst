@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work, each finding 
      - The 4.6 ns insertion was only a cap, but the link and readout blocks are balanced to 4.6 ns, so a port register clocked at 3.9 ns loses 0.7 ns of its port budget.
      - serious
      - Every flop and SRAM at 4.1 to 4.6 ns, port registers at 4.3 to 4.6 ns, skew within 0.5 ns.
-     - flat timing script, insertion and skew per sink group with port registers apart (run records First route of the top, Second route of the top and Clock insertion at every sink). The tree is balanced on estimates with sign-off's capacitance factors, to 4.42 ns, with each tile at the mean latency of its registers behind its clock pin at slow, its delay stages beside the pins that they feed and each port register's leaf padded to its floor. In the release run of commit 77eec95 (release 1.1, run record Release 1.1) every sink lies in its window at slow at both ends of the fill bracket: without fill the port registers span 4.336 to 4.504 ns and the latest sink 4.536 ns, with the fill tied to VSS 4.359 to 4.532 ns and 4.548 ns. Skew is 0.287 ns. In release 1.2 (commit f7ed80d, run record Release 1.2) the early leaves are padded to within 0.25 ns of the latest register, and with the fill tied to VSS 44 registers lie up to 0.011 ns above the 4.6 ns ceiling, a listed miss; without fill every sink lies in its window, the latest at 4.581 ns.
+     - flat timing script, insertion and skew per sink group with port registers apart (run records First route of the top, Second route of the top and Clock insertion at every sink). The tree is balanced on estimates with sign-off's capacitance factors, to 4.42 ns, with each tile at the mean latency of its registers behind its clock pin at slow, its delay stages beside the pins that they feed and each port register's leaf padded to its floor. In the release run of commit 77eec95 (release 1.1, run record Release 1.1) every sink lies in its window at slow at both ends of the fill bracket: without fill the port registers span 4.336 to 4.504 ns and the latest sink 4.536 ns, with the fill tied to VSS 4.359 to 4.532 ns and 4.548 ns. Skew is 0.287 ns. In release 1.2 (commit f7ed80d, run record Release 1.2) the early leaves are padded to within 0.25 ns of the latest register, and with the fill tied to VSS 44 registers lie up to 0.011 ns above the 4.6 ns ceiling, a listed miss; without fill every sink lies in its window, the latest at 4.581 ns. In release 1.2.2 (commit 0133e5c, run record Release 1.2.2) the ECO takes out the first delay stage of the top registers' branch where the latest lies above 4.57 ns with the fill tied to VSS, and every sink lies in its window at both ends of the fill bracket: without fill 4.123 to 4.482 ns, port registers from 4.316 ns, with the fill tied to VSS up to 4.498 ns.
    * - R14
      - One clock gate per register-file word drives 16 flops, against the kit's fanout limit of 8.
      - minor

@@ -3,7 +3,7 @@ Alcor-SUF integration
 
 Alcor-SUF is delivered as one hard macro, ``alcor_suf``, in IHP SG13G2. It holds four ``alcor_tile`` instances along its north edge and the kernel and result SRAMs along its south edge, runs on a 7.5 ns compute clock and a 14.99 ns fabric clock, and takes one 1.2 V supply. These notes give what the chip needs to place, power, clock, constrain and test it. What the ports do is in the interface note (Alcor-SUF interface), and the design itself in the specification (Alcor-SUF specification).
 
-Unless a table names another source, every figure comes from the release run of commit 659d8e2 (release 1.2.1): a clean checkout built with ``make signoff``, which makes the hand-off views and runs the project's own checks, and ``signoff run --release`` and ``--record`` at both levels, which give SIGNOFF PASS (run record Release 1.2.1). Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract.
+Unless a table names another source, every figure comes from the release run of commit 0133e5c (release 1.2.2): a clean checkout built with ``make signoff``, which makes the hand-off views and runs the project's own checks, and ``signoff run --release`` and ``--record`` at both levels, which give SIGNOFF PASS (run record Release 1.2.2). Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract.
 
 Placement
 ---------
@@ -24,7 +24,7 @@ Placement
    * - SRAMs at this level
      - kernel table under tile 1, result stores 0 and 1 at the east end, all on the south edge of the core
 
-The macro is meant to stand R0. A flip keeps its TopMetal1 straps vertical, but moves the pins of the flipped edges to the opposite ones. A rotation by 90 degrees would turn the straps against TopMetal1's vertical direction and is not supported. We suggest a placement halo of 12.48 um on the west and east edges and 7.56 um on the south and north edges, the halo that the top keeps around its own tiles and SRAMs, which leaves the chip's router room to reach the edge pins.
+The macro is meant to stand R0. A flip keeps its TopMetal1 straps vertical, but moves the pins of the flipped edges to the opposite ones. A rotation by 90 degrees would turn the straps against TopMetal1's vertical direction and is not supported. A placement halo of 12.48 um on the west and east edges and 7.56 um on the south and north edges, the halo that the top keeps around its own tiles and SRAMs, leaves the chip's router room to reach the edge pins.
 
 Signal pins are 0.2 x 1.0 um rectangles on the block's edge, at a pitch of three routing tracks:
 
@@ -108,7 +108,7 @@ The specification's static IR-drop limit is 3% per rail. The specification share
      - 21.71% of the technology LEF's average limit, on a Metal1 pin of the top's VDD rail
      - own IR script
    * - average power, sustained workload, typical corner (1.2 V, 25 C)
-     - 33.66 mW for the whole block, 4.30 mW per tile
+     - 33.65 mW for the whole block, 4.30 mW per tile
      - sign-off power, test=workload, mode ``func``
    * - the same, flat, typical corner
      - 33.56 mW: top logic 16.07 mW, each tile 4.26 mW without its SRAM, the seven SRAMs 0.45 mW
@@ -117,13 +117,13 @@ The specification's static IR-drop limit is 3% per rail. The specification share
      - 27.76 mW: top logic 13.13 mW, each tile 3.56 mW without its SRAM, the seven SRAMs 0.38 mW
      - own power script (``make power_corners``)
    * - average current per rail
-     - about 28 mA at typical (33.66 mW / 1.2 V), about 26 mA at slow (27.76 mW / 1.08 V)
+     - about 28 mA at typical (33.65 mW / 1.2 V), about 26 mA at slow (27.76 mW / 1.08 V)
      - derived from the power figures
    * - peak current, sustained workload, typical
      - 106.6 mA over the highest event interval of 64 cycles (127.9 mW), 119.7 mA over the highest cycle (143.6 mW); average power over 1.2 V, no transient analysis
      - own power script (``make power_points``)
 
-The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole. The top's worst point on ``VDD`` lies at (1,451.8, 172.0) um, at a decap cell in the band between the kernel SRAM and the result SRAMs, and on ``VSS`` at (1,446.5, 258.9) um, at a clock buffer. In release 1.1 the top dropped 0.168%, worst in the strip east of its last strap, where each row's rail was fed from one side; the straps are now centred on the core.
+The top's IR figures are estimates, because the top's analysis draws each tile's current through the tile's supply pins as a whole. The top's worst point on ``VDD`` lies at (1,451.8, 170.7) um, at ``FILLER_43_2999`` in the band between the kernel SRAM and the result SRAMs, and on ``VSS`` at (1,446.7, 257.3) um, at the clock buffer ``clkbuf_3_6_0_clk``. In release 1.1 the top dropped 0.168%, worst in the strip east of its last strap, where each row's rail was fed from one side; the straps are now centred on the core.
 
 Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 4.30 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical lies 0.27% under sign-off's. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed.
 
@@ -155,7 +155,7 @@ Every gap of four sites or more in the rows holds one of the kit's decap cells, 
    * - ``alcor_suf`` with its four tiles
      - 
      - 4,068 pF
-     - 33.66 mW
+     - 33.65 mW
      - 210.3 pC
      - 52 mV (4.3%)
 
@@ -214,7 +214,7 @@ The kit's density deck on each level's filled GDS (``make density``) breaks no r
      - 0%, the chip's
      - 0%, the chip's
 
-Sign-off's extraction leaves fill out, and no extractor here takes floating fill, so timing is bracketed. Sign-off times the routed wires alone. ``make fill_timing`` times both levels and both levels flat with the delivered fill tied to VSS, an upper bound, and both ends must pass. In release 1.2.1 the end with the fill tied to VSS has 26 of the top's registers up to 0.013 ns above the 4.6 ns ceiling, a listed miss:
+Sign-off's extraction leaves fill out, and no extractor here takes floating fill, so timing is bracketed. Sign-off times the routed wires alone. ``make fill_timing`` times both levels and both levels flat with the delivered fill tied to VSS, an upper bound, and both ends must pass. In release 1.2.2 both ends pass:
 
 .. list-table::
    :header-rows: 1
@@ -223,22 +223,22 @@ Sign-off's extraction leaves fill out, and no extractor here takes floating fill
      - Without fill (sign-off, flat timing)
      - Fill tied to VSS
    * - Setup at slow, tile / top / flat (ns)
-     - +0.556 / +0.241 / +0.259
-     - +0.266 / +0.138 / +0.167
+     - +0.556 / +0.252 / +0.172
+     - +0.266 / +0.150 / +0.080
    * - Hold at fast, tile / top / flat (ns)
-     - +0.044 / +0.051 / +0.051
-     - +0.046 / +0.064 / +0.065
+     - +0.044 / +0.028 / +0.028
+     - +0.046 / +0.052 / +0.052
    * - ``clk`` insertion at slow, flat, every sink (ns)
-     - 4.239 to 4.582
-     - 4.272 to 4.613
+     - 4.123 to 4.482
+     - 4.156 to 4.498
    * - Port registers (ns)
-     - 4.321 to 4.582
-     - 4.338 to 4.613
+     - 4.316 to 4.467
+     - 4.338 to 4.498
    * - Margin above the port registers' floor / above the other sinks' floor / under the ceiling (ns)
-     - +0.021 / +0.139 / +0.018
-     - +0.038 / +0.172 / -0.013
+     - +0.016 / +0.023 / +0.118
+     - +0.038 / +0.056 / +0.102
    * - ``clk`` skew at slow, flat (ns)
-     - 0.344
+     - 0.359
      - 0.341
 
 The delivered SPEF and timing views take the end that is pessimistic for each corner: slow and typical the fill tied to VSS, fast the routed wires alone. The tile's views, on which the top was built and signed off, are written the same way. The top's ECO repaired setup on its routed database's own fill tied to VSS and hold without fill.
@@ -259,8 +259,8 @@ Clocking
      - south, x = 1,351.20
      - 7.5 ns
      - 10,479 clock pins of flops and SRAMs (13 SRAM pins), tiles included
-     - 4.239 / 4.374 / 4.582 (port registers 4.321 / 4.519 / 4.582)
-     - 1.767 / 1.836 / 1.908 (port registers 1.821 / 1.880 / 1.908)
+     - 4.123 / 4.353 / 4.482 (port registers 4.316 / 4.412 / 4.467)
+     - 1.720 / 1.828 / 1.889 (port registers 1.803 / 1.836 / 1.861)
    * - ``axil_clk``
      - south, x = 173.28
      - 14.99 ns
@@ -268,7 +268,7 @@ Clocking
      - 4.398 / 4.406 / 4.418
      - 1.851 / 1.853 / 1.858
 
-Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.344 ns at slow, against the specification's 0.7 ns, and 0.141 ns at fast. Sign-off's worst clock slew at typical is 102.6 ps in the top and 73.4 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
+Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.359 ns at slow, against the specification's 0.7 ns, and 0.169 ns at fast. Sign-off's worst clock slew at typical is 100.5 ps in the top and 73.4 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
 
 The port budgets count from the mean clock arrival at the block's own registers, so the link and readout blocks on the ``clk`` root must take the clock at that mean:
 
@@ -280,17 +280,17 @@ The port budgets count from the mean clock arrival at the block's own registers,
      - Mean arrival at fast
      - Neighbours
    * - ``clk``
-     - 4.392 ns
-     - 1.827 ns
+     - 4.276 ns
+     - 1.780 ns
      - link deserializer (tower stream), readout (result stream)
    * - ``axil_clk``
      - 4.406 ns
      - 1.853 ns
      - AXI4-Lite manager of the slow-control fabric
 
-These are the mean arrivals at the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.1, which sign-off gives as 4.392 and 4.406 ns at slow. The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.208 ns later than the budgets assume, which leaves 0.051 ns of the worst flat setup slack from a port (+0.259 ns, from ``s_tower_tvalid``) and shifts every hold check at the ports by as much, so the chip should balance its neighbours to the mean above or time the ports on the delivered views.
+These are the mean arrivals at the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.2, which sign-off gives as 4.276 and 4.406 ns at slow. In release 1.2.1 the ``clk`` mean lay at 4.392 ns; the ECO's register branch trim moved the top's registers 0.116 ns earlier in release 1.2.2 (run record Release 1.2.2). The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.324 ns later than the budgets assume, more than the worst flat setup slack from a port (+0.172 ns without fill and +0.080 ns with the fill tied to VSS, from ``s_tower_tvalid``), and shifts every hold check at the ports by as much. The chip must therefore balance its neighbours to the mean above or time the ports on the delivered views. No chip-level timing with neighbours at 4.6 ns has been run.
 
-The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, and on the delivered parasitics, which carry the fill tied to VSS at slow, so there the same mean lies at 4.390 ns for ``clk`` and 4.372 ns for ``axil_clk`` at slow, and at 1.817 and 1.841 ns at fast.
+The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, and on the delivered parasitics, which carry the fill tied to VSS at slow, so there the same mean lies at 4.274 ns for ``clk`` and 4.372 ns for ``axil_clk`` at slow, and at 1.770 and 1.841 ns at fast.
 
 ``axil_clk`` is asynchronous to ``clk``. Inside the block every path between them goes through the register crossing or a reset synchronizer and is bounded by ``set_max_delay 7.5`` in the delivered constraints. A chip that times the block flat must keep those bounds, because declaring the clocks asynchronous with a clock-group exception would cut them.
 
@@ -453,21 +453,22 @@ Views
      - the flow's extraction of each level, per corner, with capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off scales it
      - the join at the tile pins (each level stops at them), resistance scaling, crosstalk
    * - ``sdc/alcor_suf.func.sdc``, ``sdc/alcor_suf.shift.sdc``
-     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them (``clk`` 4.390 and 1.817 ns, ``axil_clk`` 4.372 and 1.841 ns), so that the budgets count from the clock ports
+     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them (``clk`` 4.274 and 1.770 ns, ``axil_clk`` 4.372 and 1.841 ns), so that the budgets count from the clock ports
      - the chip's own clocks, and a capture mode
 
 The block was signed off with 5% on-chip variation. A chip that times the block on its Liberty views should derate the views' arcs as it derates its own cells.
 
 The tile's own views, on which the top's sign-off times the tiles, are written the same way as the block's: without the tile's port drivers and loads, with each data input at its driver's slew. The tile's clock pin takes the slew that the top's last branch buffer gives it (0.108 ns at slow, 0.067 ns at typical and 0.042 ns at fast on release 1.0's routed top), since a view holds one clock tree latency whatever the slew. The view's clock tree path arcs give the latency of the tile's earliest and latest register (1.381 and 1.529 ns in the slow view, on the fill tied to VSS), not their mean, so the tile's views are written with a file of their own that holds the mean latency of the tile's registers behind its clock pin, at slow on the routed wires without fill: 1.436 ns. The top's tree balances each tile on that mean, since the top balances its own registers on wires without fill too. The tile's abstract gives every signal pin the gate and diffusion area on its net, so sign-off's antenna check at the top judges the wire that the top brings to a tile pin.
 
-``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, the GDS as the one that sign-off read, with the four tiles merged equal to the tile's own GDS and nothing on TopMetal2, the SPEF at slow and fast at 1.12 and 0.88 of the typical capacitance, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.025 ns of flat timing of the netlists with the SPEF, both without on-chip variation. In release 1.2.1's ``make signoff`` it passes every item (HANDOFF CHECK PASS). The largest difference in port slack is 0.012 ns, in setup and in hold on ``scan_in[1]``, and the views' clock insertion equals flat timing's to within the 0.0001 ns that the check prints. The check notes that 128 labels inside the tile's SRAM differ from the tile's GDS, because the merge takes the kit's SRAM cell of the same name.
+``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, the GDS as the one that sign-off read, with the four tiles merged equal to the tile's own GDS and nothing on TopMetal2, the SPEF at slow and fast at 1.12 and 0.88 of the typical capacitance, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.025 ns of flat timing of the netlists with the SPEF, both without on-chip variation. In release 1.2.2's ``make signoff`` it passes every item (HANDOFF CHECK PASS). The largest difference in port slack is 0.020 ns, in hold at slow on ``scan_in[1]``, and the views' clock insertion equals flat timing's to within the 0.0001 ns that the check prints. The check notes that 128 labels inside the tile's SRAM differ from the tile's GDS, because the merge takes the kit's SRAM cell of the same name.
 
 Open at release
 ---------------
 
-- Flat clock insertion passes without fill, with +0.021 ns above the port registers' 4.3 ns and +0.018 ns under the 4.6 ns ceiling. With the fill tied to VSS, 26 of the top's registers lie up to 0.013 ns above the ceiling. The top's utilization is 51.89% against the specification's 52%.
-- Power at the detector's accept rate, 66.96 mW at typical, is 2.5% under release 1.1's, against the 20% asked (section Power).
-- Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS and stands in for it. In release 1.2 it found two gate shapes in tile 3 behind ``seed_data[11]`` at a cumulative ratio of 211.8 against 200, where the tile's diode is joined through Metal3 and the gate on Metal2. The tile's views now list the pins whose diode the tile joins above a gate, the top puts a diode of its own beside each of them, and in release 1.2.1 the deck finds no shape above its rule.
+- Flat clock insertion passes at both ends of the fill bracket, with +0.016 ns above the port registers' 4.3 ns and +0.023 ns above the other sinks' 4.1 ns without fill, and +0.102 ns under the 4.6 ns ceiling with the fill tied to VSS. The top's utilization is 51.92% against the specification's 52%.
+- The port budgets count from the top registers' mean clock arrival, 4.276 ns at slow; neighbours balanced to 4.6 ns take more than the ports' worst setup slack (section Clocking).
+- Power at the detector's accept rate, 66.93 mW at typical, is 2.6% under release 1.1's, against the 20% asked (section Power).
+- Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS and stands in for it. In release 1.2 it found two gate shapes in tile 3 behind ``seed_data[11]`` at a cumulative ratio of 211.8 against 200, where the tile's diode is joined through Metal3 and the gate on Metal2. The tile's views now list the pins whose diode the tile joins above a gate, the top puts a diode of its own beside each of them, and in releases 1.2.1 and 1.2.2 the deck finds no shape above its rule.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
 - The fill's effect on timing is bracketed, with the fill tied to VSS as the upper end, since no extractor here takes floating fill. The decap droop figure is an estimate from above.
 - Not measured: dynamic IR drop. Peak current is the windowed average power over 1.2 V.

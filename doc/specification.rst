@@ -112,7 +112,7 @@ Edge exchange
 
 Every tile sends its column 0 results of every sweep west, to tile t-1's east halo, where tile t-1 reads them at c = 3 of the same sweep, 12 slots later. It sends its column 3 results of sweeps 1 to 3 east, to tile t+1's west halo, where tile t+1 reads them at c = 0 of the next sweep, 4 slots later. The last sweep's column 3 values are not sent, so no exchange write can land in a position that a new event has taken. Each value carries its position and row.
 
-A value is written at the end of the producer's L4. The next slot of the same position reads the register file in L1 one cycle later, so a reader 4 slots later is in L1 13 cycles after the write, and a reader 12 slots later 45 cycles after it. The exchange path is allowed 8 cycles. We register it on both sides of every tile edge (out register at the end of L4, in register at the neighbour one edge later) and write the halo entry on the following edge, so a halo value is readable two cycles after the producer's own copy. All these registers load only in cycles in which the tiles advance.
+A value is written at the end of the producer's L4. The next slot of the same position reads the register file in L1 one cycle later, so a reader 4 slots later is in L1 13 cycles after the write, and a reader 12 slots later 45 cycles after it. The exchange path is allowed 8 cycles. It is registered on both sides of every tile edge (out register at the end of L4, in register at the neighbour one edge later) and write the halo entry on the following edge, so a halo value is readable two cycles after the producer's own copy. All these registers load only in cycles in which the tiles advance.
 
 Tile pipeline
 -------------

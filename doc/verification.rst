@@ -164,7 +164,7 @@ The placed tile run reports the slow-corner setup of each loop stage (L1 to L4) 
 Bench run time
 --------------
 
-We timed each run of the bench by hand, with the binary and command line that ``signoff run signoff/alcor_suf.toml --only bench -j 2`` builds and logs (Verilator 5.046, ``--timing``, ``-O1``):
+Each run of the bench was timed on its own, with the binary and command line that ``signoff run signoff/alcor_suf.toml --only bench -j 2`` builds and logs (Verilator 5.046, ``--timing``, ``-O1``):
 
 .. code-block:: none
 
@@ -174,7 +174,7 @@ Almost all of the time is spent evaluating the design, not in the bench's own co
 
 The simulated time itself is almost all stimulus and checks. Register accesses take about nine ``axil_clk`` cycles each through the crossing. Loading the kernel table (768 writes) takes about 100 us in every run, and test=reset_transfer places 693 resets with about ten accesses each. We found no idle wait that checks nothing and is long enough to matter.
 
-We changed only the timing inside a cycle:
+Only the timing inside a cycle changed:
 
 - The tower stream and ``m_result_tready`` change at the falling edge of ``clk``, in one process, which then triggers the event ``clk_driven``.
 - Waits in the tests resume on ``clk_driven`` after their rising edge, so they still see that cycle's inputs in place. ``clk_wait(0)`` keeps its 0.3 ns step.
@@ -182,7 +182,7 @@ We changed only the timing inside a cycle:
 
 The design samples every input at a rising edge, so the drivers' values reach it in the same cycles as before. Every run keeps its stimulus generators, case events, frames and accesses, and checks every result beat, response and counter as before. Two things move. A request that a test starts after a clk wait now starts up to 3.5 ns later, and when an ``axil_clk`` edge falls in between, it crosses one cycle later. The bench also draws all its random numbers from one sequence, and the drivers and the tests now draw in a different order. The runs with random traffic therefore draw other random frames and accesses than before. test=registers makes 40 background accesses while events run instead of 38, test=reset_both accepts 35 events in all instead of 37, and test=random runs 155 us instead of 151 us. The figures stay at 64 cycles per event and 217 cycles of latency.
 
-Times in seconds, each the shortest of three runs. The old and new benches ran at the same time on two cores of a shared machine while other work ran, so the totals are well above the 38.9 s quoted above. We read only the ratio from them.
+Times in seconds, each the shortest of three runs. The old and new benches ran at the same time on two cores of a shared machine while other work ran, so the totals are well above the 38.9 s quoted above, and only the ratio is read from them.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +246,10 @@ Times in seconds, each the shortest of three runs. The old and new benches ran a
 
 The wall times on this machine scatter by up to 50% between repeats. Instruction counts under callgrind are exact, and test=reset_fabric fell from 5.25 to 4.23 billion instructions (19%). With the drivers and waits alone, before the AXI4-Lite change, it was 4.49 billion. In sign-off's own command, the runs took 72 s before and 50 s after, under different load.
 
-So the saving is about 16 to 20%, and we expect about 32 s on a quiet machine, which is an estimate. That is still short of a margin that a loaded machine can't eat. The remaining time is the design's evaluation over simulated time that the stimulus needs, and the bench can't make it cheaper without fewer accesses. The kernel loads make up about a third of all simulated time, and test=reset_transfer about 40%.
+So the saving is about 16 to 20%, which gives an estimate of about 32 s on a quiet machine. That is still short of a margin that a loaded machine can't eat. The remaining time is the design's evaluation over simulated time that the stimulus needs, and the bench can't make it cheaper without fewer accesses. The kernel loads make up about a third of all simulated time, and test=reset_transfer about 40%.
 
-In release 1.1's runs (run record Release 1.1), sign-off timed the twelve runs at 49 s in the tile's run of ``make signoff``, 56 s in the top's and 51 s in each release run, each on a machine shared with other runs. Each run then printed its note that runs over 40 s make gatesim and mutants slow; it is a note, not a failed item. In release 1.2's six runs (run record Release 1.2) sign-off timed them at 27.2 to 31.5 s, and no run printed the note; nor did any of release 1.2.1's six (run record Release 1.2.1).
+In release 1.1's runs (run record Release 1.1), sign-off timed the twelve runs at 49 s in the tile's run of ``make signoff``, 56 s in the top's and 51 s in each release run, each on a machine shared with other runs. Each run then printed its note that runs over 40 s make gatesim and mutants slow; it is a note, not a failed item. In release 1.2's six runs (run record Release 1.2) sign-off timed them at 27.2 to 31.5 s, and no run printed the note; nor did any of release 1.2.1's six (run record Release 1.2.1). In release 1.2.2's six (run record Release 1.2.2) sign-off timed them at 29.1 to 41.6 s, and the tile's release run, which ran beside the top's flow, took 41.6 s and printed the note.
 
-We checked the bench against a fault. On a copy of the RTL whose ``regs_compute`` answers a kernel access with the error term of an unmapped offset only, test=ksets and test=registers print BENCH FAIL (a kernel write to a set in use answered OKAY, and KACCESS with ``wstrb[1:0]`` not 11 answered OKAY) and no BENCH PASS.
+The bench was run against a fault. On a copy of the RTL whose ``regs_compute`` answers a kernel access with the error term of an unmapped offset only, test=ksets and test=registers print BENCH FAIL (a kernel write to a set in use answered OKAY, and KACCESS with ``wstrb[1:0]`` not 11 answered OKAY) and no BENCH PASS.
 
 After the change, ``signoff run signoff/alcor_suf.toml --only bench,mutants -j 2`` passed. It caught 28 of 30 mutants drawn over all modules and 16 of 20 in control logic, with survivors 0, 13, 98, 101, 106 and 112. Survivor 106 (``read_slot_enable`` in ``kernel_table`` never reset) is new against the run record Mutants on the first passing bench. The bench from before the change, built on the same mutated RTL, also passes all twelve runs with it, so the timing change did not lose it. It is equivalent at the ports in functional mode, because the flop loads the reset value from ``pin_slot_enable`` at the first ``clk`` edge of every compute reset and its only reader is held by that reset. The bench therefore gets no test for it. Sign-off's own proof of it did not finish within its CPU limit in that run. In a later run it finished in 9.7 s and counted 106 as equivalent (run record Mutants on the first passing bench, section Mutant 106 after the bench run-time change).

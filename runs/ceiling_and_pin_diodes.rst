@@ -129,7 +129,7 @@ The ECO stage (``flow/eco.tcl``) now judges the top's routed clk registers with 
 
 Its hold repair took the top's cells from 252,753 to 253,092 um2 (routed utilization 51.92%), and the flow's own hold slack at fast ended at +0.028 ns against the ECO's 0.05 ns margin (release 1.2.1: +0.051 ns). The top's sign-off run on G (at 4 threads, beside the release's own checks) gave SIGNOFF PASS, 31 items, with setup +0.252 ns and hold +0.028 ns, and flat timing without fill passed (setup +0.172 ns, hold +0.028 ns). Every window holds on G at both ends of the fill bracket, but the stage taken out was 0.115 ns, more than the 0.03 ns that the ceiling asked, so the floors kept only +0.016 and +0.023 ns without fill, and hold at fast fell from +0.051 to +0.028 ns.
 
-The registers' branch of release 1.2.1 holds nine ``sg13g2_buf_2`` stages below its branch buffer. Timed on its routed database with the fill tied to VSS, a ``sg13g2_buf_8`` in place of the first of them moved the top's registers 0.016 ns earlier (latest 4.597 ns), ``sg13g2_buf_16`` 0.011 ns, and ``sg13g2_buf_4`` and ``sg13g2_buf_1`` 0.016 and 0.019 ns later. A trim that swaps stages in steps of about 0.016 ns, alone or with the removal, would leave the floors more than G's +0.016 ns; it has not been written.
+The registers' branch of release 1.2.1 holds nine ``sg13g2_buf_2`` stages below its branch buffer. Timed on its routed database with the fill tied to VSS, a ``sg13g2_buf_8`` in place of the first of them moved the top's registers 0.016 ns earlier (latest 4.597 ns), ``sg13g2_buf_16`` 0.011 ns, and ``sg13g2_buf_4`` and ``sg13g2_buf_1`` 0.016 and 0.019 ns later. A trim that swaps stages in steps of about 0.016 ns, alone or with the removal, would leave the floors more than G's +0.016 ns; it has not been written. Release 1.2.2 (commit 0133e5c) built the trim from a clean checkout; its ECO database is byte for byte G's, and every own check passed there (run record Release 1.2.2).
 
 Tile pin diodes
 ---------------

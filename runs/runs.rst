@@ -437,5 +437,25 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 253,092
      - Clock ceiling and tile pin diodes
+   * - alcor_tile
+     - 0133e5c
+     - release 1.2.2, signed off; netlist and layout as in release 1.1
+     - +0.556
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 281,023
+     - Release 1.2.2
+   * - alcor_suf
+     - 0133e5c
+     - release 1.2.2, signed off; every own check passes, the clock ceiling with the fill tied to VSS at +0.102 ns
+     - +0.252
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 253,092
+     - Release 1.2.2
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

@@ -2,36 +2,36 @@
 
 Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes the tower energies of one 4 (eta) x 16 (phi) trigger region on a 64-bit AXI4-Stream, forms each seed's 3x3 sum, runs four Gauss-Seidel sweeps of a cell-sharing kernel over the 64 seeds in four identical tiles, and returns the unfolded energies on a 32-bit AXI4-Stream. Configuration and the kernel table sit behind AXI4-Lite on a separate fabric clock. The block is hardened in IHP SG13G2 at a 7.5 ns compute clock as two levels, `alcor_tile` (four instances) and the top `alcor_suf`, with seven SRAMs.
 
-![Filled top level of release 1.2.1, commit 659d8e2: four tiles along the north edge, the kernel and result SRAMs along the south edge](runs/alcor_suf_fill.png)
+![Filled top level of release 1.2.2, commit 0133e5c: four tiles along the north edge, the kernel and result SRAMs along the south edge](runs/alcor_suf_fill.png)
 
 ## Targets and results
 
-Release 1.2.1 is commit 659d8e2 (tag `v1.2.1`). Every figure below comes from its release run: a clean checkout built with `make signoff` (which makes the hand-off views) at 8 threads, and `signoff run --release` and `--record` at both levels (run record Release 1.2.1). It is release 1.2 (commit f7ed80d, tag `v1.2`, run record Release 1.2) with the top's clock tree and the diodes at the tile pins changed. Release 1.1 is commit 77eec95 (tag `v1.1`, run record Release 1.1), and release 1.0 commit b877af8 (tag `v1.0`). The flow after commit 659d8e2 adds the register branch trim to the ECO (run record Clock ceiling and tile pin diodes), which no release run has built yet.
+Release 1.2.2 is commit 0133e5c (tag `v1.2.2`). Every figure below comes from its release run: a clean checkout built with `make signoff` (which makes the hand-off views) at 8 threads, and `signoff run --release` and `--record` at both levels (run record Release 1.2.2). It is release 1.2.1 (commit 659d8e2, tag `v1.2.1`, run record Release 1.2.1) with the ECO's register branch trim, which takes out the first delay stage of the top registers' clock branch where, with the fill tied to VSS, the latest register lies above 4.57 ns (run record Clock ceiling and tile pin diodes). Release 1.2 is commit f7ed80d (tag `v1.2`, run record Release 1.2), release 1.1 commit 77eec95 (tag `v1.1`, run record Release 1.1), and release 1.0 commit b877af8 (tag `v1.0`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 64 cycles per event | 64 | bench test=workload |
 | Latency, last input beat to first result beat | at most 280 cycles | 217 | bench test=latency |
-| Setup at 7.5 ns, slow corner | met | tile +0.556 ns, top +0.241 ns (top on the tile's views), flat +0.259 ns; with the fill tied to VSS tile +0.266, top +0.138, flat +0.167 ns | sign-off; flat timing; `make fill_timing` |
-| Hold, fast corner | met | tile +0.044 ns, top +0.051 ns, flat +0.051 ns; with the fill tied to VSS +0.046, +0.064 and +0.065 ns | sign-off; flat timing; `make fill_timing` |
-| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | without fill every sink 4.239 to 4.582 ns, port registers 4.321 to 4.582 ns; with the fill tied to VSS every sink 4.272 to 4.613 ns, port registers 4.338 to 4.613 ns, 26 registers above the ceiling by up to 0.013 ns (missed). Smallest margins: +0.021 ns above the port registers' floor and +0.139 ns above the other sinks' floor (without fill), -0.013 ns under the ceiling (with fill) | flat timing; `make fill_timing` |
-| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.344 ns flat on `clk` (0.341 ns with the fill tied to VSS); 0.150 ns inside a tile | flat timing |
-| Utilization | 52% per level | tile 51.97%, top 51.89% (routed, decap and filler cells not counted) | floorplan check on the routed databases |
+| Setup at 7.5 ns, slow corner | met | tile +0.556 ns, top +0.252 ns (top on the tile's views), flat +0.172 ns; with the fill tied to VSS tile +0.266, top +0.150, flat +0.080 ns | sign-off; flat timing; `make fill_timing` |
+| Hold, fast corner | met | tile +0.044 ns, top +0.028 ns, flat +0.028 ns; with the fill tied to VSS +0.046, +0.052 and +0.052 ns | sign-off; flat timing; `make fill_timing` |
+| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | without fill every sink 4.123 to 4.482 ns, port registers 4.316 to 4.467 ns; with the fill tied to VSS every sink 4.156 to 4.498 ns, port registers 4.338 to 4.498 ns. Smallest margins: +0.016 ns above the port registers' floor and +0.023 ns above the other sinks' floor (without fill), +0.102 ns under the ceiling (with fill) | flat timing; `make fill_timing` |
+| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.359 ns flat on `clk` (0.341 ns with the fill tied to VSS); 0.150 ns inside a tile | flat timing |
+| Utilization | 52% per level | tile 51.97%, top 51.92% (routed, decap and filler cells not counted) | floorplan check on the routed databases |
 | Die area | at most 3,730,000 um2 | 3,728,265 um2 | sign-off goals |
 | Outline | about 2.2:1, tiles in a row on the north edge, channels at most 25 um | die 2,858.88 x 1,304.10 um (2.19:1), tile 690.72 x 963.90 um, channels 24.96 um | floorplan check |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.032%, top 0.089% (worst at (1,451.8, 172.0) um), a tile's worst point through the top at most 0.039% | sign-off ir; `make ir_total` |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.032%, top 0.089% (worst at (1,451.8, 170.7) um), a tile's worst point through the top at most 0.039% | sign-off ir; `make ir_total` |
 | DRC, LVS, antennas | clean | clean at both levels on the filled GDS (sign-off); the kit's antenna deck with diodes credited only where joined finds no shape above its rule on the top's filled GDS | sign-off; `make strict_antenna` |
 | Density | the kit's rules | no rule broken on either level's own layers | `make density` |
-| Power in the workload | no higher than release 1.1's (7.29 mW tile, 45.99 mW block) | 33.66 mW at typical (tile 4.30 mW), 27.76 mW flat at slow; the testbench's workload run, which loads the kernel table for most of its length | sign-off power; `make power_corners` |
+| Power in the workload | no higher than release 1.1's (7.29 mW tile, 45.99 mW block) | 33.65 mW at typical (tile 4.30 mW), 27.76 mW flat at slow; the testbench's workload run, which loads the kernel table for most of its length | sign-off power; `make power_corners` |
 | Power, sustained workload, steady part | none set | 114.36 mW at typical, 95.02 mW at slow; highest event interval 127.9 mW (106.6 mA at 1.2 V), highest cycle 143.6 mW (119.7 mA) | `make power_points` |
 | Power at the accept rate (events 1 us apart on average) | at least 20% under release 1.1's 68.70 mW, so at most 54.96 mW | 66.93 mW at typical, 2.6% under (missed); 55.29 mW at slow | `make power_points` |
-| Power when idle | at most 20% of the sustained workload's | 13.72 mW at typical, 12.0% (11.08 mW at slow) | `make power_points` |
+| Power when idle | at most 20% of the sustained workload's | 13.72 mW at typical, 12.0% (11.07 mW at slow) | `make power_points` |
 | Decoupling | none set | 785 pF a tile, 4,068 pF in the block | `make decap_capacitance` and the routed databases' cell counts |
 | Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 9,947 in the top (synthesized) | synthesis |
 
 ## Status
 
-Release 1.2.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS, in `make signoff`, with the release bars and in the record runs, and sign-off's `lock` check passes on the locked bench. Against release 1.2 the kit's antenna deck with diodes credited only where joined now passes on the top, and one own check still fails: with the fill tied to VSS, 26 of the top's registers arrive up to 0.013 ns above the 4.6 ns clock ceiling (44 up to 0.011 ns in release 1.2). Against release 1.1 at typical, idle power fell from 29.35 to 13.72 mW, sign-off's workload power from 45.99 to 33.66 mW (tile 7.29 to 4.30 mW) and the top's IR drop from 0.168% to 0.089%. Power at the accept rate fell only from 68.70 to 66.93 mW, against the 20% asked.
+Release 1.2.2 is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS, in `make signoff`, with the release bars and in the record runs, and sign-off's `lock` check passes on the locked bench. Every own check passes, at both ends of the fill bracket where it times: the clock ceiling with the fill tied to VSS, missed by up to 0.013 ns in release 1.2.1, now holds with +0.102 ns. Against release 1.1 at typical, idle power fell from 29.35 to 13.72 mW, sign-off's workload power from 45.99 to 33.65 mW (tile 7.29 to 4.30 mW) and the top's IR drop from 0.168% to 0.089%. Power at the accept rate fell only from 68.70 to 66.93 mW, against the 20% asked; that target is missed and listed.
 
 Closed:
 - The specification, the interface note, the integration notes, the review table and the test plan, in `doc/`.
@@ -39,17 +39,18 @@ Closed:
 - The full RTL of both levels, frozen at commit 7ac8dd5 for release 1.1 and changed since only by the top's tile clock gate (`rtl/tile_wake.sv`), and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage and mutant checks pass at both levels, and CI runs them.
 - Unit tests of the register, tower-input, sequencer and kernel-table units for the coincidences that the bench can't place from the ports, a test of the tile clock gate against four free-running tiles, and formal proofs that three surviving mutants are equivalent (`make unit_tests`, `make tile_wake_test`, `make mutant_equivalence`, all in CI).
 - `alcor_tile` from RTL to filled GDS with its abstract (with each pin's antenna figures) and its timing views, one corner a session, the slow and typical views on the fill tied to VSS and the fast view without it, each with the clock slew that the top delivers, and beside them the mean latency of the tile's registers behind its clock pin.
-- `alcor_suf` from RTL to filled GDS at the specification's utilization: scan chains one per clock, each ending on a flop whose value stays known after reset, a clock tree that balances each tile on its registers' mean latency and ends the top registers' branch in a trim stage, a diode beside each tile pin whose own diode the tile joins above a gate, TopMetal1 straps placed from the outline, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database that repairs setup on its own fill tied to VSS.
+- `alcor_suf` from RTL to filled GDS at the specification's utilization: scan chains one per clock, each ending on a flop whose value stays known after reset, a clock tree that balances each tile on its registers' mean latency and ends the top registers' branch in a trim stage, a diode beside each tile pin whose own diode the tile joins above a gate, TopMetal1 straps placed from the outline, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database that trims the top registers' clock branch and repairs setup on its own fill tied to VSS.
 - Decap cells in every gap of four sites or more, placed before detailed routing, and the kit's fill at both levels.
 - The hand-off views (`make handoff`: filled GDS, abstract, Liberty per corner, netlists, SPEF, integration constraints) and their check against the interface note, the layout and flat timing on the same parasitics (`make handoff_check`).
-- Power at the sustained workload, the accept rate and idle, by group and by unit, with the peak (`make power_points`, run records Power by unit, Release 1.2 and Release 1.2.1).
-- The own checks that pass in release 1.2.1: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup, hold and clock insertion without fill, the hierarchy's IR drop and current density, average power flat at typical and slow, power at the three operating points, the routed floorplan check at both levels, the kit's density deck on both levels' filled GDS, and the kit's antenna deck with diodes credited only where joined on the top's filled GDS. Each own check is seen to fail on a bad input by `make selftest`.
+- Power at the sustained workload, the accept rate and idle, by group and by unit, with the peak (`make power_points`, run records Power by unit, Release 1.2, Release 1.2.1 and Release 1.2.2).
+- The own checks, all passing in release 1.2.2: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup, hold and clock insertion without fill and with the fill tied to VSS, the hierarchy's IR drop and current density, average power flat at typical and slow, power at the three operating points, the routed floorplan check at both levels, the kit's density deck on both levels' filled GDS, and the kit's antenna deck with diodes credited only where joined on the top's filled GDS. Each own check is seen to fail on a bad input by `make selftest`.
 
 Open (also in `signoff/pending` where it is a row):
-- Power at the accept rate: 66.93 mW in release 1.2.1 against the 54.96 mW that 20% under release 1.1 asks. An event keeps the tiles busy for about 250 cycles and the events come 133 cycles apart on average, so the tile clock gate rarely closes. The tiles' clock tree, about half of it the three buffers behind each group gate, their repair buffers and their data paths at a quarter of their slots set the figure. Five attempts are recorded in the run record Power by unit.
-- With the fill tied to VSS, 26 of the top's registers arrive above the 4.6 ns ceiling, the latest at 4.613 ns; without fill the latest is at 4.582 ns. The tree stage put the latest register at 4.577 ns on placement estimates, and routing moved the latest leaves 0.034 to 0.074 ns later; on a trial of the same flow they had come earlier. The ECO now takes out the first stage of the top registers' own branch where, with the fill tied to VSS, the latest register lies above 4.57 ns and the floors keep their margins. On release 1.2.1's routed database that passed `make fill_timing` with +0.102 ns under the ceiling, sign-off, and flat timing without fill, with +0.016 ns above the port registers' floor and hold at +0.028 ns, but no release run has built it yet (run record Clock ceiling and tile pin diodes).
-- Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets (a 'tool:' row, tried again on a trial build of this release's flow).
-- The bench's twelve runs took 27.2 to 31.5 s in release 1.2's six sign-off runs, and none of release 1.2.1's six printed sign-off's note that they took over 40 s, beyond which gatesim and mutants slow down; they took 49 to 56 s in release 1.1's on a more loaded machine (Alcor-SUF verification, section Bench run time). A loaded machine can still eat the margin.
+- Power at the accept rate: 66.93 mW in release 1.2.2 against the 54.96 mW that 20% under release 1.1 asks. An event keeps the tiles busy for about 250 cycles and the events come 133 cycles apart on average, so the tile clock gate rarely closes. The tiles' clock tree, about half of it the three buffers behind each group gate, their repair buffers and their data paths at a quarter of their slots set the figure. Five attempts are recorded in the run record Power by unit.
+- The clock floors' margins are thin: without fill the earliest port registers (`u_tower_in.row[0]_reg`, `row[1]_reg`) lie +0.016 ns above 4.3 ns and the earliest other register +0.023 ns above 4.1 ns, while the ceiling keeps +0.102 ns with the fill tied to VSS. The ECO's trim takes out a whole stage of 0.115 ns where the ceiling asked for about 0.03 ns; a trim in steps of about 0.016 ns could share the margin, and has not been written (run record Release 1.2.2, section Open).
+- The trim moved the top's registers 0.116 ns earlier, so their mean, from which the port budgets count, fell from 4.392 to 4.276 ns. A chip that balances the link and readout blocks to 4.6 ns, as the specification plans, launches 0.324 ns after that mean, more than the worst flat setup slack from a port (+0.172 ns without fill, +0.080 ns with the fill tied to VSS, on `s_tower_tvalid`). The integration notes ask the chip to balance its neighbours to the mean or to time the ports on the delivered views; no chip-level timing with neighbours at 4.6 ns has been run.
+- Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets (a 'tool:' row, tried again in release 1.2.2's runs).
+- The bench's twelve runs took 29.1 to 41.6 s in release 1.2.2's six sign-off runs; the tile's release run, beside the top's flow, took 41.6 s and printed sign-off's note that runs over 40 s make gatesim and mutants slow (Alcor-SUF verification, section Bench run time). A loaded machine eats the margin.
 - Mutant 25 (the tile gate's reset term inverted) survives sign-off's draw; `make tile_wake_test` fails on it.
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98, 106 and 112, which are proved. The proofs of 106 and 112 assume environments that rest on reasoning (a reset spans a clock edge; an event is delivered before a seed is freed). Sign-off's own proof of 106 can run out of time and leave it a survivor.
@@ -80,7 +81,7 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `make power_points`, `make power_points_cts` | power at the sustained workload, the accept rate and idle, by group and by unit, with the peak, on the final netlists or on the clock-tree databases |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), and every own check, four at a time with their logs in `build/signoff_logs/`; it fails unless each gives a pass |
 
-Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. Release 1.2.1's clean-checkout `make signoff` took 137 minutes at these 8 threads on a machine of 15 cores and 48 GB, with the release and record runs and, at a lower priority, the test command and a trial beside it (run record Release 1.2.1, section Run time): 15 minutes for the tile's flow, 36 for the top's flow with the tile's sign-off run beside it, 24 for the top's sign-off run, 48 for the own checks four at a time and 15 for the hand-off check and `make selftest`. No run on an idle machine has been timed.
+Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. Release 1.2.2's clean-checkout `make signoff` took 141 minutes at these 8 threads on a machine of 15 cores and 48 GB, with the release and record runs beside it and nothing else (run record Release 1.2.2, section Run time): 17 minutes for the tile's flow, 40 for the top's flow with the tile's sign-off run beside it, 26 for the top's sign-off run, 46 for the own checks four at a time and 12 for the hand-off check and `make selftest`. No run on an idle machine has been timed.
 
 ## Layout
 
