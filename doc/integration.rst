@@ -288,7 +288,7 @@ The port budgets count from the mean clock arrival at the block's own registers,
      - 1.853 ns
      - AXI4-Lite manager of the slow-control fabric
 
-These are the mean arrivals at the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.2, which sign-off gives as 4.276 and 4.406 ns at slow. In release 1.2.1 the ``clk`` mean lay at 4.392 ns; the ECO's register branch trim moved the top's registers 0.116 ns earlier in release 1.2.2 (run record Release 1.2.2). The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.324 ns later than the budgets assume, more than the worst flat setup slack from a port (+0.172 ns without fill and +0.080 ns with the fill tied to VSS, from ``s_tower_tvalid``), and shifts every hold check at the ports by as much. The chip must therefore balance its neighbours to the mean above or time the ports on the delivered views. No chip-level timing with neighbours at 4.6 ns has been run.
+These are the mean arrivals at the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.2, which sign-off gives as 4.276 and 4.406 ns at slow. In release 1.2.1 the ``clk`` mean lay at 4.392 ns; the ECO's register branch trim moved the top's registers 0.116 ns earlier in release 1.2.2 (run record Release 1.2.2). The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.324 ns later than the budgets assume and shifts every hold check at the ports by as much. The block's worst setup path from a port in sign-off, ``s_tower_tvalid`` to ``u_tower_in.ready_reg``, has +0.252 ns, so against such a neighbour it would miss by about 0.07 ns. The chip must therefore balance its neighbours to the mean above or time the ports on the delivered views. No chip-level timing with neighbours at 4.6 ns has been run.
 
 The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, and on the delivered parasitics, which carry the fill tied to VSS at slow, so there the same mean lies at 4.274 ns for ``clk`` and 4.372 ns for ``axil_clk`` at slow, and at 1.770 and 1.841 ns at fast.
 

@@ -284,7 +284,7 @@ Open
 ----
 
 - The floors' margins without fill, +0.016 ns for the port registers and +0.023 ns for the others, are the thinnest of the clock windows. The trim takes out a whole stage of 0.115 ns where the ceiling asked for about 0.03 ns. Between the ceiling with the fill tied to VSS (+0.102 ns) and the port floor without fill (+0.016 ns) lie 0.118 ns in all. A trim that also swaps stages in steps of about 0.016 ns (run record Clock ceiling and tile pin diodes) could share them at about 0.06 ns each; it has not been written.
-- The top's registers now take the clock 0.116 ns earlier on average, and the port budgets count from that mean. A chip that balances the link and readout blocks to 4.6 ns, as the specification plans, launches 0.324 ns after the mean, which is more than the worst setup slack from a port in flat timing (+0.172 ns without fill, +0.080 ns with the fill tied to VSS, both on ``s_tower_tvalid``); in release 1.2.1 the same reasoning left +0.051 ns. The integration notes ask the chip to balance its neighbours to the mean or to time the ports on the delivered views. No chip-level timing with neighbours at 4.6 ns has been run.
+- The top's registers now take the clock 0.116 ns earlier on average, and the port budgets count from that mean. A chip that balances the link and readout blocks to 4.6 ns, as the specification plans, launches 0.324 ns after the mean. Sign-off's input budgets count from a register at the mean, and the top's worst setup path there, from ``s_tower_tvalid`` to ``u_tower_in.ready_reg``, has +0.252 ns, so against such a neighbour it would miss by about 0.07 ns. In release 1.2.1 the mean lay at 4.392 ns and the same path had +0.241 ns, which left +0.033 ns. The integration notes ask the chip to balance its neighbours to the mean or to time the ports on the delivered views. No chip-level timing with neighbours at 4.6 ns has been run.
 - Power at the accept rate stays above the target (section Power).
 - Sign-off's antenna check still reads each tile as its abstract; ``make strict_antenna`` stands in on the tiles' nets (the 'tool:' row in ``signoff/pending``).
 - The fill's effect on timing is a bracket, since no extractor here takes floating fill. Peak power is the average over a cycle or an event interval at typical; no transient or dynamic IR analysis was run.

@@ -48,7 +48,7 @@ Closed:
 Open (also in `signoff/pending` where it is a row):
 - Power at the accept rate: 66.93 mW in release 1.2.2 against the 54.96 mW that 20% under release 1.1 asks. An event keeps the tiles busy for about 250 cycles and the events come 133 cycles apart on average, so the tile clock gate rarely closes. The tiles' clock tree, about half of it the three buffers behind each group gate, their repair buffers and their data paths at a quarter of their slots set the figure. Five attempts are recorded in the run record Power by unit.
 - The clock floors' margins are thin: without fill the earliest port registers (`u_tower_in.row[0]_reg`, `row[1]_reg`) lie +0.016 ns above 4.3 ns and the earliest other register +0.023 ns above 4.1 ns, while the ceiling keeps +0.102 ns with the fill tied to VSS. The ECO's trim takes out a whole stage of 0.115 ns where the ceiling asked for about 0.03 ns; a trim in steps of about 0.016 ns could share the margin, and has not been written (run record Release 1.2.2, section Open).
-- The trim moved the top's registers 0.116 ns earlier, so their mean, from which the port budgets count, fell from 4.392 to 4.276 ns. A chip that balances the link and readout blocks to 4.6 ns, as the specification plans, launches 0.324 ns after that mean, more than the worst flat setup slack from a port (+0.172 ns without fill, +0.080 ns with the fill tied to VSS, on `s_tower_tvalid`). The integration notes ask the chip to balance its neighbours to the mean or to time the ports on the delivered views; no chip-level timing with neighbours at 4.6 ns has been run.
+- The trim moved the top's registers 0.116 ns earlier, so their mean, from which the port budgets count, fell from 4.392 to 4.276 ns. A chip that balances the link and readout blocks to 4.6 ns, as the specification plans, launches 0.324 ns after that mean. The top's worst setup path in sign-off, from `s_tower_tvalid` to `u_tower_in.ready_reg`, has +0.252 ns, so against such a neighbour it would miss by about 0.07 ns (by the same reasoning release 1.2.1 kept +0.033 ns). The integration notes ask the chip to balance its neighbours to the mean or to time the ports on the delivered views; no chip-level timing with neighbours at 4.6 ns has been run.
 - Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets (a 'tool:' row, tried again in release 1.2.2's runs).
 - The bench's twelve runs took 29.1 to 41.6 s in release 1.2.2's six sign-off runs; the tile's release run, beside the top's flow, took 41.6 s and printed sign-off's note that runs over 40 s make gatesim and mutants slow (Alcor-SUF verification, section Bench run time). A loaded machine eats the margin.
 - Mutant 25 (the tile gate's reset term inverted) survives sign-off's draw; `make tile_wake_test` fails on it.
