@@ -318,7 +318,11 @@ Three shorter chains run inside it. The kernel port's synchronous reset takes 2 
 Scan
 ~~~~
 
-We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains, and the top has 2, one for its ``clk`` flops and one for its ``axil_clk`` flops (the chain numbering is in the interface note). ``test_mode`` bypasses the two reset synchronizers by selecting the raw port, so resets are controlled from the pins during test. The kernel port's synchronously asserted reset comes from a plain two-flop synchronizer whose flops are on the chain and act only as a synchronous reset, so it needs no bypass. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches the chains.
+We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains of about 1,075 flops. The top's ``clk`` flops (about 2,000) are shared out over the nine compute chains, so that shift time, which follows the longest chain, is set by the mean. Chains 0 to 7 run through their tile and then through a piece of top flops near that tile, and chain 8 holds the rest of the top's ``clk`` flops. The pieces are sized by the flow at the top's scan stage from the tiles' own chain lengths, so that every compute chain lies within 10% of the compute chains' mean (about 1,170 flops). Chain 9 holds the ``axil_clk`` flops (about 100), which shift on their own clock. The chain numbering is in the interface note.
+
+``test_mode`` bypasses the two reset synchronizers by selecting the raw port, so resets are controlled from the pins during test. The kernel port's synchronously asserted reset comes from a plain two-flop synchronizer whose flops are on the chain and act only as a synchronous reset, so it needs no bypass. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches the chains.
+
+Each chain ends on a flop whose value is known after reset, so that ``scan_out`` is known too. Such a flop has a working reset, and its data and clock enable come only from ports, ties and flops that are known themselves. A synchronizer's first stage and a spare flop never end a chain.
 
 Floorplan
 ---------
@@ -398,6 +402,67 @@ Power grid
 
 Nothing is drawn on TopMetal2, which belongs to the chip. The static IR-drop limit of 3% is split into 1.5% in the tile and 1.5% in the top, because a cell in a tile sees the top's drop at the tile's supply pins plus the tile's own.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fault found after the base layers are fixed can be repaired by a change on the metal and via layers alone. The spares stand in clusters on a square grid of 200 um over each level's standard-cell area, outside the macro halos, the tiles and the channels. The grid is laid from the core and the macros as the database gives them, and a point that falls on a macro or a channel moves to the nearest row space or is dropped where a neighbouring cluster covers its area. No standard cell then lies more than about 150 um from a cluster (141 um on a full grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a cluster
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register of the design's own type, with reset and scan
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - small logic and polarity
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - select, AND-OR-invert, compare
+   * - ``sg13g2_buf_1``
+     - 1
+     - repeater or delay
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the cluster's own ties
+
+A cluster covers 230.4 um2. The gates' inputs are tied through the cluster's own tie cells and their outputs are open. The flops take ``D`` from the cluster's low tie, their clock from the level's clock tree like every register, and ``RESET_B`` from the reset net that most of the level's registers use, so a spare flop that a fix takes is reset with its neighbours. The spare flops count as clock sinks and lie inside the insertion window below. They are on the scan chains, so a fix that uses one keeps it testable and needs no change to the chains, and they never end a chain, because a fix changes their data input.
+
+The flow puts the clusters in after global placement, keeps the spare gates and ties from every repair, fill and ECO stage (they are marked ``dont_touch``), and checks their count at every later stage. The floorplan's rule sizes the core from the function's cells as before, and the spares come on top of the 52%. Each level's utilization is given with and without them and stays within one point of 52% with them. The spare flops' clocks may raise sign-off's workload power by at most 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters (planned)
+     - Spare area (planned)
+     - Share of the core's cell area (planned)
+   * - ``alcor_tile``
+     - about 20
+     - about 4,600 um2
+     - about 0.7 points
+   * - ``alcor_suf``, outside the tiles
+     - about 20
+     - about 4,600 um2
+     - about 0.5 points
+
+The counts and areas of a build are in the floorplan check's report and in the run record of each release.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix changes wires and vias on Metal1 to TopMetal1 and their fill, and nothing else. Every cell keeps its master, name and place, spare cells included, and the base layers (Activ, GatPoly and the implants, with their fill) stay as they are. A fix runs as a scripted ECO on a copy of the level's routed database:
+
+- The fix is written as new RTL, synthesized, and the changed registers' fan-in cones are compared with the old netlist to find the gates to add.
+- Each new gate is taken from the nearest cluster that holds a free spare of that function, by a query on the database. Its input pins leave the cluster's tie net and join the fix's nets, and its output joins the load.
+- A spare flop keeps its clock, its reset and its place in the scan chain. Only its ``D`` leaves the tie net. Where the fix needs a register without reset, ``RESET_B`` stays on the reset net and the fix must allow the reset value.
+- The touched nets lose their wires and are routed again by incremental global and detailed routing, with the cells locked. Metal fill is drawn again.
+
+Sign-off judges a fix with its ``frozen`` items against the released routed database, ``base_layers`` kept, together with the equivalence to the new RTL, timing, DRC, LVS and antennas. The own checks that time or simulate the level (flat timing, fill timing, port timing, scan shift, the four-state reset run) run on the fixed level as on a release.
+
 Budgets
 -------
 
@@ -436,7 +501,30 @@ The link and readout blocks on the same root are balanced to 4.6 ns, so the 4.6 
    * - top's own registers
      - delayed to match the tiles
 
-The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget.
+The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget. Every sink is kept at least 0.03 ns inside its window at both ends of the fill bracket. Routing moves the top's registers by up to about 0.1 ns from the tree stage's estimate, so the ECO trims the registers' own branch on the routed database: each delay stage of that branch can go (about 0.1 ns) or take another buffer size (0.01 to 0.05 ns), and the set of edits that centres the registers in their window is taken. Port registers may sit late in their window where a port path needs it.
+
+Ports against neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are met against the neighbours that the chip will have, not only against the block's own registers. The outside register at every port of either clock is taken at the planned 4.6 ns at the slow corner. At the fast corner a neighbour balanced to 4.6 ns at slow arrives at about 1.92 ns, since this block's own tree arrives at 0.416 of its slow insertion at fast (1.780 against 4.276 ns in release 1.2.2), and the kit's clock buffers scale alike in a neighbour's tree. The fabric root is the chip's as well, and the register bus master on it is planned at the same 4.6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Outside register's clock
+     - Margins
+   * - setup
+     - slow
+     - 4.6 ns
+     - 0.225 ns uncertainty, 5% on-chip variation
+   * - hold
+     - fast
+     - 1.92 ns
+     - 0.05 ns uncertainty, 5% on-chip variation
+
+Each port keeps the budget of the constraints (for example 3.75 ns outside for the tower stream). A path from a late port input reaches a register through few gates, so the tower input's ``ready`` takes its next value from values prepared in the registers' own cycle and only selects between them with ``s_tower_tvalid`` and ``s_tower_tlast``. Sign-off's own port items still count from the mean of the level's registers, and both must pass.
 
 Latency
 ~~~~~~~
