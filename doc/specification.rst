@@ -318,11 +318,11 @@ Three shorter chains run inside it. The kernel port's synchronous reset takes 2 
 Scan
 ~~~~
 
-We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains of about 1,075 flops. The top's ``clk`` flops (about 2,000) are shared out over the nine compute chains, so that shift time, which follows the longest chain, is set by the mean. Chains 0 to 7 run through their tile and then through a piece of top flops near that tile, and chain 8 holds the rest of the top's ``clk`` flops. The pieces are sized by the flow at the top's scan stage from the tiles' own chain lengths, so that every compute chain lies within 10% of the compute chains' mean (about 1,170 flops). Chain 9 holds the ``axil_clk`` flops (about 100), which shift on their own clock. The chain numbering is in the interface note.
+We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains of about 1,075 flops. The top's ``clk`` flops (about 2,000) are shared out over the nine compute chains, so that the longest chain, which sets shift time, lies within 10% of the mean. Chains 0 to 7 run through their tile and then through a piece of top flops near that tile, and chain 8 holds the rest of the top's ``clk`` flops. The pieces are sized by the flow at the top's scan stage from the tiles' own chain lengths, so that every compute chain lies within 10% of the compute chains' mean (about 1,180 flops with the spare flops). Chain 9 holds the ``axil_clk`` flops (about 100), which shift on their own clock. The chain numbering is in the interface note.
 
 ``test_mode`` bypasses the two reset synchronizers by selecting the raw port, so resets are controlled from the pins during test. The kernel port's synchronously asserted reset comes from a plain two-flop synchronizer whose flops are on the chain and act only as a synchronous reset, so it needs no bypass. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches the chains.
 
-Each chain ends on a flop whose value is known after reset, so that ``scan_out`` is known too. Such a flop has a working reset, and its data and clock enable come only from ports, ties and flops that are known themselves. A synchronizer's first stage and a spare flop never end a chain.
+Each chain ends on a flop whose value is known after reset, so that ``scan_out`` is known too. Such a flop has a working reset, and its data and clock enable come only from ports, ties and flops that are known themselves. A synchronizer's first stage and a spare flop never end a chain. The rule holds at both levels, so a tile's ``scan_out`` pins are known after reset as well.
 
 Floorplan
 ---------
@@ -405,7 +405,7 @@ Nothing is drawn on TopMetal2, which belongs to the chip. The static IR-drop lim
 Spare cells
 ~~~~~~~~~~~
 
-Both levels carry spare cells, so that a fault found after the base layers are fixed can be repaired by a change on the metal and via layers alone. The spares stand in clusters on a square grid of 200 um over each level's standard-cell area, outside the macro halos, the tiles and the channels. The grid is laid from the core and the macros as the database gives them, and a point that falls on a macro or a channel moves to the nearest row space or is dropped where a neighbouring cluster covers its area. No standard cell then lies more than about 150 um from a cluster (141 um on a full grid).
+Both levels carry spare cells, so that a fault found after the base layers are fixed can be repaired by a change on the metal and via layers alone. The spares stand in clusters on a square grid of 200 um over each level's standard-cell area, outside the macro halos, the tiles and the channels. The grid is laid from the core and the macros as the database gives them, and a point that falls on a macro, a channel or outside the core moves to the nearest row space. It is dropped only where the clusters around it already keep every row within 150 um. No standard cell then lies more than about 150 um from a cluster (141 um on a full grid), and the floorplan check reports the largest distance that it finds.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +429,9 @@ Both levels carry spare cells, so that a fault found after the base layers are f
      - 1 each
      - the cluster's own ties
 
-A cluster covers 230.4 um2. The gates' inputs are tied through the cluster's own tie cells and their outputs are open. The flops take ``D`` from the cluster's low tie, their clock from the level's clock tree like every register, and ``RESET_B`` from the reset net that most of the level's registers use, so a spare flop that a fix takes is reset with its neighbours. The spare flops count as clock sinks and lie inside the insertion window below. They are on the scan chains, so a fix that uses one keeps it testable and needs no change to the chains, and they never end a chain, because a fix changes their data input.
+A cluster covers about 250 um2 with its ties. The gates' inputs are tied through the cluster's own tie cells, at most 8 loads a tie cell as the kit's fanout limit asks, and their outputs are open. The flops take ``D`` from a low tie of the cluster, their clock from the level's clock tree like every register, and ``RESET_B`` from the compute reset (the top's reset synchronizer output, and in a tile its ``rst_n`` pin), so a spare flop that a fix takes is reset with its neighbours. A fix that needs a register without an asynchronous clear, such as a register at the kernel SRAM's pins, moves ``RESET_B`` to the cluster's high tie. The spare flops are on ``clk``. A fix on the fabric side, about 100 flops beside ``regs``, moves a spare flop's clock pin to a nearby ``axil_clk`` leaf. The spare flops count as clock sinks and lie inside the insertion window below. They are on the scan chains, so a fix that uses one keeps it testable and needs no change to the chains, and they never end a chain, because a fix changes their data input.
 
-The flow puts the clusters in after global placement, keeps the spare gates and ties from every repair, fill and ECO stage (they are marked ``dont_touch``), and checks their count at every later stage. The floorplan's rule sizes the core from the function's cells as before, and the spares come on top of the 52%. Each level's utilization is given with and without them and stays within one point of 52% with them. The spare flops' clocks may raise sign-off's workload power by at most 2%.
+The flow puts the clusters in after global placement, keeps the spare gates and ties from every repair, fill and ECO stage (they are marked ``dont_touch``), and checks their count at every later stage. The floorplan's rule sizes the core from the function's cells as before, and the spares come on top of the 52%. The outline stays as it is, since the die-area goal of 3.73 mm2 leaves no room for the 0.5 to 0.7 points that the spares take. Each level's utilization is given with and without them and stays within one point of 52% with them. The spare flops' clocks may raise sign-off's workload power by at most 2%. A spare flop on an ungated leaf spends about 2 uW at typical, about what a tile's busiest flops spend in the workload, and the tiles' spares sit behind the top's tile clock gate, which is shut for most of sign-off's workload.
 
 .. list-table::
    :header-rows: 1
@@ -439,27 +439,27 @@ The flow puts the clusters in after global placement, keeps the spare gates and 
    * - Level
      - Clusters (planned)
      - Spare area (planned)
-     - Share of the core's cell area (planned)
+     - Utilization added (planned)
    * - ``alcor_tile``
      - about 20
-     - about 4,600 um2
-     - about 0.7 points
+     - about 5,000 um2
+     - about 0.8 points
    * - ``alcor_suf``, outside the tiles
-     - about 20
-     - about 4,600 um2
-     - about 0.5 points
+     - about 30
+     - about 7,500 um2
+     - about 0.8 points
 
-The counts and areas of a build are in the floorplan check's report and in the run record of each release.
+The counts and areas of a build are in the floorplan check's report and in the run record of each release. The spares go in after global placement, so the flow that CI runs, which ends there, does not see them.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A metal-only fix changes wires and vias on Metal1 to TopMetal1 and their fill, and nothing else. Every cell keeps its master, name and place, spare cells included, and the base layers (Activ, GatPoly and the implants, with their fill) stay as they are. A fix runs as a scripted ECO on a copy of the level's routed database:
+A metal-only fix changes wires and vias on the level's own signal layers (Metal1 to Metal4 in a tile, Metal1 to TopMetal1 in the top) and their metal fill, and nothing else. Every cell keeps its master, name and place, spare cells included, and the base layers (Activ, GatPoly and the implants, with their fill) stay as they are. A fix runs as a scripted ECO on a copy of the level's routed database:
 
-- The fix is written as new RTL, synthesized, and the changed registers' fan-in cones are compared with the old netlist to find the gates to add.
+- The fix is written as new RTL, kept as a patch that the ECO applies to a copy, and synthesized with only the spares' cell types allowed. Every endpoint (registers, clock-gate enables, macro inputs and output ports) is compared with the old netlist, and the changed fan-in cones give the gates to add.
 - Each new gate is taken from the nearest cluster that holds a free spare of that function, by a query on the database. Its input pins leave the cluster's tie net and join the fix's nets, and its output joins the load.
 - A spare flop keeps its clock, its reset and its place in the scan chain. Only its ``D`` leaves the tie net. Where the fix needs a register without reset, ``RESET_B`` stays on the reset net and the fix must allow the reset value.
-- The touched nets lose their wires and are routed again by incremental global and detailed routing, with the cells locked. Metal fill is drawn again.
+- The touched nets lose their wires and are routed again by incremental global and detailed routing, with the cells locked. No diode can be added, so a new wire that breaks the antenna rule is routed with a jump to a higher layer near the gate. Metal fill is drawn again.
 
 Sign-off judges a fix with its ``frozen`` items against the released routed database, ``base_layers`` kept, together with the equivalence to the new RTL, timing, DRC, LVS and antennas. The own checks that time or simulate the level (flat timing, fill timing, port timing, scan shift, the four-state reset run) run on the fixed level as on a release.
 
@@ -501,12 +501,12 @@ The link and readout blocks on the same root are balanced to 4.6 ns, so the 4.6 
    * - top's own registers
      - delayed to match the tiles
 
-The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget. Every sink is kept at least 0.03 ns inside its window at both ends of the fill bracket. Routing moves the top's registers by up to about 0.1 ns from the tree stage's estimate, so the ECO trims the registers' own branch on the routed database: each delay stage of that branch can go (about 0.1 ns) or take another buffer size (0.01 to 0.05 ns), and the set of edits that centres the registers in their window is taken. Port registers may sit late in their window where a port path needs it.
+The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget. Every sink is kept at least 0.03 ns inside its window at both ends of the fill bracket. The window holds the propagated latency midway between its early and late figures, as the port budgets count it. A port register is one with a port in its input cone or one that drives a port, the tower input's ``ready`` among them. Routing moves the top's registers by up to about 0.1 ns from the tree stage's estimate, so the ECO trims the top registers' own branch on the routed database: each delay stage of that branch can go (about 0.1 ns) or take another buffer size (0.01 to 0.05 ns), and the set of edits that centres the registers in their window is taken. Port registers may sit late in their window where a port path needs it. The tiles' sinks and the SRAMs keep the places that the tree stage gives them, and the flat timing check holds them to the same margins.
 
 Ports against neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets are met against the neighbours that the chip will have, not only against the block's own registers. The outside register at every port of either clock is taken at the planned 4.6 ns at the slow corner. At the fast corner a neighbour balanced to 4.6 ns at slow arrives at about 1.92 ns, since this block's own tree arrives at 0.416 of its slow insertion at fast (1.780 against 4.276 ns in release 1.2.2), and the kit's clock buffers scale alike in a neighbour's tree. The fabric root is the chip's as well, and the register bus master on it is planned at the same 4.6 ns.
+The port budgets are met against the neighbours that the chip will have, not only against the block's own registers. The outside register at every port of either clock is taken at the planned 4.6 ns at the slow corner. At the fast corner a neighbour balanced to 4.6 ns at slow arrives at about 1.91 ns, since this block's own tree arrives at 0.416 of its slow insertion at fast (1.780 against 4.276 ns in release 1.2.2), and the kit's clock buffers scale alike in a neighbour's tree. That is the late end for hold at an output port. For an input port an earlier neighbour is the harder case, and sign-off's own hold items time the inputs from the block's registers' mean (about 1.78 ns), which covers neighbours down to that figure. The fabric root is the chip's as well, and the register bus master on it is planned at the same 4.6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +521,8 @@ The port budgets are met against the neighbours that the chip will have, not onl
      - 0.225 ns uncertainty, 5% on-chip variation
    * - hold
      - fast
-     - 1.92 ns
-     - 0.05 ns uncertainty, 5% on-chip variation
+     - 1.91 ns
+     - 0.05 ns uncertainty, 5% on-chip variation, the constraints' minimum outside delays (0 ns)
 
 Each port keeps the budget of the constraints (for example 3.75 ns outside for the tower stream). A path from a late port input reaches a register through few gates, so the tower input's ``ready`` takes its next value from values prepared in the registers' own cycle and only selects between them with ``s_tower_tvalid`` and ``s_tower_tlast``. Sign-off's own port items still count from the mean of the level's registers, and both must pass.
 
