@@ -101,10 +101,11 @@ ECO_HOLD_MARGIN := 0.05
 ECO_SETUP_MARGIN := 0.10
 # The tree stage's own target: a stage comes out only where routing left the mean later.
 ECO_CLOCK_TARGET := 4.42
-# The top registers' window for the branch trim: floor, port registers' floor and ceiling, each
-# 0.05, 0.05 and 0.03 ns inside the specification's, since the trim is judged with the fill tied
-# to VSS, whose lower end lies about 0.03 ns under it.
-ECO_REGISTER_WINDOW := clk 4.15 4.35 4.57
+# The top registers' window for the branch trim: floor, port registers' floor and ceiling, as
+# the specification gives them. The trim centres the registers in it, floors without fill and
+# the ceiling with the fill tied to VSS, with a stage's removal or a swap among these buffers.
+ECO_REGISTER_WINDOW := clk 4.10 4.30 4.60
+ECO_TRIM_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 ECO_LOAD_SHARE := 0.90
 ECO_LOAD_BUFFER := sg13g2_buf_8
 

@@ -64,22 +64,13 @@ foreach {port clock} $::env(CLOCK_PORTS) {
   }
 }
 
-# FILL BOUND
-# Setup is repaired on the routed database's own fill tied to VSS, the pessimistic end of the
-# fill bracket, and hold on the routed wires alone. The trim above judged the clock without fill.
-read_spef -corner slow $build/8_fill_slow.spef
-
-# REGISTER BRANCH TRIM
-# The tree stage places the top's latest register on placement estimates, and routing moved the
-# latest leaves of one build 0.03 to 0.07 ns later and of another 0.01 to 0.11 ns earlier. Where,
-# with the fill tied to VSS, a clock's latest top register lies above the ceiling that
-# ECO_REGISTER_WINDOW names for it, and its earliest port register and earliest other register
-# stay at or above their floors there with one stage less, the first delay stage of the top
-# registers' own branch goes, and its loads move to its input's net. The tiles and SRAMs keep
-# their branches.
+# REGISTER WINDOW
+# The top registers' clock arrivals, midway between early and late, on the routed wires
+# without fill. The branch trim below keeps these against the floors of ECO_REGISTER_WINDOW.
 source flow/clock_balance.tcl
-foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
-  set ports [port_registers]
+set ::port_register_set [port_registers]
+
+proc register_window {clock} {
   set latest 0.0
   set earliest 1e9
   set earliest_port 1e9
@@ -91,17 +82,39 @@ foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
     }
     set arrival [expr {[get_property $pin arrival_max_rise] * (0.95 / 1.05 + 1.0) / 2.0}]
     set latest [expr {max($latest, $arrival)}]
-    if {[dict exists $ports [get_full_name $cell]]} {
+    if {[dict exists $::port_register_set [get_full_name $cell]]} {
       set earliest_port [expr {min($earliest_port, $arrival)}]
     } else {
       set earliest [expr {min($earliest, $arrival)}]
     }
     set sample $pin
   }
-  # The branch's first stage: walking up from a register's clock pin, the stage just below the
-  # first branch buffer.
-  set stage ""
-  set below ""
+  return [dict create earliest $earliest earliest_port $earliest_port latest $latest sample $sample]
+}
+
+set unfilled [dict create]
+foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
+  dict set unfilled $clock [register_window $clock]
+}
+
+# FILL BOUND
+# Setup is repaired on the routed database's own fill tied to VSS, the pessimistic end of the
+# fill bracket, and hold on the routed wires alone.
+read_spef -corner slow $build/8_fill_slow.spef
+
+# REGISTER BRANCH TRIM
+# The tree stage places the top's registers on placement estimates, and routing moved the
+# latest leaves of one build 0.03 to 0.07 ns later and of another 0.01 to 0.11 ns earlier. A
+# whole delay stage of the registers' own branch is about 0.1 ns, while the window left the
+# registers about 0.07 ns to move. Each of the branch's delay stages can therefore go, or take
+# another buffer of ECO_TRIM_BUFFERS, which moves the registers by 0.01 to 0.03 ns. Every
+# swap is timed on the fill tied to VSS and undone, a removal counts as the stage's own delay,
+# and the set of edits whose summed shift leaves the largest smallest margin to the window's
+# edges wins: the ceiling with the fill tied to VSS, and both floors without fill. Of sets
+# within a picosecond of each other the one with the fewest edits is taken. The tiles and SRAMs
+# keep their branches.
+proc branch_stages {sample} {
+  set stages {}
   set net [[sta::sta_to_db_pin $sample] getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -110,35 +123,120 @@ foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
     }
     set inst [$driver getInst]
     if {[string match clock_branch_* [$inst getName]]} {
-      set stage $below
-      break
+      return $stages
     }
-    set below $inst
+    if {[string match clock_delay_* [$inst getName]]} {
+      set stages [linsert $stages 0 $inst]
+    }
     set input [$inst findITerm A]
     set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
-  if {$stage eq "" || ![string match clock_delay_* [$stage getName]]} {
+  return {}
+}
+
+proc window_margin {window unfilled shift floor port_floor ceiling} {
+  return [expr {min($ceiling - [dict get $window latest] - $shift,
+                    [dict get $unfilled earliest_port] + $shift - $port_floor,
+                    [dict get $unfilled earliest] + $shift - $floor)}]
+}
+
+set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]
+set trim_report [open $build/reports/9_eco_trim.txt w]
+foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
+  set window [register_window $clock]
+  set sample [dict get $window sample]
+  set stages [branch_stages $sample]
+  if {![llength $stages]} {
     utl::error FLW 68 "$clock: no delay stage below the top registers' branch buffer"
   }
-  set step [expr {([get_property [get_pins [$stage getName]/X] arrival_max_rise] -
-                   [get_property [get_pins [$stage getName]/A] arrival_max_rise]) * (0.95 / 1.05 + 1.0) / 2.0}]
-  set verdict "kept"
-  if {$latest > $ceiling && $earliest_port - $step >= $port_floor && $earliest - $step >= $floor} {
-    set source [[$stage findITerm A] getNet]
-    set output [[$stage findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        $iterm disconnect
-        $iterm connect $source
+  set base [get_property $sample arrival_max_rise]
+
+  # Each stage's options as {shift edit}, in picoseconds for the search.
+  set options {}
+  foreach stage $stages {
+    set name [$stage getName]
+    set master [[$stage getMaster] getName]
+    set delay [expr {([get_property [get_pins $name/X] arrival_max_rise] -
+                      [get_property [get_pins $name/A] arrival_max_rise]) * $scale}]
+    set choices [list [list 0 keep]]
+    lappend choices [list [expr {-round($delay * 1000)}] remove]
+    foreach buffer $::env(ECO_TRIM_BUFFERS) {
+      if {$buffer eq $master} {
+        continue
+      }
+      replace_cell [get_cells $name] $buffer
+      set shift [expr {([get_property $sample arrival_max_rise] - $base) * $scale}]
+      replace_cell [get_cells $name] $master
+      lappend choices [list [expr {round($shift * 1000)}] $buffer]
+    }
+    lappend options [list $stage $master $choices]
+    puts $trim_report "$clock $name $master [join [lmap choice $choices {join $choice :}]]"
+  }
+
+  # Fewest edits for each summed shift, stage by stage.
+  set reach [dict create 0 {}]
+  foreach option $options {
+    lassign $option stage master choices
+    set next [dict create]
+    dict for {sum edits} $reach {
+      foreach choice $choices {
+        lassign $choice shift edit
+        set total [expr {$sum + $shift}]
+        set chosen [expr {$edit eq "keep" ? $edits : [concat $edits [list [list $stage $edit]]]}]
+        if {![dict exists $next $total] || [llength $chosen] < [llength [dict get $next $total]]} {
+          dict set next $total $chosen
+        }
       }
     }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
-    lappend trimmed $source
-    set verdict "taken out"
+    set reach $next
   }
-  utl::info FLW 69 "$clock: top registers at [format %.3f $earliest] to [format %.3f $latest] ns, port registers from [format %.3f $earliest_port] ns with the fill tied to VSS; the branch's first stage ([format %.3f $step] ns) $verdict"
+  set best_margin -1e9
+  dict for {sum edits} $reach {
+    set margin [window_margin $window [dict get $unfilled $clock] [expr {$sum / 1000.0}] $floor $port_floor $ceiling]
+    set best_margin [expr {max($best_margin, $margin)}]
+  }
+  set best_edits {}
+  set best_shift 0
+  set best_count -1
+  dict for {sum edits} $reach {
+    set margin [window_margin $window [dict get $unfilled $clock] [expr {$sum / 1000.0}] $floor $port_floor $ceiling]
+    if {$margin >= $best_margin - 0.001 && ($best_count < 0 || [llength $edits] < $best_count)} {
+      set best_edits $edits
+      set best_shift $sum
+      set best_count [llength $edits]
+    }
+  }
+
+  foreach edit $best_edits {
+    lassign $edit stage change
+    set name [$stage getName]
+    if {$change eq "remove"} {
+      set source [[$stage findITerm A] getNet]
+      set output [[$stage findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          $iterm disconnect
+          $iterm connect $source
+        }
+      }
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+      lappend trimmed $source
+    } else {
+      replace_cell [get_cells $name] $change
+    }
+    puts $trim_report "$clock edit $name $change"
+  }
+  set after [register_window $clock]
+  set shift [expr {[dict get $after latest] - [dict get $window latest]}]
+  set margin [window_margin $after [dict get $unfilled $clock] $shift $floor $port_floor $ceiling]
+  set message [format "%s: top registers %.3f to %.3f ns without fill, latest %.3f ns with the fill tied to VSS; %d edits of the branch's %d stages for %.3f ns (%.3f ns expected), smallest margin to the window %.3f ns" \
+    $clock [dict get $unfilled $clock earliest] [dict get $unfilled $clock latest] [dict get $window latest] \
+    [llength $best_edits] [llength $stages] $shift [expr {$best_shift / 1000.0}] $margin]
+  puts $trim_report $message
+  utl::info FLW 69 $message
 }
+close $trim_report
 
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which the trim and the fill
