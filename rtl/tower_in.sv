@@ -53,6 +53,14 @@ module tower_in
   logic [1:0] frame_drop_set;
   logic       frame_beat;
   logic       at_last_beat;
+  logic       frame_ready;              // a valid beat is taken into the frame
+  logic       close_ready;              // a valid beat with tlast completes the event
+  (* keep *) logic       receiving_beat;   // after a valid beat without tlast
+  (* keep *) logic       receiving_last;   // after a valid beat with tlast
+  (* keep *) logic       discarding_beat;
+  (* keep *) logic       discarding_last;
+  (* keep *) logic [4:0] stored_freed;     // no event completes
+  (* keep *) logic [4:0] stored_last;
   logic       receiving_next;
   logic       discarding_next;
   logic [4:0] stored_next;
@@ -67,20 +75,30 @@ module tower_in
   assign frame_drop = frame_beat & (s_tower_tlast != at_last_beat);
   assign frame_drop_set = receiving ? frame_set : kernel_set;
 
+  // NEXT STATE
+  // tvalid and tlast arrive late from the link, so each next state is prepared from the registers
+  // and seed_free for both values of tlast, and the two port bits only select. The prepared
+  // values are kept nets, because synthesis otherwise folds the port bits back into the adder.
+  assign frame_ready = ready & !discarding;
+  assign close_ready = frame_ready & at_last_beat;
+
+  assign receiving_beat = frame_ready ? !at_last_beat : receiving;
+  assign receiving_last = receiving & !frame_ready;
+  assign discarding_beat = ready ? discarding | at_last_beat : discarding;
+  assign discarding_last = discarding & !ready;
+  assign stored_freed = stored - 5'(seed_free);
+  assign stored_last = close_ready ? stored + 5'd1 - 5'(seed_free) : stored_freed;
+
   always_comb begin
     receiving_next = receiving;
     discarding_next = discarding;
-    if (accept) begin
-      if (discarding) begin
-        discarding_next = !s_tower_tlast;
-      end else begin
-        receiving_next = !(s_tower_tlast | at_last_beat);
-        discarding_next = at_last_beat & !s_tower_tlast;
-      end
+    stored_next = stored_freed;
+    if (s_tower_tvalid) begin
+      receiving_next = s_tower_tlast ? receiving_last : receiving_beat;
+      discarding_next = s_tower_tlast ? discarding_last : discarding_beat;
+      stored_next = s_tower_tlast ? stored_last : stored_freed;
     end
   end
-
-  assign stored_next = stored + 5'(frame_done) - 5'(seed_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
