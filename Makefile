@@ -437,6 +437,10 @@ tile_wake_test:
 mutant_equivalence:
 	python3 tb/formal/mutant_equivalence.py
 
+# The tower input against release 1.2.2's, whose next state the late port bits now only select.
+tower_in_release:
+	python3 tb/formal/tower_in_release.py
+
 # HAND-OFF
 # The views of the signed-off top for the chip: the filled GDS that sign-off's DRC and LVS
 # passed, the abstract, a timing view a corner, both levels' netlists and SPEF by corner, and the

@@ -11,9 +11,9 @@ RTL = ROOT / "rtl"
 MITER = ROOT / "tb" / "formal" / "tower_in_release_miter.sv"
 
 # REFERENCE
-# Release 1.2.2's tower input, read from git. The current unit must hold every register and
-# output equal to it in every cycle from reset, with every input free.
-RELEASE = "0133e5c"
+# Release 1.2.2's tower input, renamed. The current unit must hold every register and output
+# equal to it in every cycle from reset, with every input free.
+RELEASE = ROOT / "tb" / "formal" / "tower_in_release.sv"
 
 # CASES
 # A FAIL case is a copy of the current unit with a known fault, and it must fail on the named
@@ -52,14 +52,10 @@ prep -top tower_in_release_miter
 
 
 def release_unit(work):
-    run = subprocess.run(["git", "-C", str(ROOT), "show", f"{RELEASE}:rtl/tower_in.sv"], capture_output=True, text=True)
-    if run.returncode != 0:
-        raise SystemExit(f"tower_in_release: no rtl/tower_in.sv at {RELEASE}: {run.stderr.strip()}")
-    text = run.stdout
-    if text.count("module tower_in\n") != 1:
-        raise SystemExit(f"tower_in_release: no single 'module tower_in' at {RELEASE}")
+    if not RELEASE.is_file() or RELEASE.read_text().count("module tower_in_release\n") != 1:
+        raise SystemExit(f"tower_in_release: no single 'module tower_in_release' in {RELEASE}")
     path = work / "tower_in_release.sv"
-    path.write_text(text.replace("module tower_in\n", "module tower_in_release\n"))
+    path.write_text(RELEASE.read_text())
     return path
 
 
