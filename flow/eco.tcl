@@ -240,8 +240,7 @@ close $trim_report
 
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which the trim and the fill
-# have moved. Each reading names its reference registers anew.
-array unset ::clock_arrival::chosen
+# have moved.
 read_constraints $::env(SDC_FUNC)
 release_scan_enable
 set_propagated_clock [all_clocks]
@@ -251,25 +250,21 @@ puts $report "[report_timing_summary slow]"
 # NEIGHBOURS
 # The blocks on the other side of the ports take the clock at NEIGHBOUR_ARRIVAL, a mid figure,
 # which at fast lies later than the registers that the port delays count from. An output's data
-# must therefore hold longer than the constraints ask, so each functional output's minimum
-# delay moves by the difference of the late arrivals before hold is repaired. Setup at the
-# outputs only gains from the later neighbour.
+# must therefore hold until the neighbour's late edge, so each functional output gets a second,
+# hold-only delay against an ideal clock of the same period that stands for the neighbour's
+# register, with the constraints' hold uncertainty. Setup at the outputs only gains from the
+# later neighbour.
 set neighbour_fast [dict get [string map {= " "} $::env(NEIGHBOUR_ARRIVAL)] fast]
 foreach {clock ports} $::env(ECO_NEIGHBOUR_OUTPUTS) {
-  set keys [array names ::clock_arrival::chosen "$clock,*"]
-  if {[llength $keys] != 1} {
-    utl::error FLW 72 "$clock: the constraints name [llength $keys] reference pins for the port delays"
-  }
-  set pin $::clock_arrival::chosen([lindex $keys 0])
-  set mid [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock fast]
-  set shift [expr {1.05 * ($neighbour_fast - $mid * 1e9)}]
   set outputs [get_ports $ports]
   if {[llength $outputs] == 0} {
     utl::error FLW 73 "$clock: no output matches $ports"
   }
-  set_output_delay -clock $clock -reference_pin $pin -min [expr {-max($shift, 0.0)}] $outputs
-  utl::info FLW 74 [format "%s: %d outputs hold against neighbours at %.3f ns at fast, %.3f ns after the reference register" \
-    $clock [llength $outputs] $neighbour_fast [expr {$shift / 1.05}]]
+  create_clock -name ${clock}_neighbour -period [get_property [get_clocks $clock] period]
+  set_clock_uncertainty -hold $::env(ECO_NEIGHBOUR_HOLD_UNCERTAINTY) [get_clocks ${clock}_neighbour]
+  set_output_delay -clock ${clock}_neighbour -min [expr {-1.05 * $neighbour_fast}] -add_delay $outputs
+  utl::info FLW 74 [format "%s: %d outputs hold until the neighbours' late edge at fast, %.3f ns" \
+    $clock [llength $outputs] [expr {1.05 * $neighbour_fast}]]
 }
 
 # REPAIR
