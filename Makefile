@@ -45,6 +45,13 @@ BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_F
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 
+# Nominal clock arrival at the registers of the link and readout blocks on the clk root, in ns,
+# for the port check and the integration constraints. The specification balances them to 4.6 ns
+# at slow. At fast they take the clock at the share of that which this block's own tree gives:
+# its registers' mean arrival is 1.780 ns at fast against 4.276 ns at slow in release 1.2.2, so
+# 4.6 x 0.416 = 1.92 ns.
+NEIGHBOUR_ARRIVAL := slow=4.6 fast=1.92
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
 export RTL_FILES
 
@@ -56,7 +63,7 @@ COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds fill image check early clean FORCE \
         signoff_tile_run signoff_top_flow $(addprefix signoff_check_,$(SIGNOFF_CHECKS)) \
-        scan_shift reset_x flat_timing ir_total power_corners power_points power_points_cts strict_antenna density fill_timing decap_capacitance selftest signoff \
+        scan_shift reset_x flat_timing port_timing ir_total power_corners power_points power_points_cts strict_antenna density fill_timing decap_capacitance selftest signoff \
         unit_tests tile_wake_test mutant_equivalence \
         handoff handoff_check
 FORCE:
@@ -316,9 +323,10 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 
 # OWN CHECKS
 # What sign-off leaves to the project: scan shift through every chain, a four-state reset run,
-# timing flat across both levels, the hierarchy's IR drop and current density, average power
-# flat at typ and slow, and the routed utilization, channels and outline. Flat timing and IR
-# read both levels' sign-off outputs, and power reads their workload activity.
+# timing flat across both levels, the port budgets against the neighbours on the clk root, the
+# hierarchy's IR drop and current density, average power flat at typ and slow, and the routed
+# utilization, channels and outline. Flat timing and IR read both levels' sign-off outputs, and
+# power reads their workload activity.
 # The top's GDS also gets the kit's antenna deck with diodes credited only on the layer that
 # joins them, because sign-off reads the tiles as abstracts without antenna figures and misses
 # the nets that cross a tile's edge.
@@ -334,6 +342,13 @@ reset_x:
 flat_timing:
 	python3 checks/flat_timing.py alcor_suf alcor_suf=build/signoff/alcor_suf alcor_tile=build/signoff/alcor_tile \
 	  --out build/checks/flat_timing
+
+# Setup at slow and hold at fast of every port, flat on the final netlists at both ends of the
+# fill bracket, with the streams timed against registers in the link and readout blocks at
+# NEIGHBOUR_ARRIVAL and every other port as the functional constraints time it.
+port_timing:
+	python3 checks/port_timing.py alcor_suf alcor_suf=build/alcor_suf/9_eco alcor_tile=build/alcor_tile/8_final \
+	  --neighbour $(NEIGHBOUR_ARRIVAL) --out build/checks/port_timing
 
 ir_total:
 	openroad -python -no_splash -exit checks/ir_total.py alcor_tile=build/signoff/alcor_tile \
@@ -481,13 +496,14 @@ handoff_check:
 # Every step runs; the summary names each one that failed. Only SIGNOFF PASS counts. The tile's
 # sign-off run shares the machine with the top's flow, and the own checks run four at a time,
 # each with its log in build/signoff_logs.
-SIGNOFF_CHECKS := tile_scan top_scan reset flat fill_timing ir power power_points tile_routed top_routed \
+SIGNOFF_CHECKS := tile_scan top_scan reset flat fill_timing port_timing ir power power_points tile_routed top_routed \
                   strict_antenna density handoff
 check_command_tile_scan := $(MAKE) LEVEL=alcor_tile scan_shift
 check_command_top_scan := $(MAKE) LEVEL=alcor_suf scan_shift
 check_command_reset := $(MAKE) reset_x
 check_command_flat := $(MAKE) flat_timing
 check_command_fill_timing := $(MAKE) fill_timing
+check_command_port_timing := $(MAKE) port_timing
 check_command_ir := $(MAKE) ir_total
 check_command_power := $(MAKE) power_corners
 check_command_power_points := $(MAKE) power_points
