@@ -484,7 +484,8 @@ handoff:
 	rm -rf $(HANDOFF_DIR)/work
 	cp $(HANDOFF_SOURCE)/alcor_suf/10_fill.gds $(HANDOFF_DIR)/gds/alcor_suf.gds
 	python3 flow/handoff.py finish $(HANDOFF_DIR) $(HANDOFF_TOP).odb $(HANDOFF_SOURCE)/alcor_suf/10_fill.gds \
-	  $(HANDOFF_TILE).odb $(HANDOFF_SOURCE)/alcor_tile/10_fill.gds 2>&1 | tee $(HANDOFF_DIR)/logs/finish.log
+	  $(HANDOFF_TILE).odb $(HANDOFF_SOURCE)/alcor_tile/10_fill.gds --neighbour $(NEIGHBOUR_ARRIVAL) 2>&1 \
+	  | tee $(HANDOFF_DIR)/logs/finish.log
 
 # The views against the interface note, sign-off's layout and flat timing of the netlists.
 handoff_check:

@@ -1,8 +1,11 @@
 # CLOCK ARRIVAL
-# The port budgets count from the mean clock arrival at the block's own registers, which lies
-# inside the block. Here they count from the clock ports instead, so the hand-off writes that
-# arrival ahead of this file: clk_arrival_slow and axil_clk_arrival_slow for the late budgets,
-# clk_arrival_fast and axil_clk_arrival_fast for the early ones, in ns.
+# The budgets count from the clock ports, so the hand-off writes the clock arrival that they
+# count from ahead of this file, in ns: the slow figure for the late budgets, the fast one for the
+# early ones. The tower and result streams count from the registers of the link and readout
+# blocks, which the specification balances to 4.6 ns on the clk root: clk_neighbour_slow and
+# clk_neighbour_fast. The AXI4-Lite manager, the tester and the resets count from the mean
+# arrival at the block's own registers, as in the sign-off constraints: clk_arrival_slow,
+# clk_arrival_fast, axil_clk_arrival_slow and axil_clk_arrival_fast.
 
 # CLOCKS
 create_clock -name clk -period 7.5 [get_ports clk]
@@ -47,16 +50,16 @@ if {![info exists ::timing_view]} {
 }
 
 # TOWER STREAM
-set_input_delay -clock clk -max [expr {$clk_arrival_slow + 3.75}] $tower_inputs
-set_input_delay -clock clk -min [expr {$clk_arrival_fast + 0.0}] $tower_inputs
-set_output_delay -clock clk -max [expr {3.75 - $clk_arrival_slow}] [get_ports s_tower_tready]
-set_output_delay -clock clk -min [expr {0.0 - $clk_arrival_fast}] [get_ports s_tower_tready]
+set_input_delay -clock clk -max [expr {$clk_neighbour_slow + 3.75}] $tower_inputs
+set_input_delay -clock clk -min [expr {$clk_neighbour_fast + 0.0}] $tower_inputs
+set_output_delay -clock clk -max [expr {3.75 - $clk_neighbour_slow}] [get_ports s_tower_tready]
+set_output_delay -clock clk -min [expr {0.0 - $clk_neighbour_fast}] [get_ports s_tower_tready]
 
 # RESULT STREAM
-set_output_delay -clock clk -max [expr {3.4 - $clk_arrival_slow}] $result_outputs
-set_output_delay -clock clk -min [expr {0.0 - $clk_arrival_fast}] $result_outputs
-set_input_delay -clock clk -max [expr {$clk_arrival_slow + 3.4}] [get_ports m_result_tready]
-set_input_delay -clock clk -min [expr {$clk_arrival_fast + 0.0}] [get_ports m_result_tready]
+set_output_delay -clock clk -max [expr {3.4 - $clk_neighbour_slow}] $result_outputs
+set_output_delay -clock clk -min [expr {0.0 - $clk_neighbour_fast}] $result_outputs
+set_input_delay -clock clk -max [expr {$clk_neighbour_slow + 3.4}] [get_ports m_result_tready]
+set_input_delay -clock clk -min [expr {$clk_neighbour_fast + 0.0}] [get_ports m_result_tready]
 
 # AXI4-LITE
 set_input_delay -clock axil_clk -max [expr {$axil_clk_arrival_slow + 6.0}] $register_inputs

@@ -270,34 +270,71 @@ Clocking
 
 Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.359 ns at slow, against the specification's 0.7 ns, and 0.169 ns at fast. Sign-off's worst clock slew at typical is 100.5 ps in the top and 73.4 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
 
-The port budgets count from the mean clock arrival at the block's own registers, so the link and readout blocks on the ``clk`` root must take the clock at that mean:
+The link and readout blocks on the ``clk`` root are balanced to 4.6 ns at slow, as the specification plans, and the budgets of the tower and result streams count from their registers. At fast such a register takes the clock at 1.92 ns. We derive that figure from this block's own tree, whose registers' mean arrival is 1.780 ns at fast against 4.276 ns at slow, and take a tree balanced to 4.6 ns at slow to keep the same ratio (4.6 x 0.416). The chip balances the neighbours to these figures and not to the block. Every other port counts from the mean arrival at the block's own registers, as in sign-off:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Mean arrival at slow
-     - Mean arrival at fast
-     - Neighbours
-   * - ``clk``
+   * - Ports
+     - Budgets count from
+     - Arrival at slow
+     - Arrival at fast
+   * - tower stream (link deserializer), result stream (readout)
+     - the neighbours' registers on the ``clk`` root
+     - 4.6 ns
+     - 1.92 ns
+   * - scan chains 0 to 8, ``rst_n``
+     - the block's own ``clk`` registers, mean
      - 4.276 ns
      - 1.780 ns
-     - link deserializer (tower stream), readout (result stream)
-   * - ``axil_clk``
+   * - AXI4-Lite (manager of the slow-control fabric), scan chain 9, ``axil_rst_n``
+     - the block's own ``axil_clk`` registers, mean
      - 4.406 ns
      - 1.853 ns
-     - AXI4-Lite manager of the slow-control fabric
 
-These are the mean arrivals at the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.2, which sign-off gives as 4.276 and 4.406 ns at slow. In release 1.2.1 the ``clk`` mean lay at 4.392 ns; the ECO's register branch trim moved the top's registers 0.116 ns earlier in release 1.2.2 (run record Release 1.2.2). The specification balances the neighbours to 4.6 ns, the upper end of the block's window. A neighbour balanced to 4.6 ns launches 0.324 ns later than the budgets assume and shifts every hold check at the ports by as much. The block's worst setup path from a port in sign-off, ``s_tower_tvalid`` to ``u_tower_in.ready_reg``, has +0.252 ns, so against such a neighbour it would miss by about 0.07 ns. The chip must therefore balance its neighbours to the mean above or time the ports on the delivered views. No chip-level timing with neighbours at 4.6 ns has been run.
+The means are those of the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.2, which sign-off gives as 4.276 and 4.406 ns at slow. The specification states no insertion for the ``axil_clk`` root, so the chip must take the fabric's clock to the AXI4-Lite manager at the block's mean above, or time those ports on the delivered views.
 
-The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, and on the delivered parasitics, which carry the fill tied to VSS at slow, so there the same mean lies at 4.274 ns for ``clk`` and 4.372 ns for ``axil_clk`` at slow, and at 1.770 and 1.841 ns at fast.
+The own port timing check (``make port_timing``) judges the block against these neighbours. It times every port flat on both levels' final netlists with the flow's SPEF, at both ends of the fill bracket, setup at slow and hold at fast, with the budgets, derates and uncertainty of the sign-off constraints. The neighbours' figures are nominal, like the block's own insertion, so the check derates them as sign-off derates the block's own registers. A neighbour then launches at 4.83 ns and captures at 4.37 ns at slow, and launches at 1.824 ns and captures at 2.016 ns at fast. On release 1.2.2's build the check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Without fill (ns)
+     - Fill tied to VSS (ns)
+     - Worst path
+   * - tower stream
+     - setup
+     - -0.088
+     - -0.157
+     - ``s_tower_tvalid`` to ``u_tower_in.ready_reg``
+   * - tower stream
+     - hold
+     - -0.016
+     - +0.015
+     - ``u_tower_in.ready_reg`` to ``s_tower_tready``
+   * - result stream
+     - setup
+     - +0.146
+     - +0.097
+     - ``m_result_tready`` to ``u_result_out/skid_data[29]_reg``
+   * - result stream
+     - hold
+     - -0.095
+     - -0.083
+     - ``u_result_out/m_result_tdata[31]_reg`` to ``m_result_tdata[31]``
+
+The result stream's hold misses at all 34 of its outputs without fill and at 33 with the fill tied to VSS. A neighbour at 1.92 ns captures 0.14 ns later than the block's mean, and the path from an output register through its output buffer takes only about 0.21 ns at fast. The AXI4-Lite, scan and reset ports pass as in sign-off. The block therefore does not yet meet its stream budgets against the neighbours that the specification plans. Until it does, the chip must time the stream ports on the delivered views against its own neighbours.
+
+The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, and on the delivered parasitics, which carry the fill tied to VSS at slow, so there the block's mean lies at 4.274 ns for ``clk`` and 4.372 ns for ``axil_clk`` at slow, and at 1.770 and 1.841 ns at fast.
 
 ``axil_clk`` is asynchronous to ``clk``. Inside the block every path between them goes through the register crossing or a reset synchronizer and is bounded by ``set_max_delay 7.5`` in the delivered constraints. A chip that times the block flat must keep those bounds, because declaring the clocks asynchronous with a clock-group exception would cut them.
 
 Interfaces
 ----------
 
-Each budget is the share of the period that the chip takes outside the block, counted from the mean clock arrival above. An input may arrive that long after the clock, and an output must be captured that long before the next one. The minimum is 0 for every port.
+Each budget is the share of the period that the chip takes outside the block, counted from the clock arrival above: the neighbours' registers for the two streams, the block's own mean for every other port. An input may arrive that long after the clock, and an output must be captured that long before the next one. The minimum is 0 for every port.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +490,7 @@ Views
      - the flow's extraction of each level, per corner, with capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off scales it
      - the join at the tile pins (each level stops at them), resistance scaling, crosstalk
    * - ``sdc/alcor_suf.func.sdc``, ``sdc/alcor_suf.shift.sdc``
-     - the integration constraints of each mode, with the mean clock arrival of each clock at slow and fast written ahead of them (``clk`` 4.274 and 1.770 ns, ``axil_clk`` 4.372 and 1.841 ns), so that the budgets count from the clock ports
+     - the integration constraints of each mode, with the clock arrival that the budgets count from written ahead of them, so that they count from the clock ports: the neighbours' 4.6 and 1.92 ns for the streams, and the block's own mean at slow and fast for every other port (``clk`` 4.274 and 1.770 ns, ``axil_clk`` 4.372 and 1.841 ns). Release 1.2.2's hand-off was written before the streams counted from the neighbours and gives them the block's mean.
      - the chip's own clocks, and a capture mode
 
 The block was signed off with 5% on-chip variation. A chip that times the block on its Liberty views should derate the views' arcs as it derates its own cells.
@@ -466,7 +503,7 @@ Open at release
 ---------------
 
 - Flat clock insertion passes at both ends of the fill bracket, with +0.016 ns above the port registers' 4.3 ns and +0.023 ns above the other sinks' 4.1 ns without fill, and +0.102 ns under the 4.6 ns ceiling with the fill tied to VSS. The top's utilization is 51.92% against the specification's 52%.
-- The port budgets count from the top registers' mean clock arrival, 4.276 ns at slow; neighbours balanced to 4.6 ns take more than the ports' worst setup slack (section Clocking).
+- Against the link and readout blocks at 4.6 ns (1.92 ns at fast), the tower stream misses setup by up to 0.157 ns and the result stream's outputs miss hold by up to 0.095 ns, so ``make port_timing`` fails (section Clocking).
 - Power at the detector's accept rate, 66.93 mW at typical, is 2.6% under release 1.1's, against the 20% asked (section Power).
 - Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS and stands in for it. In release 1.2 it found two gate shapes in tile 3 behind ``seed_data[11]`` at a cumulative ratio of 211.8 against 200, where the tile's diode is joined through Metal3 and the gate on Metal2. The tile's views now list the pins whose diode the tile joins above a gate, the top puts a diode of its own beside each of them, and in releases 1.2.1 and 1.2.2 the deck finds no shape above its rule.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.

@@ -68,13 +68,17 @@ def join(views, root):
 
 
 # BOUNDARY CONSTRAINTS
-# The integration constraints count the port budgets from the clock ports, so the mean arrival
-# at the registers goes ahead of them: slow for the late budgets, fast for the early ones.
-def constraints(views, root):
+# The integration constraints count the port budgets from the clock ports, so the clock arrival
+# at the registers on either side goes ahead of them: slow for the late budgets, fast for the
+# early ones. The streams' neighbours take the arrival that the build sets for the link and
+# readout blocks, every other port the mean arrival at the block's own registers.
+def constraints(views, root, neighbour):
     arrival = {corner: figures(views / "reports" / f"arrival_{corner}.txt", 1) for corner in ("slow", "fast")}
-    lines = ["# Written by flow/handoff.py: the mean clock arrival at the block's own registers, from flat",
-             "# timing of both levels' final netlists with their extracted parasitics, ahead of the block's",
-             "# integration constraints."]
+    lines = ["# Written by flow/handoff.py ahead of the block's integration constraints: the clock arrival at",
+             "# the registers of the link and readout blocks, and the mean clock arrival at the block's own",
+             "# registers from flat timing of both levels' final netlists with their extracted parasitics."]
+    for corner in ("slow", "fast"):
+        lines.append(f"set clk_neighbour_{corner} {neighbour[corner]:.4f}")
     for clock in CLOCKS:
         for corner in ("slow", "fast"):
             if len(arrival[corner].get((clock,), [])) != 2:
@@ -102,6 +106,8 @@ def main():
     parser.add_argument("step", choices=("spef", "finish"))
     parser.add_argument("views", type=Path)
     parser.add_argument("sources", type=Path, nargs="*", help="files the views were made from")
+    parser.add_argument("--neighbour", nargs="+", default=[], metavar="CORNER=NS",
+                        help="clock arrival at the link and readout blocks' registers, slow=NS fast=NS")
     options = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     if options.step == "spef":
@@ -109,7 +115,16 @@ def main():
             escape_names(path)
         join(options.views, root)
     else:
-        constraints(options.views, root)
+        neighbour = {}
+        for entry in options.neighbour:
+            corner, _, value = entry.partition("=")
+            try:
+                neighbour[corner] = float(value)
+            except ValueError:
+                fail(f"the neighbour's arrival {entry} is not CORNER=NS")
+        if set(neighbour) != {"slow", "fast"}:
+            fail("the neighbour's arrival must be given at slow and at fast")
+        constraints(options.views, root, neighbour)
         manifest(options.views, options.sources)
 
 

@@ -30,11 +30,12 @@ read_spef $out/work/joined_$corner.spef
 # The integration constraints give the clock ports no driving cell, and a timing view no
 # drivers or loads at all, which write_timing_model would count into the arcs. The arcs do not
 # depend on the port budgets, so the clock arrival that the budgets count from is measured after
-# reading them.
-foreach clock {clk axil_clk} {
-  foreach side {slow fast} {
+# reading them, and the neighbours' arrival is not needed here.
+foreach side {slow fast} {
+  foreach clock {clk axil_clk} {
     set ${clock}_arrival_$side 0.0
   }
+  set clk_neighbour_$side 0.0
 }
 set step $::env(HANDOFF_STEP)
 if {$step eq "views"} {
