@@ -45,12 +45,13 @@ BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_F
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 
-# Nominal clock arrival at the registers of the link and readout blocks on the clk root, in ns,
-# for the port check and the integration constraints. The specification balances them to 4.6 ns
-# at slow. At fast they take the clock at the share of that which this block's own tree gives:
-# its registers' mean arrival is 1.780 ns at fast against 4.276 ns at slow in release 1.2.2, so
-# 4.6 x 0.416 = 1.92 ns.
-NEIGHBOUR_ARRIVAL := slow=4.6 fast=1.92
+# Clock arrival at the registers outside the ports, in ns, midway between early and late, for the
+# port check and the integration constraints. The specification plans the link and readout blocks
+# on the clk root and the register bus master on the fabric's root at 4.6 ns at slow. At fast they
+# take the clock at the share of that which this block's own tree gives: its registers' mean
+# arrival is 1.780 ns at fast against 4.276 ns at slow in release 1.2.2, so 4.6 x 1.780 / 4.276
+# = 1.91 ns.
+NEIGHBOUR_ARRIVAL := slow=4.6 fast=1.91
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
 export RTL_FILES
@@ -323,7 +324,7 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 
 # OWN CHECKS
 # What sign-off leaves to the project: scan shift through every chain, a four-state reset run,
-# timing flat across both levels, the port budgets against the neighbours on the clk root, the
+# timing flat across both levels, the port budgets against the neighbours on both clock roots, the
 # hierarchy's IR drop and current density, average power flat at typ and slow, and the routed
 # utilization, channels and outline. Flat timing and IR read both levels' sign-off outputs, and
 # power reads their workload activity.
@@ -344,8 +345,8 @@ flat_timing:
 	  --out build/checks/flat_timing
 
 # Setup at slow and hold at fast of every port, flat on the final netlists at both ends of the
-# fill bracket, with the streams timed against registers in the link and readout blocks at
-# NEIGHBOUR_ARRIVAL and every other port as the functional constraints time it.
+# fill bracket. The streams and AXI4-Lite are timed against registers outside at
+# NEIGHBOUR_ARRIVAL, the scan ports and resets as the functional constraints time them.
 port_timing:
 	python3 checks/port_timing.py alcor_suf alcor_suf=build/alcor_suf/9_eco alcor_tile=build/alcor_tile/8_final \
 	  --neighbour $(NEIGHBOUR_ARRIVAL) --out build/checks/port_timing

@@ -27,15 +27,15 @@ ENDS = {"without fill": None, "fill tied to VSS": "10_fill"}
 KNOWN = [r"Warning 1010: No common period was found between clocks clk and axil_clk"]
 
 # PORTS
-# The tower and result streams face the link and readout blocks on the clk root, whose registers
-# take the neighbour's arrival. Every other port is timed as the functional constraints time it.
-# The specification sets no arrival for the fabric's clock root, so the AXI4-Lite manager counts
-# from the block's own mean arrival on axil_clk, and so does the tester. The resets have their
-# bound without clock latency and no hold check.
+# The tower and result streams face the link and readout blocks on the clk root, and AXI4-Lite
+# the register bus master on the fabric's root. Both roots are the chip's, so those registers
+# take the neighbours' arrival. A tester drives the scan ports and the resets, so they are timed
+# as the functional constraints time them. The resets have their bound without clock latency and
+# no hold check.
 INTERFACES = [
     ("tower stream", "neighbour", "s_tower_*", r"s_tower_\w+(\[\d+\])?", ("setup", "hold")),
     ("result stream", "neighbour", "m_result_*", r"m_result_\w+(\[\d+\])?", ("setup", "hold")),
-    ("AXI4-Lite", "own", None, r"s_axil_\w+(\[\d+\])?", ("setup", "hold")),
+    ("AXI4-Lite", "neighbour", "s_axil_*", r"s_axil_\w+(\[\d+\])?", ("setup", "hold")),
     ("scan chains 0 to 8", "own", None, r"scan_(in|out)\[[0-8]\]", ("setup", "hold")),
     ("scan chain 9", "own", None, r"scan_(in|out)\[9\]", ("setup", "hold")),
     ("resets", "own", None, r"rst_n|axil_rst_n", ("setup",)),
@@ -65,7 +65,7 @@ def arguments():
     parser.add_argument("levels", nargs="+", metavar="LEVEL=STEM",
                         help="a level and its final stem, for example alcor_tile=build/alcor_tile/8_final")
     parser.add_argument("--neighbour", nargs="+", required=True, metavar="CORNER=NS",
-                        help="nominal clock arrival at the neighbours' registers, slow=NS fast=NS")
+                        help="mid clock arrival at the neighbours' registers on either root, slow=NS fast=NS")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "port_timing")
     parser.add_argument("--timeout", type=float, default=3600, help="seconds per sta session")
     return parser.parse_args()
@@ -103,7 +103,7 @@ def finite(text, log, number):
 
 
 def parse(text, log):
-    records = {"ports": {}, "budgets": {}, "fails": [], "faults": [], "unannotated": [], "annotation": None, "neighbour": None,
+    records = {"ports": {}, "budgets": {}, "fails": [], "faults": [], "unannotated": [], "annotation": None, "neighbour": {},
                "done": False}
     for number, line in enumerate(text.splitlines(), 1):
         if not line.startswith("PORT "):
@@ -118,16 +118,16 @@ def parse(text, log):
             records["ports"][words[2]] = (words[3], words[4], words[6])
         elif kind == "port" and len(words) == 9:
             records["ports"][words[2]] = (words[3], words[4], (finite(words[6], log, number), words[7], words[8]))
-        elif kind == "budget" and len(words) == 5:
-            records["budgets"][words[2]] = (finite(words[3], log, number), finite(words[4], log, number))
+        elif kind == "budget" and len(words) == 6:
+            records["budgets"][words[2]] = (words[3], finite(words[4], log, number), finite(words[5], log, number))
         elif kind == "fail" and len(words) == 7:
             records["fails"].append((words[2], finite(words[4], log, number), words[5], words[6]))
         elif kind == "unannotated" and len(words) == 3:
             records["unannotated"].append(words[2])
         elif kind == "annotation" and len(words) == 4:
             records["annotation"] = (int(words[2]), int(words[3]))
-        elif kind == "neighbour" and len(words) == 5:
-            records["neighbour"] = tuple(finite(word, log, number) for word in words[2:])
+        elif kind == "neighbour" and len(words) == 6:
+            records["neighbour"][words[2]] = tuple(finite(word, log, number) for word in words[3:])
         elif kind == "done" and len(words) == 2:
             records["done"] = True
         else:
@@ -216,8 +216,9 @@ def main():
         elif records["annotation"][0]:
             failures.append(f"{end} {corner}: {records['annotation'][0]} loaded drivers have no parasitics, first "
                             + ", ".join(records["unannotated"][:3]))
-        if records["neighbour"] is None:
-            failures.append(f"{end} {corner}: the session did not set the neighbour's clock")
+        for clock in ("clk", "axil_clk"):
+            if f"{clock}_neighbour" not in records["neighbour"]:
+                failures.append(f"{end} {corner}: the session did not set the neighbours' clock beside {clock}")
         found[end, corner] = records
 
     # Every port of the top belongs to one interface or to a group left out.
@@ -235,13 +236,19 @@ def main():
             entry = ports.setdefault(port, {"direction": direction, "interface": name, "reference": expected, "checks": checks})
             entry[end, CHECKS[corner]] = worst
     print()
-    summary = (f"Port timing of {options.top} from {', '.join(f'{level} {stem}' for level, stem in stems.items())}; "
-               f"neighbours on clk at {neighbour['slow']:.3f} ns (slow) and {neighbour['fast']:.3f} ns (fast)")
-    derates = {records["neighbour"][1:] for records in found.values() if records["neighbour"]}
-    if derates:
-        summary += ", derated " + " and ".join(f"{early:g} early, {late:g} late" for early, late in sorted(derates))
-    print(summary)
-    print("  AXI4-Lite, scan ports and resets as the functional constraints time them, from the block's own mean arrival")
+    summary = [f"Port timing of {options.top} from {', '.join(f'{level} {stem}' for level, stem in stems.items())}; "
+               f"neighbours on clk and axil_clk at {neighbour['slow']:.3f} ns (slow) and {neighbour['fast']:.3f} ns (fast)"]
+    derates = {figures[1:] for records in found.values() for figures in records["neighbour"].values()}
+    if len(derates) > 1:
+        failures.append(f"the sessions derated the neighbours differently: {sorted(derates)}")
+    for early, late in sorted(derates):
+        summary.append(f"  Derated reading: the neighbours' figures lie midway between early and late like the block's own insertion, "
+                       f"so they take the constraints' {early:g} and {late:g}, and a neighbour launches at "
+                       f"{neighbour['slow'] * late:.3f} ns and captures at {neighbour['slow'] * early:.3f} ns for setup at slow, "
+                       f"launches at {neighbour['fast'] * early:.3f} ns and captures at {neighbour['fast'] * late:.3f} ns for hold at fast")
+    summary.append("  Scan ports and resets as the functional constraints time them, from the block's own mean arrival, "
+                   "since a tester drives them and not a neighbour")
+    print("\n".join(summary))
 
     # WORST PATH OF EACH INTERFACE
     for end in ENDS:
@@ -283,12 +290,14 @@ def main():
                 failing.add((list(ENDS).index(end), interface_of(port)[0], CHECKS[corner], slack, start, finish))
     if failing:
         print("Failing paths, every failing endpoint of each port")
-        counts = {}
+        endpoints = {}
         for order, name, check, slack, start, finish in sorted(failing):
             end = list(ENDS)[order]
             print(f"  {end:16} {name:19} {check:5} {slack:+.3f} ns  {start} -> {finish}")
-            counts[end, name, check] = counts.get((end, name, check), 0) + 1
-        failures.extend(f"{end}: {name}, {check} paths failing: {count}" for (end, name, check), count in counts.items())
+            endpoints.setdefault((end, name, check), []).append(finish)
+        for (end, name, check), finishes in endpoints.items():
+            paths = f" on {len(finishes)} paths" if len(finishes) != len(set(finishes)) else ""
+            failures.append(f"{end}: {name}, {check} endpoints failing: {len(set(finishes))}{paths}")
 
     print("Left out")
     for name, _, reason in LEFT_OUT:
@@ -302,7 +311,7 @@ def main():
     table = options.out / "ports.txt"
     columns = [(end, check) for end in ENDS for check in ("setup", "hold")]
     with open(table, "w") as stream:
-        stream.write(summary + "\n")
+        stream.write("\n".join(summary) + "\n")
         stream.write("Slack in ns of each port's worst path at both ends of the fill bracket, and the far end of its worst setup and\n"
                      "hold path over both. The budget is the share of the period that the neighbour takes, in ns, -max and -min.\n\n")
         heads = [f"{check} {end}" for end, check in columns]
@@ -325,7 +334,7 @@ def main():
                     far.append(finish if start == port else start)
                 else:
                     far.append("-")
-            budget = f"{budgets[port][0]:g}/{budgets[port][1]:g}" if port in budgets else "-"
+            budget = f"{budgets[port][1]:g}/{budgets[port][2]:g}" if port in budgets else "-"
             stream.write(f"{port:20} {entry['direction']:6} {entry['interface']:19} {entry['reference'] or '-':9} {budget:>9} "
                          + " ".join(f"{cell:>22}" for cell in cells) + f"  {far[0]} / {far[1]}\n")
     print(f"Per-port table in {table}")

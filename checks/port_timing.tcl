@@ -55,10 +55,10 @@ if {![sta::network_is_linked]} {
 
 # CONSTRAINTS
 # The functional constraints as sign-off reads them, except that the delays of the neighbours'
-# ports count from a virtual clock, clk_neighbour, that stands for the registers of the link and
-# readout blocks, and not from the block's own mean arrival. Each of those ports then carries the
-# neighbour's budget alone. Both budgets on one port can't be told apart: after any earlier path
-# search, OpenSTA finds no path with -from a clock and -through a port.
+# ports count from a virtual clock of the same waveform, clk_neighbour or axil_clk_neighbour,
+# that stands for the register outside, and not from the block's own mean arrival. Each of those
+# ports then carries the neighbour's budget alone. Both budgets on one port can't be told apart:
+# after any earlier path search, OpenSTA finds no path with -from a clock and -through a port.
 set neighbour_ports {}
 foreach pattern $env(PORT_NEIGHBOUR_PORTS) {
   foreach port [get_ports $pattern] {
@@ -66,9 +66,10 @@ foreach pattern $env(PORT_NEIGHBOUR_PORTS) {
   }
 }
 set budgets {}
+set timed_on {}
 
 proc neighbour_delay {command args} {
-  global neighbour_ports budgets
+  global neighbour_ports budgets timed_on
   set ours {}
   set others {}
   foreach port [lindex $args end] {
@@ -99,20 +100,26 @@ proc neighbour_delay {command args} {
       default { error "$command $word on [get_full_name [lindex $ours 0]] is not expected on a neighbour's port" }
     }
   }
-  if {$clock ne "clk"} {
-    error "$command times [get_full_name [lindex $ours 0]] on '$clock', not on clk"
+  if {$clock ni {clk axil_clk}} {
+    error "$command times [get_full_name [lindex $ours 0]] on '$clock', neither clk nor axil_clk"
   }
-  if {![llength [get_clocks -quiet clk_neighbour]]} {
-    set compute [get_clocks clk]
-    create_clock -name clk_neighbour -period [get_property $compute period] \
-      -waveform [lmap edge [$compute waveform] {format %.6f [sta::time_sta_ui $edge]}]
+  set outside ${clock}_neighbour
+  if {![llength [get_clocks -quiet $outside]]} {
+    set own [get_clocks $clock]
+    create_clock -name $outside -period [get_property $own period] \
+      -waveform [lmap edge [$own waveform] {format %.6f [sta::time_sta_ui $edge]}]
   }
   foreach port $ours {
+    set name [get_full_name $port]
     foreach limit [expr {[llength $limits] ? $limits : {-max -min}}] {
-      dict set budgets [get_full_name $port] [string range $limit 1 end] $value
+      dict set budgets $name [string range $limit 1 end] $value
     }
+    if {[dict exists $timed_on $name] && [dict get $timed_on $name] ne $clock} {
+      error "$name has delays on both [dict get $timed_on $name] and $clock"
+    }
+    dict set timed_on $name $clock
   }
-  ::port_timing::$command -clock clk_neighbour {*}$limits -add_delay $value $ours
+  ::port_timing::$command -clock $outside {*}$limits -add_delay $value $ours
 }
 
 namespace eval port_timing {}
@@ -136,10 +143,10 @@ read_spef $spef
 foreach name $neighbour_ports {
   foreach limit {max min} {
     if {![dict exists $budgets $name $limit]} {
-      error "the constraints give $name no -$limit budget on clk"
+      error "the constraints give $name no -$limit budget"
     }
   }
-  puts "PORT budget $name [dict get $budgets $name max] [dict get $budgets $name min]"
+  puts "PORT budget $name [dict get $timed_on $name] [dict get $budgets $name max] [dict get $budgets $name min]"
 }
 
 # A driver that loads nothing has no wire to extract. Every other driver must be annotated.
@@ -175,9 +182,11 @@ if {$listed != $unannotated + $partial} {
 puts "PORT annotation $loaded [expr {$listed - $loaded}]"
 
 # NEIGHBOUR ARRIVAL
-# The neighbours' arrival is a nominal figure, like the block's own insertion, so it takes the
-# constraints' derates as the block's own registers do: late for a launch, early for a capture.
-# The neighbour's uncertainty is the compute clock's. Both are read back from the session.
+# The neighbours' figure lies midway between early and late, like the block's own insertion, so
+# it takes the constraints' derates: late for a launch, early for a capture at setup, and the
+# other way round at hold. Sign-off's reference register takes the data path's side instead,
+# which at an output is the lenient one. A neighbour takes the uncertainty of the clock it mirrors.
+# Derates and uncertainty are read back from the session.
 set written $reports/constraints.$role.sdc
 write_sdc -digits 4 $written
 set stream [open $written]
@@ -186,8 +195,8 @@ close $stream
 set uncertainty {}
 set derate {}
 foreach line $lines {
-  if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) clk$} $line -> kind value]} {
-    dict set uncertainty $kind $value
+  if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (clk|axil_clk)$} $line -> kind value clock]} {
+    dict set uncertainty $clock $kind $value
   } elseif {[regexp {^set_timing_derate} $line]} {
     # The neighbour's clock tree is cells and wires alike, so it takes one figure a side.
     if {![regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> kind value]} {
@@ -201,20 +210,21 @@ foreach kind {early late} {
     error "the constraints set no $kind derate"
   }
 }
-foreach kind {setup hold} {
-  if {![dict exists $uncertainty $kind]} {
-    error "the constraints set no $kind uncertainty on clk"
+foreach clock {clk axil_clk} {
+  set neighbour [get_clocks -quiet ${clock}_neighbour]
+  if {![llength $neighbour]} {
+    error "no neighbour's port on $clock has a delay in the constraints"
   }
+  foreach kind {setup hold} {
+    if {![dict exists $uncertainty $clock $kind]} {
+      error "the constraints set no $kind uncertainty on $clock"
+    }
+    set_clock_uncertainty -$kind [dict get $uncertainty $clock $kind] $neighbour
+  }
+  set_clock_latency -source -early [expr {$neighbour_arrival * [dict get $derate early]}] $neighbour
+  set_clock_latency -source -late [expr {$neighbour_arrival * [dict get $derate late]}] $neighbour
+  puts "PORT neighbour ${clock}_neighbour $neighbour_arrival [dict get $derate early] [dict get $derate late]"
 }
-if {![llength [get_clocks -quiet clk_neighbour]]} {
-  error "no neighbour's port has a delay in the constraints"
-}
-set neighbour [get_clocks clk_neighbour]
-set_clock_latency -source -early [expr {$neighbour_arrival * [dict get $derate early]}] $neighbour
-set_clock_latency -source -late [expr {$neighbour_arrival * [dict get $derate late]}] $neighbour
-set_clock_uncertainty -setup [dict get $uncertainty setup] $neighbour
-set_clock_uncertainty -hold [dict get $uncertainty hold] $neighbour
-puts "PORT neighbour $neighbour_arrival [dict get $derate early] [dict get $derate late]"
 
 # PORTS
 # The worst path from each input and to each output. An output that a tie cell drives has none.

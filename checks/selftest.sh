@@ -201,11 +201,11 @@ expect_fail fill_timing_missing python3 checks/fill_timing.py alcor_suf alcor_su
   alcor_tile=$work/fill_timing/none/8_final --out "$work/fill_timing/missing"
 
 # PORT TIMING
-# The link and readout blocks' registers 1 ns later at slow. The result stream's setup, which
+# The neighbours' registers 1 ns later at slow. The result stream's setup, which
 # keeps about 0.1 ns against the specification's neighbour, must then fail.
 expect_fail port_late_neighbour python3 checks/port_timing.py alcor_suf alcor_suf=build/alcor_suf/9_eco \
-  alcor_tile=build/alcor_tile/8_final --neighbour slow=5.6 fast=1.92 --out "$work/port_timing"
-if ! grep -q "^  without fill: result stream, setup paths failing" "$work/port_late_neighbour.log"; then
+  alcor_tile=build/alcor_tile/8_final --neighbour slow=5.6 fast=1.91 --out "$work/port_timing"
+if ! grep -q "^  without fill: result stream, setup endpoints failing" "$work/port_late_neighbour.log"; then
   echo "selftest port_late_neighbour: the result stream's setup did not fail"
   failures=$((failures + 1))
 fi

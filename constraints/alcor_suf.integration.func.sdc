@@ -1,11 +1,12 @@
 # CLOCK ARRIVAL
 # The budgets count from the clock ports, so the hand-off writes the clock arrival that they
 # count from ahead of this file, in ns: the slow figure for the late budgets, the fast one for the
-# early ones. The tower and result streams count from the registers of the link and readout
-# blocks, which the specification balances to 4.6 ns on the clk root: clk_neighbour_slow and
-# clk_neighbour_fast. The AXI4-Lite manager, the tester and the resets count from the mean
-# arrival at the block's own registers, as in the sign-off constraints: clk_arrival_slow,
-# clk_arrival_fast, axil_clk_arrival_slow and axil_clk_arrival_fast.
+# early ones. The tower and result streams and AXI4-Lite count from the registers outside, in the
+# link and readout blocks on the clk root and in the register bus master on the fabric's root,
+# which the specification plans at 4.6 ns on either root: neighbour_slow and neighbour_fast. The
+# tester and the resets count from the mean arrival at the block's own registers, as in the
+# sign-off constraints: clk_arrival_slow, clk_arrival_fast, axil_clk_arrival_slow and
+# axil_clk_arrival_fast.
 
 # CLOCKS
 create_clock -name clk -period 7.5 [get_ports clk]
@@ -26,6 +27,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The neighbours' figures lie midway between early and late, like the block's own insertion, so
+# they take the same 5%: late where a neighbour launches, early where it captures.
+set neighbour_launch_slow [expr {$neighbour_slow * 1.05}]
+set neighbour_capture_slow [expr {$neighbour_slow * 0.95}]
+set neighbour_launch_fast [expr {$neighbour_fast * 0.95}]
+set neighbour_capture_fast [expr {$neighbour_fast * 1.05}]
 
 # PORTS
 set tower_inputs [get_ports {s_tower_tdata* s_tower_tvalid s_tower_tlast}]
@@ -50,22 +57,22 @@ if {![info exists ::timing_view]} {
 }
 
 # TOWER STREAM
-set_input_delay -clock clk -max [expr {$clk_neighbour_slow + 3.75}] $tower_inputs
-set_input_delay -clock clk -min [expr {$clk_neighbour_fast + 0.0}] $tower_inputs
-set_output_delay -clock clk -max [expr {3.75 - $clk_neighbour_slow}] [get_ports s_tower_tready]
-set_output_delay -clock clk -min [expr {0.0 - $clk_neighbour_fast}] [get_ports s_tower_tready]
+set_input_delay -clock clk -max [expr {$neighbour_launch_slow + 3.75}] $tower_inputs
+set_input_delay -clock clk -min [expr {$neighbour_launch_fast + 0.0}] $tower_inputs
+set_output_delay -clock clk -max [expr {3.75 - $neighbour_capture_slow}] [get_ports s_tower_tready]
+set_output_delay -clock clk -min [expr {0.0 - $neighbour_capture_fast}] [get_ports s_tower_tready]
 
 # RESULT STREAM
-set_output_delay -clock clk -max [expr {3.4 - $clk_neighbour_slow}] $result_outputs
-set_output_delay -clock clk -min [expr {0.0 - $clk_neighbour_fast}] $result_outputs
-set_input_delay -clock clk -max [expr {$clk_neighbour_slow + 3.4}] [get_ports m_result_tready]
-set_input_delay -clock clk -min [expr {$clk_neighbour_fast + 0.0}] [get_ports m_result_tready]
+set_output_delay -clock clk -max [expr {3.4 - $neighbour_capture_slow}] $result_outputs
+set_output_delay -clock clk -min [expr {0.0 - $neighbour_capture_fast}] $result_outputs
+set_input_delay -clock clk -max [expr {$neighbour_launch_slow + 3.4}] [get_ports m_result_tready]
+set_input_delay -clock clk -min [expr {$neighbour_launch_fast + 0.0}] [get_ports m_result_tready]
 
 # AXI4-LITE
-set_input_delay -clock axil_clk -max [expr {$axil_clk_arrival_slow + 6.0}] $register_inputs
-set_input_delay -clock axil_clk -min [expr {$axil_clk_arrival_fast + 0.0}] $register_inputs
-set_output_delay -clock axil_clk -max [expr {6.0 - $axil_clk_arrival_slow}] $register_outputs
-set_output_delay -clock axil_clk -min [expr {0.0 - $axil_clk_arrival_fast}] $register_outputs
+set_input_delay -clock axil_clk -max [expr {$neighbour_launch_slow + 6.0}] $register_inputs
+set_input_delay -clock axil_clk -min [expr {$neighbour_launch_fast + 0.0}] $register_inputs
+set_output_delay -clock axil_clk -max [expr {6.0 - $neighbour_capture_slow}] $register_outputs
+set_output_delay -clock axil_clk -min [expr {0.0 - $neighbour_capture_fast}] $register_outputs
 
 # SCAN PORTS
 # Chains 0 to 8 shift on clk and chain 9 on axil_clk; the tester's budget is half a period.

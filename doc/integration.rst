@@ -270,7 +270,7 @@ Clocking
 
 Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.359 ns at slow, against the specification's 0.7 ns, and 0.169 ns at fast. Sign-off's worst clock slew at typical is 100.5 ps in the top and 73.4 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
 
-The link and readout blocks on the ``clk`` root are balanced to 4.6 ns at slow, as the specification plans, and the budgets of the tower and result streams count from their registers. At fast such a register takes the clock at 1.92 ns. We derive that figure from this block's own tree, whose registers' mean arrival is 1.780 ns at fast against 4.276 ns at slow, and take a tree balanced to 4.6 ns at slow to keep the same ratio (4.6 x 0.416). The chip balances the neighbours to these figures and not to the block. Every other port counts from the mean arrival at the block's own registers, as in sign-off:
+The registers on the other side of the ports hang on the chip's roots as well. The specification plans the link and readout blocks on the ``clk`` root and the register bus master on the fabric's root at 4.6 ns at slow, and the budgets of the tower stream, the result stream and AXI4-Lite count from those registers. At fast such a register takes the clock at 1.91 ns. We derive that figure from this block's own tree, whose registers' mean arrival is 1.780 ns at fast against 4.276 ns at slow, and take a tree balanced to 4.6 ns at slow to keep the same ratio (4.6 x 1.780 / 4.276 = 1.91 ns). The chip balances the neighbours to these figures and not to the block. A tester, not a neighbour, drives the scan ports and the resets, so they count from the mean arrival at the block's own registers, as in sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -282,19 +282,25 @@ The link and readout blocks on the ``clk`` root are balanced to 4.6 ns at slow, 
    * - tower stream (link deserializer), result stream (readout)
      - the neighbours' registers on the ``clk`` root
      - 4.6 ns
-     - 1.92 ns
+     - 1.91 ns
+   * - AXI4-Lite
+     - the register bus master's registers on the ``axil_clk`` root
+     - 4.6 ns
+     - 1.91 ns
    * - scan chains 0 to 8, ``rst_n``
      - the block's own ``clk`` registers, mean
      - 4.276 ns
      - 1.780 ns
-   * - AXI4-Lite (manager of the slow-control fabric), scan chain 9, ``axil_rst_n``
+   * - scan chain 9, ``axil_rst_n``
      - the block's own ``axil_clk`` registers, mean
      - 4.406 ns
      - 1.853 ns
 
-The means are those of the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.2, which sign-off gives as 4.276 and 4.406 ns at slow. The specification states no insertion for the ``axil_clk`` root, so the chip must take the fabric's clock to the AXI4-Lite manager at the block's mean above, or time those ports on the delivered views.
+The means are those of the top's own registers (2,006 on ``clk``, 98 on ``axil_clk``) in the flat timing of release 1.2.2, which sign-off gives as 4.276 and 4.406 ns at slow.
 
-The own port timing check (``make port_timing``) judges the block against these neighbours. It times every port flat on both levels' final netlists with the flow's SPEF, at both ends of the fill bracket, setup at slow and hold at fast, with the budgets, derates and uncertainty of the sign-off constraints. The neighbours' figures are nominal, like the block's own insertion, so the check derates them as sign-off derates the block's own registers. A neighbour then launches at 4.83 ns and captures at 4.37 ns at slow, and launches at 1.824 ns and captures at 2.016 ns at fast. On release 1.2.2's build the check fails:
+The neighbours' figures lie midway between the early and late arrival, as the block's own insertion is measured, so the 5% on-chip variation applies to them. A neighbour launches late and captures early for setup, and the other way round for hold: it launches at 4.83 ns and captures at 4.37 ns at slow, and launches at 1.814 ns and captures at 2.006 ns at fast. The delivered constraints and the own port timing check read the figures the same way. Note that sign-off's own port items take the reference register's arrival on the data path's side, late for setup and early for hold. At an input that is the same reading, but at an output sign-off captures 10% of the arrival later for setup and earlier for hold than the reading above (about 0.19 ns at fast).
+
+The own port timing check (``make port_timing``) times every port flat on both levels' final netlists with the flow's SPEF, at both ends of the fill bracket, setup at slow and hold at fast, with the budgets, derates and uncertainty of the functional constraints. Each release's run of the check gives its figures. Release 1.2.2 was closed with its budgets counted from the block's own mean, and on its build the check fails:
 
 .. list-table::
    :header-rows: 1
@@ -303,29 +309,46 @@ The own port timing check (``make port_timing``) judges the block against these 
      - Check
      - Without fill (ns)
      - Fill tied to VSS (ns)
+     - Failing endpoints, without fill / fill tied to VSS
      - Worst path
    * - tower stream
      - setup
      - -0.088
      - -0.157
+     - 1 / 1
      - ``s_tower_tvalid`` to ``u_tower_in.ready_reg``
    * - tower stream
      - hold
-     - -0.016
-     - +0.015
+     - -0.006
+     - +0.025
+     - 1 / 0
      - ``u_tower_in.ready_reg`` to ``s_tower_tready``
    * - result stream
      - setup
      - +0.146
      - +0.097
+     - 0 / 0
      - ``m_result_tready`` to ``u_result_out/skid_data[29]_reg``
    * - result stream
      - hold
-     - -0.095
-     - -0.083
+     - -0.085
+     - -0.072
+     - 33 / 30 of 34 outputs
      - ``u_result_out/m_result_tdata[31]_reg`` to ``m_result_tdata[31]``
+   * - AXI4-Lite
+     - setup
+     - +5.288
+     - +5.286
+     - 0 / 0
+     - ``s_axil_wvalid`` to ``u_regs.u_fabric.read_ready_reg``
+   * - AXI4-Lite
+     - hold
+     - -0.082
+     - -0.079
+     - 39 / 38 of 39 outputs
+     - ``u_regs.u_fabric.read_ready_reg`` to ``s_axil_arready``
 
-The result stream's hold misses at all 34 of its outputs without fill and at 33 with the fill tied to VSS. A neighbour at 1.92 ns captures 0.14 ns later than the block's mean, and the path from an output register through its output buffer takes only about 0.21 ns at fast. The AXI4-Lite, scan and reset ports pass as in sign-off. The block therefore does not yet meet its stream budgets against the neighbours that the specification plans. Until it does, the chip must time the stream ports on the delivered views against its own neighbours.
+Two AXI4-Lite outputs, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, are driven by tie cells and have no path. The outputs miss hold because a neighbour captures at 2.006 ns at fast, where sign-off's items capture at the early arrival of a register near the block's mean (about 1.69 ns on ``clk`` and 1.76 ns on ``axil_clk``), and the path from an output register through its output buffer takes only about 0.21 ns at fast. The scan ports and resets pass at both ends of the bracket, with +0.552 ns setup and +0.103 ns hold at the least. Until a release's run of the check passes, the chip must time the stream and register ports on the delivered views against its own neighbours.
 
 The delivered constraints count from the clock pin itself, without the ``sg13g2_buf_4`` that drove it in sign-off, and on the delivered parasitics, which carry the fill tied to VSS at slow, so there the block's mean lies at 4.274 ns for ``clk`` and 4.372 ns for ``axil_clk`` at slow, and at 1.770 and 1.841 ns at fast.
 
@@ -334,7 +357,7 @@ The delivered constraints count from the clock pin itself, without the ``sg13g2_
 Interfaces
 ----------
 
-Each budget is the share of the period that the chip takes outside the block, counted from the clock arrival above: the neighbours' registers for the two streams, the block's own mean for every other port. An input may arrive that long after the clock, and an output must be captured that long before the next one. The minimum is 0 for every port.
+Each budget is the share of the period that the chip takes outside the block, counted from the clock arrival above: the neighbours' registers for the two streams and AXI4-Lite, the block's own mean for the scan ports and resets. An input may arrive that long after the clock, and an output must be captured that long before the next one. The minimum is 0 for every port.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +513,7 @@ Views
      - the flow's extraction of each level, per corner, with capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off scales it
      - the join at the tile pins (each level stops at them), resistance scaling, crosstalk
    * - ``sdc/alcor_suf.func.sdc``, ``sdc/alcor_suf.shift.sdc``
-     - the integration constraints of each mode, with the clock arrival that the budgets count from written ahead of them, so that they count from the clock ports: the neighbours' 4.6 and 1.92 ns for the streams, and the block's own mean at slow and fast for every other port (``clk`` 4.274 and 1.770 ns, ``axil_clk`` 4.372 and 1.841 ns). Release 1.2.2's hand-off was written before the streams counted from the neighbours and gives them the block's mean.
+     - the integration constraints of each mode, with the clock arrival that the budgets count from written ahead of them, so that they count from the clock ports: the neighbours' 4.6 and 1.91 ns, derated as in section Clocking, for the streams and AXI4-Lite, and the block's own mean at slow and fast for the scan ports and resets (``clk`` 4.274 and 1.770 ns, ``axil_clk`` 4.372 and 1.841 ns). Release 1.2.2's hand-off was written before the streams and AXI4-Lite counted from the neighbours and gives them the block's mean.
      - the chip's own clocks, and a capture mode
 
 The block was signed off with 5% on-chip variation. A chip that times the block on its Liberty views should derate the views' arcs as it derates its own cells.
@@ -503,7 +526,7 @@ Open at release
 ---------------
 
 - Flat clock insertion passes at both ends of the fill bracket, with +0.016 ns above the port registers' 4.3 ns and +0.023 ns above the other sinks' 4.1 ns without fill, and +0.102 ns under the 4.6 ns ceiling with the fill tied to VSS. The top's utilization is 51.92% against the specification's 52%.
-- Against the link and readout blocks at 4.6 ns (1.92 ns at fast), the tower stream misses setup by up to 0.157 ns and the result stream's outputs miss hold by up to 0.095 ns, so ``make port_timing`` fails (section Clocking).
+- Against neighbours at 4.6 ns (1.91 ns at fast) on both clock roots, the tower stream misses setup by up to 0.157 ns, and the outputs of the result stream and AXI4-Lite miss hold by up to 0.085 and 0.082 ns, so ``make port_timing`` fails on release 1.2.2 (section Clocking).
 - Power at the detector's accept rate, 66.93 mW at typical, is 2.6% under release 1.1's, against the 20% asked (section Power).
 - Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS and stands in for it. In release 1.2 it found two gate shapes in tile 3 behind ``seed_data[11]`` at a cumulative ratio of 211.8 against 200, where the tile's diode is joined through Metal3 and the gate on Metal2. The tile's views now list the pins whose diode the tile joins above a gate, the top puts a diode of its own beside each of them, and in releases 1.2.1 and 1.2.2 the deck finds no shape above its rule.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.

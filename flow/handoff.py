@@ -70,15 +70,15 @@ def join(views, root):
 # BOUNDARY CONSTRAINTS
 # The integration constraints count the port budgets from the clock ports, so the clock arrival
 # at the registers on either side goes ahead of them: slow for the late budgets, fast for the
-# early ones. The streams' neighbours take the arrival that the build sets for the link and
-# readout blocks, every other port the mean arrival at the block's own registers.
+# early ones. The streams and AXI4-Lite take the arrival that the build sets for the registers
+# outside, the scan ports and resets the mean arrival at the block's own registers.
 def constraints(views, root, neighbour):
     arrival = {corner: figures(views / "reports" / f"arrival_{corner}.txt", 1) for corner in ("slow", "fast")}
     lines = ["# Written by flow/handoff.py ahead of the block's integration constraints: the clock arrival at",
-             "# the registers of the link and readout blocks, and the mean clock arrival at the block's own",
+             "# the registers outside the streams and AXI4-Lite, and the mean clock arrival at the block's own",
              "# registers from flat timing of both levels' final netlists with their extracted parasitics."]
     for corner in ("slow", "fast"):
-        lines.append(f"set clk_neighbour_{corner} {neighbour[corner]:.4f}")
+        lines.append(f"set neighbour_{corner} {neighbour[corner]:.4f}")
     for clock in CLOCKS:
         for corner in ("slow", "fast"):
             if len(arrival[corner].get((clock,), [])) != 2:
@@ -107,7 +107,7 @@ def main():
     parser.add_argument("views", type=Path)
     parser.add_argument("sources", type=Path, nargs="*", help="files the views were made from")
     parser.add_argument("--neighbour", nargs="+", default=[], metavar="CORNER=NS",
-                        help="clock arrival at the link and readout blocks' registers, slow=NS fast=NS")
+                        help="clock arrival at the registers outside the streams and AXI4-Lite, slow=NS fast=NS")
     options = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     if options.step == "spef":

@@ -35,7 +35,7 @@ foreach side {slow fast} {
   foreach clock {clk axil_clk} {
     set ${clock}_arrival_$side 0.0
   }
-  set clk_neighbour_$side 0.0
+  set neighbour_$side 0.0
 }
 set step $::env(HANDOFF_STEP)
 if {$step eq "views"} {
