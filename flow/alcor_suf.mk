@@ -108,7 +108,6 @@ ECO_REGISTER_WINDOW := clk 4.10 4.30 4.60
 ECO_TRIM_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Outputs whose hold is repaired against the neighbours' clock, by clock. The scan outputs face
 # the tester and keep the constraints' own figures.
-NEIGHBOUR_ARRIVAL := slow=4.6 fast=1.91
 ECO_NEIGHBOUR_OUTPUTS := clk {s_tower_tready m_result_tdata* m_result_tvalid m_result_tlast} \
   axil_clk {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}
 ECO_NEIGHBOUR_HOLD_UNCERTAINTY := 0.05
