@@ -311,11 +311,11 @@ proc trim_to {iterms pins offset goal} {
 }
 
 # Registers with a timed path from a data input or to an output. Their window is 0.2 ns
-# narrower than the other registers' one. Scan enable is left free in the flow, so it is left
-# out here. The scan inputs stay: flat timing counts each chain's first flop as a port register.
+# narrower than the other registers' one. Scan enable is left free in the flow, so the scan
+# ports are left out here.
 proc port_registers {} {
   set registers {}
-  set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}}]
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
   foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
                  -endpoint_path_count 1] {
     dict set registers [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
