@@ -172,15 +172,17 @@ proc group_of {pin} {
   return top
 }
 
-# A register is a port register when a timed path runs from a data input of the top to it, or
-# from it to an output. Startpoints of each output are listed in full, or the check stops.
+# A register is a port register when a timed path runs from a functional data input of the top
+# to it, or from it to a functional output. The scan ports face the tester at the shift clock,
+# where a register's place in the window costs nothing that matters. Startpoints of each output
+# are listed in full, or the check stops.
 set port_registers {}
-set inputs [all_inputs -no_clocks]
+set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
 foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
   dict set port_registers [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
 }
 set limit 2000
-foreach port [all_outputs] {
+foreach port [lmap port [all_outputs] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}] {
   set ends [find_timing_paths -to $port -path_delay max -group_path_count $limit -endpoint_path_count $limit \
               -unique_paths_to_endpoint]
   if {[llength $ends] >= $limit} {

@@ -318,7 +318,7 @@ Three shorter chains run inside it. The kernel port's synchronous reset takes 2 
 Scan
 ~~~~
 
-We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains of about 1,075 flops. The top's ``clk`` flops (about 2,000) are shared out over the nine compute chains, so that the longest chain, which sets shift time, lies within 10% of the mean. Chains 0 to 7 run through their tile and then through a piece of top flops near that tile, and chain 8 holds the rest of the top's ``clk`` flops. The pieces are sized by the flow at the top's scan stage from the tiles' own chain lengths, so that every compute chain lies within 10% of the compute chains' mean (about 1,180 flops with the spare flops). Chain 9 holds the ``axil_clk`` flops (about 100), which shift on their own clock. The chain numbering is in the interface note.
+We use full scan with 10 chains, and no chain mixes clock domains. Each tile has 2 chains of about 1,075 flops. The top's ``clk`` flops (about 2,000) are shared out over the nine compute chains, so that the longest chain, which sets shift time, lies within 10% of the mean. Chains 0 to 7 run through a piece of top flops near their tile and then through the tile, and chain 8 holds the rest of the top's ``clk`` flops. The pieces go ahead of the tiles, because each chain must end on a flop that is known after reset, and the top has only one such flop, which ends chain 8. The pieces are sized by the flow at the top's scan stage from the tiles' own chain lengths, so that every compute chain lies within 10% of the compute chains' mean (about 1,180 flops with the spare flops). Chain 9 holds the ``axil_clk`` flops (about 100), which shift on their own clock. The chain numbering is in the interface note.
 
 ``test_mode`` bypasses the two reset synchronizers by selecting the raw port, so resets are controlled from the pins during test. The kernel port's synchronously asserted reset comes from a plain two-flop synchronizer whose flops are on the chain and act only as a synchronous reset, so it needs no bypass. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches the chains.
 
@@ -501,7 +501,7 @@ The link and readout blocks on the same root are balanced to 4.6 ns, so the 4.6 
    * - top's own registers
      - delayed to match the tiles
 
-The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget. Every sink is kept at least 0.03 ns inside its window at both ends of the fill bracket. The window holds the propagated latency midway between its early and late figures, as the port budgets count it. A port register is one with a port in its input cone or one that drives a port, the tower input's ``ready`` among them. Routing moves the top's registers by up to about 0.1 ns from the tree stage's estimate, so the ECO trims the top registers' own branch on the routed database: each delay stage of that branch can go (about 0.1 ns) or take another buffer size (0.01 to 0.05 ns), and the set of edits that centres the registers in their window is taken. Port registers may sit late in their window where a port path needs it. The tiles' sinks and the SRAMs keep the places that the tree stage gives them, and the flat timing check holds them to the same margins.
+The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget. Every sink is kept at least 0.03 ns inside its window at both ends of the fill bracket. The window holds the propagated latency midway between its early and late figures, as the port budgets count it. A port register is one with a functional port in its input cone or one that drives a functional port, the tower input's ``ready`` among them. The scan ports are not counted, since they face the tester at the 40 ns shift clock, where a register's place in the window costs nothing that matters. Routing moves the top's registers by up to about 0.1 ns from the tree stage's estimate, so the ECO trims the top registers' own branch on the routed database: each delay stage of that branch can go (about 0.1 ns) or take another buffer size (0.01 to 0.05 ns), and the set of edits that centres the registers in their window is taken. Port registers may sit late in their window where a port path needs it. The tiles' sinks and the SRAMs keep the places that the tree stage gives them, and the flat timing check holds them to the same margins.
 
 Ports against neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -311,8 +311,8 @@ proc trim_to {iterms pins offset goal} {
 }
 
 # Registers with a timed path from a data input or to an output. Their window is 0.2 ns
-# narrower than the other registers' one. Scan enable is left free in the flow, so the scan
-# ports are left out here.
+# narrower than the other registers' one. The scan ports are left out, as in flat timing: they
+# face the tester at the shift clock, and scan enable is left free in the flow.
 proc port_registers {} {
   set registers {}
   set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
@@ -320,7 +320,8 @@ proc port_registers {} {
                  -endpoint_path_count 1] {
     dict set registers [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
   }
-  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+  set outputs [lmap port [all_outputs] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
                  -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
     set start [get_property $end startpoint]
     if {![$start is_top_level_port]} {
