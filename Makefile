@@ -39,6 +39,7 @@ export BLOCK_LIBS_TYP := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_typ.lib)
 export BLOCK_LIBS_FAST := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_fast.lib)
 export BLOCK_LATENCIES_SLOW := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_clock_latency_slow.txt)
 export BLOCK_ANTENNA_PINS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_antenna_pins.txt)
+export BLOCK_SCAN_CHAINS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_scan_chains.txt)
 BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW)
 
 # CONSTRAINTS
@@ -123,11 +124,12 @@ $(B)/4_place.odb: $(B)/.stamp/4_place
 	  -rd image=$(B)/$(LEVEL).png > $(B)/logs/4_place_image.log 2>&1
 
 # SCAN
-SCAN_SETTINGS := SCAN_BAND_ROWS SCAN_CLOCKS TIE_REACH TIE_LOADS
-export SCAN_BAND_ROWS SCAN_CLOCKS TIE_REACH TIE_LOADS
+# The tiles' chain lengths come with their views, since the top's own flops are shared out over them.
+SCAN_SETTINGS := SCAN_BAND_ROWS SCAN_CLOCKS SCAN_BALANCE TIE_REACH TIE_LOADS
+export SCAN_BAND_ROWS SCAN_CLOCKS SCAN_BALANCE TIE_REACH TIE_LOADS
 
-$(B)/.stamp/5_scan: $(B)/4_place.odb FORCE
-	@$(STAMP) $@ flow/scan.tcl $(COMMON) $(B)/4_place.odb $(call VARS,$(SCAN_SETTINGS))
+$(B)/.stamp/5_scan: $(B)/4_place.odb $(BLOCK_SCAN_CHAINS) FORCE
+	@$(STAMP) $@ flow/scan.tcl $(COMMON) $(B)/4_place.odb $(BLOCK_SCAN_CHAINS) $(call VARS,$(SCAN_SETTINGS))
 
 $(B)/5_scan.odb: $(B)/.stamp/5_scan
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/logs/5_scan.log
@@ -290,6 +292,7 @@ $(B)/views/$(LEVEL).lef: $(B)/.stamp/views
 	done
 	CORNER=slow VIEW_STEP=latency VIEW_SPEF=$(LATENCY_SPEF) $(OPENROAD) flow/views.tcl 2>&1 \
 	  | tee $(B)/logs/latency_slow.log
+	CORNER=slow VIEW_STEP=chains VIEW_SPEF= $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/scan_chains.log
 	$(if $(filter 8_final.odb,$(VIEW_SOURCE)),ANTENNA_DB=$(B)/$(VIEW_SOURCE) ANTENNA_LEF=$@ \
 	  ANTENNA_PINS=$(B)/views/$(LEVEL)_antenna_pins.txt $(OPENROAD_PYTHON) flow/abstract_antennas.py 2>&1 | tee $(B)/logs/views_antennas.log,\
 	  printf '# Views of the unrouted $(LEVEL) ($(VIEW_SOURCE)): no wire to read and no pins listed.\n' > $(B)/views/$(LEVEL)_antenna_pins.txt)
@@ -300,7 +303,7 @@ ifneq ($(BLOCKS),)
 $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef) : FORCE
 	$(MAKE) LEVEL=$(patsubst build/%/views/,%,$(dir $@)) BUILD=$(patsubst %/views/,%,$(dir $@)) views
 
-$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW) $(BLOCK_ANTENNA_PINS) : $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYP) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES_SLOW) $(BLOCK_ANTENNA_PINS) $(BLOCK_SCAN_CHAINS) : $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
 endif
 
 # CHECKS

@@ -26,9 +26,12 @@ LOOP_STAGES :=
 MAX_ROUTING_LAYER := TopMetal1
 
 # SCAN
-# The top's own chains, one a clock; chains 0 to 7 run through the tiles.
+# The top's own chains, one a clock; chains 0 to 7 run through the tiles and then through a
+# share of the clk chain's flops, sized from the tiles' chain lengths, so that chains 0 to 8 come
+# out at their mean length. With the clk chain alone, 1,990 flops shifted against 1,065 in a tile chain.
 SCAN_BAND_ROWS := 4
 SCAN_CLOCKS := 8 clk 9 axil_clk
+SCAN_BALANCE := 8
 # Squares of 40 um left the top's 2,209 ties at 480 cells, most of them below 8 loads.
 TIE_REACH := 80
 TIE_LOADS := 8

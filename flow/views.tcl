@@ -4,6 +4,84 @@ source flow/common.tcl
 set corner $::env(CORNER)
 set corner_name [dict get {slow SLOW typ TYP fast FAST} $corner]
 read_db $build/$::env(VIEW_SOURCE)
+
+# SCAN CHAINS
+# The top shares its own flops out over the tile's chains by their lengths. Each chain is
+# counted from its scan input port to its scan output port, from one flop's output to the next
+# flop's scan input through port, repair and hold buffers.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+if {$::env(VIEW_STEP) eq "chains"} {
+  set block [ord::get_db_block]
+  set flops 0
+  set stitched 0
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input ne "NULL"} {
+      incr flops
+      incr stitched [expr {[$scan_input getNet] ne "NULL"}]
+    }
+  }
+  set report [open $build/views/${design}_scan_chains.txt w]
+  if {!$stitched} {
+    puts $report "# Views of the unstitched $design ($::env(VIEW_SOURCE)): no chain lengths."
+    close $report
+    exit
+  }
+
+  set counted 0
+  set scan_inputs [lmap bterm [$block getBTerms] {
+    expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}
+  }]
+  foreach scan_in [lsort -dictionary $scan_inputs] {
+    set length 0
+    set loads [scan_loads [[$block findBTerm $scan_in] getNet]]
+    while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop" && $length < $flops} {
+      incr length
+      set loads [scan_loads [[[lindex $loads 0 1] findITerm Q] getNet]]
+    }
+    if {[llength $loads] != 1 || [lindex $loads 0 0] ne "port"} {
+      utl::error FLW 90 "the chain from $scan_in breaks after $length flops"
+    }
+    set scan_out [[lindex $loads 0 1] getName]
+    puts $report "$scan_in $scan_out $length"
+    utl::info FLW 91 "$scan_in to $scan_out: $length flops"
+    incr counted $length
+  }
+  close $report
+  if {$counted != $flops} {
+    utl::error FLW 92 "the chains hold $counted of $flops scan flops"
+  }
+  exit
+}
+
 foreach lib [concat $::env(STD_LIB_$corner_name) $::env(MACRO_LIBS_$corner_name)] {
   read_liberty $lib
 }
