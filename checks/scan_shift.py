@@ -51,24 +51,70 @@ def run(command, log, seconds, cwd):
 
 
 # CHAIN REPORT
-def read_chains(path, allowed):
+# A flop line gives a chain's flops at this level in shift order. A length line gives the
+# chain's length and its parts in shift order, each a level or a tile instance with its count.
+def read_chains(path, allowed, required):
     if not path.is_file():
         raise CheckError(f"chain report {path} is missing")
     chains = {}
+    parts = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip():
             continue
-        match = re.fullmatch(r"chain (\d+) (\S+)", line.strip())
-        if not match:
+        flop = re.fullmatch(r"chain (\d+) (\S+)", line.strip())
+        length = re.fullmatch(r"length (\d+) (\d+)((?: \S+ \d+)+)", line.strip())
+        if not flop and not length:
             raise CheckError(f"{path}:{number}: unparsed line: {line}")
-        index = int(match.group(1))
+        index = int((flop or length).group(1))
         if index not in allowed:
             raise CheckError(f"{path}:{number}: chain {index} is not a chain of this level")
-        chains.setdefault(index, []).append(match.group(2).replace("\\", ""))
-    missing = sorted(set(allowed) - set(chains))
+        if flop:
+            chains.setdefault(index, []).append(flop.group(2).replace("\\", ""))
+            continue
+        if index in parts:
+            raise CheckError(f"{path}:{number}: a second length line for chain {index}")
+        tokens = length.group(3).split()
+        parts[index] = [(tokens[k], int(tokens[k + 1])) for k in range(0, len(tokens), 2)]
+        if sum(count for _, count in parts[index]) != int(length.group(2)):
+            raise CheckError(f"{path}:{number}: the parts of chain {index} do not add up to {length.group(2)}")
+    missing = sorted(set(required) - set(chains))
     if missing:
         raise CheckError(f"{path}: no flops for chain {missing}")
-    return chains
+    return chains, parts
+
+
+# The flops of each chain in shift order, from the parts that its length line lists, and the
+# faults found in those parts. A chain through a tile without a length line runs through the
+# tile alone.
+def chain_members(level, own, parts, tiles):
+    members = {}
+    problems = []
+    for index in sorted(set(own) | set(parts) | set(tiles)):
+        if index in parts:
+            listed = parts[index]
+        elif index in tiles:
+            listed = [(tiles[index][0], len(tiles[index][1]))]
+        else:
+            listed = [(level, len(own[index]))]
+        names = [name for name, _ in listed]
+        if len(set(names)) != len(names):
+            problems.append(f"{level}: chain {index} lists a part twice")
+        if own.get(index) and level not in names:
+            problems.append(f"{level}: chain {index} has flops at this level that no length line places")
+            listed = [(level, len(own[index]))] + listed
+        members[index] = []
+        for name, count in listed:
+            if name == level:
+                flops = [flop_path("", flop) for flop in own.get(index, [])]
+            elif index in tiles and name == tiles[index][0]:
+                flops = [flop_path(name, flop) for flop in tiles[index][1]]
+            else:
+                problems.append(f"{level}: chain {index} lists {name}, which is not a part of it")
+                continue
+            if count != len(flops):
+                problems.append(f"{level}: chain {index} gives {name} {count} flops, the reports hold {len(flops)}")
+            members[index] += flops
+    return members, problems
 
 
 # NETLIST
@@ -281,8 +327,9 @@ def main():
     parser.add_argument("--tile-report", type=Path, help="default build/alcor_tile/reports/scan_chains.txt")
     parser.add_argument("--top-report", type=Path, help="default build/alcor_suf/reports/scan_chains.txt")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks", help="folder for models and the simulation")
-    parser.add_argument("--fault", choices=("swap", "cut", "short", "order", "domain"),
-                        help="break chain 0 or 1 of the tile in a copy, or (domain) clock a flop of chain 8 by axil_clk")
+    parser.add_argument("--fault", choices=("swap", "cut", "short", "order", "domain", "piece"),
+                        help="break chain 0 or 1 of the tile in a copy, (domain) clock a flop of chain 8 by axil_clk, "
+                             "or (piece) tie low the scan input of a top flop of chain 3")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -303,41 +350,50 @@ def main():
     for path in [tile_netlist] + ([netlist] if top else []):
         if not path.is_file():
             raise CheckError(f"netlist {path} is missing")
-    tile_chains = read_chains(tile_report, {0, 1})
-    if args.fault == "domain" and not top:
-        raise CheckError("the domain fault applies to alcor_suf only")
-    if args.fault and args.fault != "domain":
+    tile_chains, tile_parts = read_chains(tile_report, {0, 1}, {0, 1})
+    if args.fault in ("domain", "piece") and not top:
+        raise CheckError(f"the {args.fault} fault applies to alcor_suf only")
+    if args.fault in ("swap", "cut", "short", "order"):
         tile_netlist, tile_report = apply_fault(args.fault, tile_netlist.resolve(), tile_chains, tile_report, work)
-        tile_chains = read_chains(tile_report, {0, 1})
+        tile_chains, tile_parts = read_chains(tile_report, {0, 1}, {0, 1})
     tile_text = module_text(tile_netlist, "alcor_tile")
     problems = check_membership(tile_chains, tile_text, "alcor_tile")
-    lengths = {}
+    tile_members, tile_problems = chain_members("alcor_tile", tile_chains, tile_parts, {})
+    problems += tile_problems
     sources = [tile_netlist.resolve()]
     if top:
-        top_chains = read_chains(args.top_report or ROOT / "build" / level / "reports" / "scan_chains.txt", {8, 9})
-        if args.fault == "domain":
-            victim = top_chains[8][100]
-            netlist = work / "alcor_suf_domain.v"
-            netlist.write_text(move_to_fabric_clock(args.netlist.read_text() if args.netlist else
-                                                    (ROOT / "build" / level / "8_final.v").read_text(), victim))
-            print(f"fault: {victim} (chain 8, position 101) clocked by axil_clk in a copy")
+        top_report = args.top_report or ROOT / "build" / level / "reports" / "scan_chains.txt"
+        top_chains, top_parts = read_chains(top_report, set(range(10)), {8, 9})
+        if args.fault in ("domain", "piece"):
+            text = netlist.read_text()
+            if args.fault == "domain":
+                victim = top_chains[8][100]
+                text = move_to_fabric_clock(text, victim)
+                print(f"fault: {victim} (chain 8, position 101) clocked by axil_clk in a copy")
+            else:
+                if not top_chains.get(3):
+                    raise CheckError("chain 3 has no top flops to break")
+                victim = top_chains[3][len(top_chains[3]) // 2]
+                text = cut_scan_input(text, victim)
+                print(f"fault: SCD of {victim} (chain 3, top part) tied low in a copy")
+            netlist = work / f"alcor_suf_{args.fault}.v"
+            netlist.write_text(text)
         top_text = module_text(netlist, level)
         instances = re.findall(r"^\s*alcor_tile\s+(\S+)\s*\(", top_text, re.M)
         if sorted(instances) != [f"u_tile{k}" for k in range(TILES)]:
             raise CheckError(f"{netlist}: tile instances {instances}, u_tile0 to u_tile3 expected")
         problems += check_membership(top_chains, top_text, level)
-        for tile in range(TILES):
-            for chain in (0, 1):
-                lengths[2 * tile + chain] = len(tile_chains[chain])
-        for chain in (8, 9):
-            lengths[chain] = len(top_chains[chain])
+        tiles = {2 * tile + chain: (f"u_tile{tile}", tile_chains[chain]) for tile in range(TILES) for chain in (0, 1)}
+        members, top_problems = chain_members(level, top_chains, top_parts, tiles)
+        problems += top_problems
         sources.insert(0, netlist.resolve())
         ports = module_ports(top_text)
         width = 10
     else:
-        lengths = {chain: len(members) for chain, members in tile_chains.items()}
+        members = tile_members
         ports = module_ports(tile_text)
         width = 2
+    lengths = {chain: len(flops) for chain, flops in members.items()}
     for problem in problems:
         print(f"membership: {problem}")
 
@@ -364,12 +420,6 @@ def main():
     with open(work / "pattern.txt", "w") as pattern:
         for cycle in range(total):
             pattern.write("".join(str(sent[bit][cycle]) for bit in reversed(range(width))) + "\n")
-    if top:
-        members = {2 * tile + chain: [flop_path(f"u_tile{tile}", name) for name in tile_chains[chain]]
-                   for tile in range(TILES) for chain in (0, 1)}
-        members.update({chain: [flop_path("", name) for name in top_chains[chain]] for chain in (8, 9)})
-    else:
-        members = {chain: [flop_path("", name) for name in tile_chains[chain]] for chain in (0, 1)}
     write_testbench(work / "scan_shift_tb.sv", level, ports, width, cycles, total, members)
 
     # SIMULATION

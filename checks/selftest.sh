@@ -33,6 +33,8 @@ expect_pass() {
 # SCAN SHIFT
 expect_fail scan_swap python3 checks/scan_shift.py alcor_tile --fault swap --work "$work/scan"
 expect_fail scan_short python3 checks/scan_shift.py alcor_tile --fault short --work "$work/scan"
+expect_fail scan_piece python3 checks/scan_shift.py alcor_suf --fault piece --netlist build/alcor_suf/9_eco.v \
+  --work "$work/scan"
 
 # RESET
 expect_fail reset_rtl python3 checks/reset_x.py rtl --fault unit --work "$work/reset"
