@@ -26,9 +26,9 @@ LOOP_STAGES :=
 MAX_ROUTING_LAYER := TopMetal1
 
 # SCAN
-# The top's own chains, one a clock; chains 0 to 7 run through the tiles and then through a
-# share of the clk chain's flops, sized from the tiles' chain lengths, so that chains 0 to 8 come
-# out at their mean length. With the clk chain alone, 1,990 flops shifted against 1,065 in a tile chain.
+# The top's own chains, one a clock. Chains 0 to 7 run through a share of the clk chain's flops
+# and then through a tile, so that chains 0 to 8 come out at their mean length, 1,168 flops in
+# release 1.2.2's placement. The clk chain alone held 1,990 flops against 1,065 in a tile chain.
 SCAN_BAND_ROWS := 4
 SCAN_CLOCKS := 8 clk 9 axil_clk
 SCAN_BALANCE := 8
