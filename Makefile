@@ -52,7 +52,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 STAMP := python3 flow/stamp.py
 VARS = $(foreach v,$(1),--var "$(v)=$($(v))")
-COMMON := flow/common.tcl flow/tracks.tcl $(SDC_FUNC)
+COMMON := flow/common.tcl flow/tracks.tcl flow/spare_check.tcl $(SDC_FUNC)
 
 .PHONY: all synth floorplan pdn place views scan cts global_route route final eco gds fill image check early clean FORCE \
         signoff_tile_run signoff_top_flow $(addprefix signoff_check_,$(SIGNOFF_CHECKS)) \
@@ -111,11 +111,13 @@ $(B)/3_pdn.odb: $(B)/.stamp/3_pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/logs/3_pdn.log
 
 # PLACEMENT
-PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN LOOP_STAGES MAX_ROUTING_LAYER
-export PLACE_DENSITY GPL_TIMING_DRIVEN LOOP_STAGES MAX_ROUTING_LAYER
+PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN LOOP_STAGES MAX_ROUTING_LAYER \
+                  SPARE_PITCH SPARE_REACH SPARE_CELLS SPARE_TIE_HIGH SPARE_CLOCK TIE_LOADS
+export PLACE_DENSITY GPL_TIMING_DRIVEN LOOP_STAGES MAX_ROUTING_LAYER \
+       SPARE_PITCH SPARE_REACH SPARE_CELLS SPARE_TIE_HIGH SPARE_CLOCK
 
 $(B)/.stamp/4_place: $(B)/3_pdn.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/image.py $(COMMON) $(B)/3_pdn.odb $(BLOCK_VIEWS) $(call VARS,$(PLACE_SETTINGS))
+	@$(STAMP) $@ flow/place.tcl flow/spares.tcl flow/image.py $(COMMON) $(B)/3_pdn.odb $(BLOCK_VIEWS) $(call VARS,$(PLACE_SETTINGS))
 
 $(B)/4_place.odb: $(B)/.stamp/4_place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/4_place.log
@@ -232,7 +234,7 @@ $(B)/$(1).gds: $(B)/.stamp/$(1)
 	$$(PYTHON_EXE) flow/fill.py $(B)/$(2).gds $$@ --top $$(LEVEL) --layers "$$(FILL_LAYERS)" \
 	  --die-layers "$$(FILL_DIE_LAYERS)" --blocks "$$(BLOCKS)" --edge $$(FILL_EDGE) --metal-spaces "$$(FILL_METAL_SPACES)" \
 	  --clock-shapes $(B)/$(1)_clock_shapes.txt --clock-space $$(FILL_CLOCK_SPACE) \
-	  --clock-cover $$(FILL_CLOCK_COVER) --target $$(FILL_TARGET) \
+	  --clock-cover $$(FILL_CLOCK_COVER) --target $$(FILL_TARGET) --spares $(B)/4_place_spares.txt \
 	  --threads $$(THREADS) --report $(B)/reports/$(1).json 2>&1 | tee $(B)/logs/$(1).log
 
 $(B)/.stamp/$(1)_parasitics: $(B)/$(1).gds $(B)/$(2).odb FORCE

@@ -25,6 +25,19 @@ GPL_TIMING_DRIVEN := 1
 LOOP_STAGES :=
 MAX_ROUTING_LAYER := TopMetal1
 
+# SPARE CELLS
+# Clusters for metal-only fixes on a square grid, which leaves no row site farther than
+# SPARE_PITCH / sqrt(2) from a cluster where no macro is in the way; SPARE_REACH bounds that
+# distance everywhere. Two tielo and one tiehi tie a cluster's inputs within the kit's fanout
+# limit of 8: NOR inputs high, so that their series transistors are off, and the inverters
+# with them.
+SPARE_PITCH := 200
+SPARE_REACH := 150
+SPARE_CELLS := sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 \
+               sg13g2_a21oi_1 1 sg13g2_xor2_1 1 sg13g2_buf_1 1
+SPARE_TIE_HIGH := sg13g2_nor2_1 sg13g2_inv_1
+SPARE_CLOCK := clk
+
 # SCAN
 # The top's own chains, one a clock; chains 0 to 7 run through the tiles.
 SCAN_BAND_ROWS := 4

@@ -1,11 +1,15 @@
+import math
 import re
 import sys
 import tomllib
+from collections import Counter
 
 import odb
 
 PLANNED_RATIO_TOLERANCE = 0.1
 MAX_CHANNEL_UM = 25.0
+# The spare cells come on top of the outline's planned utilization.
+SPARE_POINTS = 1.0
 
 SIDES = {
     "alcor_tile": [
@@ -112,6 +116,7 @@ def main():
     cells = srams = footprints = 0.0
     macros = []
     tiles = []
+    spares = []
     for inst in block.getInsts():
         master = inst.getMaster()
         size = master.getWidth() * master.getHeight() / dbu / dbu
@@ -123,9 +128,57 @@ def main():
             macros.append(inst)
         elif master.getType() != "CORE_SPACER":
             cells += size
-    utilization = 100.0 * (cells + srams) / (area(core, dbu) - footprints)
+            if inst.getName().startswith("spare_"):
+                spares.append(inst)
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu for inst in spares)
+    free = area(core, dbu) - footprints
+    utilization = 100.0 * (cells + srams) / free
+    without = 100.0 * (cells - spare_area + srams) / free
     limit = 100.0 * float(flow["UTILIZATION"])
-    check(utilization <= limit, f"utilization {utilization:.1f}% within the planned {limit:.0f}%")
+    check(without <= limit, f"utilization {without:.2f}% without the spare cells, within the planned {limit:.0f}%")
+    check(utilization <= limit + SPARE_POINTS,
+          f"utilization {utilization:.2f}% with the spare cells, within {SPARE_POINTS:.0f} point of the planned {limit:.0f}%")
+
+    # SPARE CELLS
+    clusters = {}
+    for inst in spares:
+        clusters.setdefault(re.match(r"spare_\d+_\d+", inst.getName()).group(0), []).append(inst)
+    check(bool(clusters), f"{len(spares)} spare cells in {len(clusters)} clusters")
+    for master, count in sorted(Counter(inst.getMaster().getName() for inst in spares).items()):
+        print(f"note  spare {master}: {count}")
+    standard = free - srams
+    print(f"note  spare cells {spare_area:.0f} um2, {100.0 * spare_area / cells:.2f}% of the standard cells' "
+          f"{cells:.0f} um2 and {100.0 * spare_area / standard:.2f}% of the core's standard-cell area of {standard:.0f} um2")
+    check(all(inst.getPlacementStatus() == "FIRM" for inst in spares), "every spare cell is fixed")
+    gates = [inst for inst in spares if inst.getMaster().findMTerm("CLK") is None]
+    check(all(inst.isDoNotTouch() for inst in gates), f"the {len(gates)} spare gates and tie cells are dont_touch")
+    flops = [inst for inst in spares if inst.getMaster().findMTerm("CLK") is not None]
+    check(all(inst.findITerm("CLK").getNet() is not None for inst in flops), f"the {len(flops)} spare flops are clocked")
+
+    # Every row site, sampled at one in ten outside placement blockages, against the nearest
+    # cluster's centre.
+    centres = []
+    for members in clusters.values():
+        boxes = [inst.getBBox() for inst in members]
+        centres.append((sum(box.xMin() + box.xMax() for box in boxes) / 2 / len(boxes),
+                        sum(box.yMin() + box.yMax() for box in boxes) / 2 / len(boxes)))
+    blocked = [blockage.getBBox() for blockage in block.getBlockages()]
+    farthest, where, sites = 0.0, None, 0
+    for row in block.getRows():
+        box = row.getBBox()
+        step = row.getSite().getWidth()
+        y = (box.yMin() + box.yMax()) / 2
+        for x in range(box.xMin() + step // 2, box.xMax(), 10 * step):
+            if any(b.xMin() <= x < b.xMax() and b.yMin() <= y < b.yMax() for b in blocked):
+                continue
+            sites += 1
+            nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+            if nearest > farthest:
+                farthest, where = nearest, (x, y)
+    reach = float(flow["SPARE_REACH"])
+    place = f" at ({where[0] / dbu:.1f}, {where[1] / dbu:.1f}) um" if where else ""
+    check(farthest / dbu <= reach, f"farthest of {sites} row sites {farthest / dbu:.1f} um from a spare cluster{place}, "
+          f"within {reach:.0f} um")
 
     # OUTLINE
     if tiles:

@@ -98,6 +98,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
+source flow/spare_check.tcl
 
 write_db $build/6_cts.odb
 

@@ -352,6 +352,7 @@ for {set round 0} {$round < 5} {incr round} {
 }
 check_antennas -report_file $build/reports/9_eco_antennas.txt
 check_placement -verbose
+source flow/spare_check.tcl
 
 # DATABASE AND NETLIST
 write_db $build/9_eco.odb

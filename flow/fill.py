@@ -37,6 +37,7 @@ def arguments():
     parser.add_argument("--clock-cover", type=float, default=0.0,
                         help="fill to clock wires on the layers below and above, um beyond their edges")
     parser.add_argument("--target", type=float, default=38.0, help="density in percent up to which finer fill is added")
+    parser.add_argument("--spares", required=True, help="the spare cells that placement listed, a line 'NAME MASTER X0 Y0 X1 Y1' in um each")
     parser.add_argument("--threads", type=int, default=4, help="layers filled side by side")
     parser.add_argument("--report", required=True)
     return parser.parse_args()
@@ -228,6 +229,27 @@ def top_metal_fill(level, area, origin):
     return level.place("TopMetal1", area - keep, (5.0, 10.0), 3.0, origin, "TopMetal1")
 
 
+def check_spares(level, path, gds):
+    """Every spare cell that placement listed stands in the GDS with its master, at its place."""
+    with open(path) as stream:
+        listed = [line.split() for line in stream if line.strip()]
+    if not listed:
+        sys.exit(f"fill: {path} lists no spare cell")
+    boundary = level.layout.find_layer(*BOUNDARY)
+    masters = {master for name, master, *box in listed}
+    placed = set()
+    for instance in level.top.each_inst():
+        master = instance.cell.name
+        if master in masters:
+            box = instance.cell.bbox_per_layer(boundary).transformed(instance.trans)
+            placed.add((master, box.left, box.bottom, box.right, box.top))
+    missing = [name for name, master, *box in listed
+               if (master, *(level.um(float(value)) for value in box)) not in placed]
+    if missing:
+        sys.exit(f"fill: {len(missing)} of {len(listed)} spare cells are missing from {gds} or moved: {' '.join(missing[:20])}")
+    print(f"fill: {len(listed)} spare cells as placed")
+
+
 def fill_group(options, group):
     """The fill of one group of layers, in a process of its own, as polygons in database units."""
     level = Level(options)
@@ -257,6 +279,7 @@ def main():
     if min(options.metal_spaces + [options.clock_space or 0.42]) < 0.42:
         sys.exit("fill: fill must keep M*Fil.c's 0.42 um from metal")
     start = time.time()
+    check_spares(Level(options), options.spares, options.gds)
     layers = options.layers.split()
     groups = [(layer,) for layer in options.die_layers.split()]
     if any(layer != "TopMetal1" for layer in options.die_layers.split()):

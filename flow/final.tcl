@@ -10,6 +10,7 @@ check_antennas -report_file $build/reports/8_final_antennas.txt
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+source flow/spare_check.tcl
 
 # DATABASE AND NETLIST
 # Written ahead of extraction, which drops the router's patches.

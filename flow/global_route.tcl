@@ -27,6 +27,7 @@ check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+source flow/spare_check.tcl
 
 write_db $build/7_global_route.odb
 

@@ -26,5 +26,6 @@ while {[check_antennas] && $rounds < 2} {
   incr rounds
 }
 check_antennas -report_file $build/reports/7_route_antennas.txt
+source flow/spare_check.tcl
 
 write_db $build/7_route.odb

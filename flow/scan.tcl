@@ -44,8 +44,9 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       continue
     }
     set net [[$inst findITerm $pin] getNet]
-    # Ties on ports keep their own, since the scan stage replaces those.
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    # Ties on ports keep their own, since the scan stage replaces those, and so do the spare
+    # cells, whose ties are held by dont_touch.
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$inst isDoNotTouch]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -309,6 +310,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+source flow/spare_check.tcl
 
 write_db $build/5_scan.odb
 

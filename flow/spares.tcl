@@ -1,0 +1,241 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+
+# ROW SITES
+# Rows stop at the macro halos; the channels between tiles keep their rows under a placement
+# blockage. The free row sites, one every ten, stand for the standard-cell area.
+set blockages [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set rows {}
+set sites {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set y [expr {[$box yMin] + $row_height / 2}]
+  for {set x [expr {[$box xMin] + $site_width / 2}]} {$x < [$box xMax]} {incr x [expr {10 * $site_width}]} {
+    set blocked 0
+    foreach blockage $blockages {
+      lassign $blockage x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      lappend sites [list $x $y]
+    }
+  }
+}
+
+proc row_at {x y} {
+  foreach row $::rows {
+    lassign $row x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $row
+    }
+  }
+  return ""
+}
+
+proc free_site {x y} {
+  if {[row_at $x $y] eq ""} {
+    return 0
+  }
+  foreach blockage $::blockages {
+    lassign $blockage x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc covered {x y anchors} {
+  foreach anchor $anchors {
+    lassign $anchor name anchor_x anchor_y
+    if {hypot($x - $anchor_x, $y - $anchor_y) <= $::reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# GRID
+# A square grid at SPARE_PITCH, centred on the core, with no more than half a pitch left at
+# each edge.
+set core [$block getCoreArea]
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
+set origin_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
+set origin_y [expr {[$core yMin] + ([$core dy] - ($lines - 1) * $pitch) / 2}]
+set anchors {}
+set blocked {}
+for {set j 0} {$j < $lines} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {$origin_x + $i * $pitch}]
+    set y [expr {$origin_y + $j * $pitch}]
+    if {[free_site $x $y]} {
+      lappend anchors [list spare_${i}_$j $x $y]
+    } else {
+      lappend blocked [list spare_${i}_$j $x $y]
+    }
+  }
+}
+
+# A blocked point's cluster serves the sites of its own square that no cluster reaches yet, and
+# stands on the one of them nearest to their centre. With none left, the point is dropped.
+set dropped 0
+foreach point $blocked {
+  lassign $point name grid_x grid_y
+  set open {}
+  foreach site $sites {
+    lassign $site x y
+    if {abs($x - $grid_x) <= $pitch / 2 && abs($y - $grid_y) <= $pitch / 2 && ![covered $x $y $anchors]} {
+      lappend open $site
+    }
+  }
+  if {![llength $open]} {
+    incr dropped
+    continue
+  }
+  set centre_x [expr {[::tcl::mathop::+ {*}[lmap site $open {lindex $site 0}]] / [llength $open]}]
+  set centre_y [expr {[::tcl::mathop::+ {*}[lmap site $open {lindex $site 1}]] / [llength $open]}]
+  set nearest [lindex [lsort -real -index 0 [lmap site $open {
+    list [expr {hypot([lindex $site 0] - $centre_x, [lindex $site 1] - $centre_y)}] {*}$site
+  }]] 0]
+  lappend anchors [list $name [lindex $nearest 1] [lindex $nearest 2]]
+  utl::info FLW 90 "$name moved [format %.1f [expr {hypot([lindex $nearest 1] - $grid_x, [lindex $nearest 2] - $grid_y) / $dbu}]] um off its grid point"
+}
+utl::info FLW 91 "spare clusters: [llength $anchors] of a [format {%d x %d} $columns $lines] grid at $::env(SPARE_PITCH) um, $dropped dropped"
+
+# CLOCK AND RESET
+# The flops take the clock port's own net, so that the tree reaches them like every register,
+# and the reset that most of that clock's registers share, or a tie where most of them have
+# their reset tied. Timing-driven placement has already buffered the reset, so each register
+# counts for the net at the root of its buffers, short of a port's own net.
+set clock_net [[$block findBTerm [get_full_name [get_property [get_clocks $::env(SPARE_CLOCK)] sources]]] getNet]
+set resets {}
+foreach register [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -cells] {
+  set iterm [[sta::sta_to_db_inst $register] findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    dict incr resets tied
+    continue
+  }
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$input getBTerms]]} {
+      break
+    }
+    set net $input
+    set driver [$net getFirstOutput]
+  }
+  dict incr resets [$net getName]
+}
+if {![dict size $resets]} {
+  utl::error FLW 92 "no register of $::env(SPARE_CLOCK) has a reset pin"
+}
+set reset_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $resets] 0]
+set reset_net [expr {$reset_name eq "tied" ? "" : [$block findNet $reset_name]}]
+set reset_text [expr {$reset_net eq "" ? "reset tied high" : "reset on [$reset_net getName]"}]
+utl::info FLW 93 "spare flops on $::env(SPARE_CLOCK) ([$clock_net getName]), $reset_text like [dict get $resets $reset_name] of the clock's [::tcl::mathop::+ {*}[dict values $resets]] registers"
+
+# CLUSTERS
+# Flops in the grid point's row and the gates and tie cells in the row above it, or below it at
+# the core's top edge. Gate inputs are tied so that their series transistors are off: NOR
+# gates high, the rest low. Each tie cell drives the kit's fanout limit at most.
+proc spare_cell {cluster master index} {
+  regsub {_[0-9]+$} [regsub {^sg13g2_} $master {}] {} kind
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] ${cluster}_${kind}_$index]
+  if {$inst eq "NULL"} {
+    utl::error FLW 94 "spare cell ${cluster}_${kind}_$index can't be created"
+  }
+  return $inst
+}
+
+proc place_line {insts x y} {
+  set width [::tcl::mathop::+ {*}[lmap inst $insts {[$inst getMaster] getWidth}]]
+  set x [expr {$x - $width / 2}]
+  foreach inst $insts {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+  }
+}
+
+set spares {}
+foreach anchor $anchors {
+  lassign $anchor cluster x y
+  set flops {}
+  set gates {}
+  set loads {low {} high {}}
+  foreach {master count} $::env(SPARE_CELLS) {
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [spare_cell $cluster $master $index]
+      if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        [$inst findITerm CLK] connect $clock_net
+        if {$reset_net eq ""} {
+          dict lappend loads high [$inst findITerm RESET_B]
+        } else {
+          [$inst findITerm RESET_B] connect $reset_net
+        }
+        dict lappend loads low [$inst findITerm D]
+        lappend flops $inst
+        continue
+      }
+      set level [expr {$master in $::env(SPARE_TIE_HIGH) ? "high" : "low"}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict lappend loads $level $iterm
+        }
+      }
+      lappend gates $inst
+    }
+  }
+  foreach {level master pin} {low sg13g2_tielo L_LO high sg13g2_tiehi L_HI} {
+    set pending [dict get $loads $level]
+    set index 0
+    while {$index == 0 || [llength $pending]} {
+      set tie [spare_cell $cluster $master $index]
+      set net [odb::dbNet_create $block ${cluster}_${level}_$index]
+      [$tie findITerm $pin] connect $net
+      foreach iterm [lrange $pending 0 $::env(TIE_LOADS)-1] {
+        $iterm connect $net
+      }
+      set pending [lrange $pending $::env(TIE_LOADS) end]
+      lappend gates $tie
+      incr index
+    }
+  }
+
+  set row [row_at $x $y]
+  lassign $row row_x0 row_y0 row_x1 row_y1
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {$row_x0 + ($x - $row_x0) / $site * $site}]
+  set gate_y [expr {[row_at $x [expr {$row_y1 + 1}]] ne "" ? $row_y1 : 2 * $row_y0 - $row_y1}]
+  place_line $flops $x $row_y0
+  place_line $gates $x $gate_y
+  foreach inst [concat $flops $gates] {
+    lappend spares [list $inst {*}[$inst getLocation]]
+  }
+}
+
+# Supplies first: global_connect passes over a dont_touch cell.
+global_connect
+foreach spare $spares {
+  set inst [lindex $spare 0]
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 95 "[llength $spares] spare cells in [llength $anchors] clusters"
