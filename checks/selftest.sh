@@ -87,6 +87,21 @@ PY
 openroad -python -no_splash -exit "$work/crowd.py" > "$work/crowd.log" 2>&1
 expect_fail utilization openroad -python -no_splash -exit flow/check_floorplan.py "$work/crowded.odb"
 
+# SPARE CELLS
+# A copy of the routed tile without one inner cluster leaves the row sites around it out of
+# reach.
+cat > "$work/sparse.py" <<'PY'
+import odb
+db = odb.dbDatabase.create()
+odb.read_db(db, "build/alcor_tile/8_final.odb")
+block = db.getChip().getBlock()
+for inst in [inst for inst in block.getInsts() if inst.getName().startswith("spare_1_2_")]:
+    odb.dbInst_destroy(inst)
+odb.write_db(db, "build/checks/selftest/sparse.odb")
+PY
+openroad -python -no_splash -exit "$work/sparse.py" > "$work/sparse.log" 2>&1
+expect_fail spare_reach openroad -python -no_splash -exit flow/check_floorplan.py "$work/sparse.odb"
+
 # STRICT ANTENNA
 # One gate with a contact, on 30 um2 of Metal1 and as much Metal2. Without a diode, and with the
 # diffusion joined only on Metal2, it must fail (the kit's own deck passes the second). With the

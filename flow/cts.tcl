@@ -33,6 +33,46 @@ if {$::env(CLOCK_PORTS) ne ""} {
   balance_clocks
 }
 
+# SPARE FLOPS ON THE TREE
+# At the top, the spare flops must hang on the top registers' own branch, whose mean the
+# balance and the ECO's trim count them in, and not on a tile's or an SRAM's. A register's
+# branch is the first branch buffer above it.
+if {$::env(CLOCK_PORTS) ne ""} {
+  set registers {}
+  set spare_flops {}
+  foreach pin [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+      continue
+    }
+    set branch ""
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match clock_branch_* [$driver getName]]} {
+        set branch [$driver getName]
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {[string match spare_* [get_full_name $cell]]} {
+      dict lappend spare_flops $branch [get_full_name $cell]
+    } else {
+      dict incr registers $branch
+    }
+  }
+  set register_branch [lindex [lsort -integer -decreasing -stride 2 -index 1 $registers] 0]
+  set astray [dict remove $spare_flops $register_branch]
+  if {[dict size $astray]} {
+    utl::error FLW 99 "spare flops off the registers' branch below $register_branch: $astray"
+  }
+  utl::info FLW 89 "[llength [dict get $spare_flops $register_branch]] spare flops on the registers' branch below $register_branch, with [dict get $registers $register_branch] registers"
+}
+
 estimate_parasitics -placement
 set report [open $build/reports/6_cts.txt w]
 puts $report "after the tree, before repair"
@@ -113,6 +153,9 @@ puts $report "[report_clock_spread]"
 puts $report "[report_clock_insertion slow]"
 puts $report "[report_clock_insertion fast]"
 puts $report "[report_utilization]"
+set spare_arrivals [lsort -real [lmap pin [get_pins spare_*_sdf*/CLK] {get_property $pin arrival_max_rise}]]
+puts $report [format "spare flops: %d, clock arrival at slow %.3f to %.3f ns" \
+  [llength $spare_arrivals] [lindex $spare_arrivals 0] [lindex $spare_arrivals end]]
 close $report
 report_clock_skew -setup -scenes slow -digits 3 > $build/reports/6_cts_skew.txt
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $build/reports/6_cts_electrical.txt
