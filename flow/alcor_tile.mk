@@ -40,6 +40,11 @@ SPARE_CELLS := sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 
                sg13g2_a21oi_1 1 sg13g2_xor2_1 1 sg13g2_buf_1 1
 SPARE_TIE_HIGH := sg13g2_nor2_1 sg13g2_inv_1
 SPARE_CLOCK := clk
+# On clk itself the spare flops doubled the tile's register tree, from 31 to 65 buffers, since
+# the other registers on it sit in a few places and the spares all over the tile; at the
+# workload's activity that tree and the flops were about 4% of the tile's power. Behind a gate
+# held off they cost one clock gate's clock pin.
+SPARE_CLOCK_GATE := sg13g2_slgcp_1
 
 # SCAN
 SCAN_BAND_ROWS := 4

@@ -50,7 +50,9 @@ close $file
 set centres {}
 foreach spare $spares {
   set box [[lindex $spare 0] getBBox]
-  regexp {^(spare_[0-9]+_[0-9]+)_} [[lindex $spare 0] getName] -> cluster
+  if {![regexp {^(spare_[0-9]+_[0-9]+)_} [[lindex $spare 0] getName] -> cluster]} {
+    continue
+  }
   dict lappend centres $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set centres [lmap {cluster points} $centres {

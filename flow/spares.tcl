@@ -119,19 +119,8 @@ utl::info FLW 91 "spare clusters: [llength $anchors] of a [format {%d x %d} $col
 # and the reset that most of that clock's registers share, or a tie where most of them have
 # their reset tied. Timing-driven placement has already buffered the reset, so each register
 # counts for the net at the root of its buffers, short of a port's own net.
-set clock_net [[$block findBTerm [get_full_name [get_property [get_clocks $::env(SPARE_CLOCK)] sources]]] getNet]
-set resets {}
-foreach register [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -cells] {
-  set iterm [[sta::sta_to_db_inst $register] findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set net [$iterm getNet]
+proc buffer_root {net} {
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-    dict incr resets tied
-    continue
-  }
   while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set input [[[$driver getInst] findITerm A] getNet]
     if {[llength [$input getBTerms]]} {
@@ -140,7 +129,22 @@ foreach register [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -cells] 
     set net $input
     set driver [$net getFirstOutput]
   }
-  dict incr resets [$net getName]
+  return $net
+}
+
+set clock_net [[$block findBTerm [get_full_name [get_property [get_clocks $::env(SPARE_CLOCK)] sources]]] getNet]
+set resets {}
+foreach register [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -cells] {
+  set iterm [[sta::sta_to_db_inst $register] findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    dict incr resets tied
+    continue
+  }
+  dict incr resets [[buffer_root [$iterm getNet]] getName]
 }
 if {![dict size $resets]} {
   utl::error FLW 92 "no register of $::env(SPARE_CLOCK) has a reset pin"
@@ -149,6 +153,56 @@ set reset_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $resets] 0
 set reset_net [expr {$reset_name eq "tied" ? "" : [$block findNet $reset_name]}]
 set reset_text [expr {$reset_net eq "" ? "reset tied high" : "reset on [$reset_net getName]"}]
 utl::info FLW 93 "spare flops on $::env(SPARE_CLOCK) ([$clock_net getName]), $reset_text like [dict get $resets $reset_name] of the clock's [::tcl::mathop::+ {*}[dict values $resets]] registers"
+
+# SPARE CLOCK GATE
+# With SPARE_CLOCK_GATE set, the flops hang behind a gate of their own in the middle of the
+# clusters, its enable tied low and its test enable on the scan enable that most of the level's
+# clock gates take. They then shift with the chains and hold still in functional mode. A fix
+# that takes a spare flop ties that enable high.
+set spares {}
+if {$::env(SPARE_CLOCK_GATE) ne ""} {
+  set enables {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {[[$inst getMaster] getName] eq $::env(SPARE_CLOCK_GATE) && [$iterm getNet] ne "NULL"} {
+      dict incr enables [[buffer_root [$iterm getNet]] getName]
+    }
+  }
+  if {![dict size $enables]} {
+    utl::error FLW 88 "no $::env(SPARE_CLOCK_GATE) with a test enable to share"
+  }
+  set enable_net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $enables] 0]]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_CLOCK_GATE)] spare_clock_gate]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_clock_gate_tielo]
+  set low [odb::dbNet_create $block spare_clock_gate_low]
+  [$tie findITerm L_LO] connect $low
+  [$gate findITerm GATE] connect $low
+  [$gate findITerm SCE] connect $enable_net
+  [$gate findITerm CLK] connect $clock_net
+  set clock_net [odb::dbNet_create $block spare_clock]
+  $clock_net setSigType CLOCK
+  [$gate findITerm GCLK] connect $clock_net
+
+  set sum_x 0
+  set sum_y 0
+  foreach anchor $anchors {
+    incr sum_x [lindex $anchor 1]
+    incr sum_y [lindex $anchor 2]
+  }
+  set x [expr {$sum_x / [llength $anchors]}]
+  set y [expr {$sum_y / [llength $anchors]}]
+  set nearest [lindex [lsort -real -index 0 [lmap site $sites {
+    list [expr {hypot([lindex $site 0] - $x, [lindex $site 1] - $y)}] {*}$site
+  }]] 0]
+  lassign [row_at [lindex $nearest 1] [lindex $nearest 2]] row_x0 row_y0
+  $gate setLocation [lindex $nearest 1] $row_y0
+  $tie setLocation [expr {[lindex $nearest 1] + [[$gate getMaster] getWidth]}] $row_y0
+  foreach inst [list $gate $tie] {
+    $inst setPlacementStatus PLACED
+    lappend spares [list $inst {*}[$inst getLocation]]
+  }
+  utl::info FLW 87 "spare flops behind spare_clock_gate, test enable [$enable_net getName] like [dict get $enables [$enable_net getName]] clock gates"
+}
 
 # CLUSTERS
 # Flops in the grid point's row and the gates and tie cells in the row above it, or below it at
@@ -173,7 +227,6 @@ proc place_line {insts x y} {
   }
 }
 
-set spares {}
 foreach anchor $anchors {
   lassign $anchor cluster x y
   set flops {}
