@@ -42,8 +42,8 @@ SPARE_TIE_HIGH := sg13g2_nor2_1 sg13g2_inv_1
 SPARE_CLOCK := clk
 # On clk itself the spare flops doubled the tile's register tree, from 31 to 65 buffers, since
 # the other registers on it sit in a few places and the spares all over the tile; at the
-# workload's activity that tree and the flops were about 4% of the tile's power. Behind a gate
-# held off they cost one clock gate's clock pin.
+# workload's activity that tree and the flops took about 4% of the tile's power. Behind a
+# clock gate per cluster, held off, they cost that gate's clock pin.
 SPARE_CLOCK_GATE := sg13g2_slgcp_1
 
 # SCAN

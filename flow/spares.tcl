@@ -154,60 +154,6 @@ set reset_net [expr {$reset_name eq "tied" ? "" : [$block findNet $reset_name]}]
 set reset_text [expr {$reset_net eq "" ? "reset tied high" : "reset on [$reset_net getName]"}]
 utl::info FLW 93 "spare flops on $::env(SPARE_CLOCK) ([$clock_net getName]), $reset_text like [dict get $resets $reset_name] of the clock's [::tcl::mathop::+ {*}[dict values $resets]] registers"
 
-# SPARE CLOCK GATE
-# With SPARE_CLOCK_GATE set, the flops hang behind a gate of their own in the middle of the
-# clusters, its enable tied low and its test enable on the scan enable that most of the level's
-# clock gates take. They then shift with the chains and hold still in functional mode. A fix
-# that takes a spare flop ties that enable high.
-set spares {}
-if {$::env(SPARE_CLOCK_GATE) ne ""} {
-  set enables {}
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SCE]
-    if {[[$inst getMaster] getName] eq $::env(SPARE_CLOCK_GATE) && [$iterm getNet] ne "NULL"} {
-      dict incr enables [[buffer_root [$iterm getNet]] getName]
-    }
-  }
-  if {![dict size $enables]} {
-    utl::error FLW 88 "no $::env(SPARE_CLOCK_GATE) with a test enable to share"
-  }
-  set enable_net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $enables] 0]]
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_CLOCK_GATE)] spare_clock_gate]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_clock_gate_tielo]
-  set low [odb::dbNet_create $block spare_clock_gate_low]
-  [$tie findITerm L_LO] connect $low
-  [$gate findITerm GATE] connect $low
-  [$gate findITerm SCE] connect $enable_net
-  [$gate findITerm CLK] connect $clock_net
-  set clock_net [odb::dbNet_create $block spare_clock]
-  $clock_net setSigType CLOCK
-  [$gate findITerm GCLK] connect $clock_net
-
-  set sum_x 0
-  set sum_y 0
-  foreach anchor $anchors {
-    incr sum_x [lindex $anchor 1]
-    incr sum_y [lindex $anchor 2]
-  }
-  set x [expr {$sum_x / [llength $anchors]}]
-  set y [expr {$sum_y / [llength $anchors]}]
-  set nearest [lindex [lsort -real -index 0 [lmap site $sites {
-    list [expr {hypot([lindex $site 0] - $x, [lindex $site 1] - $y)}] {*}$site
-  }]] 0]
-  lassign [row_at [lindex $nearest 1] [lindex $nearest 2]] row_x0 row_y0
-  $gate setLocation [lindex $nearest 1] $row_y0
-  $tie setLocation [expr {[lindex $nearest 1] + [[$gate getMaster] getWidth]}] $row_y0
-  foreach inst [list $gate $tie] {
-    $inst setPlacementStatus PLACED
-    lappend spares [list $inst {*}[$inst getLocation]]
-  }
-  utl::info FLW 87 "spare flops behind spare_clock_gate, test enable [$enable_net getName] like [dict get $enables [$enable_net getName]] clock gates"
-}
-
-# CLUSTERS
-# Flops in the grid point's row and the gates and tie cells in the row above it, or below it at
-# the core's top edge. Gate inputs are tied so that their series transistors are off: NOR
-# gates high, the rest low. Each tie cell drives the kit's fanout limit at most.
 proc spare_cell {cluster master index} {
   regsub {_[0-9]+$} [regsub {^sg13g2_} $master {}] {} kind
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] ${cluster}_${kind}_$index]
@@ -227,16 +173,97 @@ proc place_line {insts x y} {
   }
 }
 
+# SPARE CLOCK GATES
+# With SPARE_CLOCK_GATE set, each cluster's flops take the clock through a gate of their own,
+# like the level's gated registers, and stay still in functional mode. The gates' enable comes
+# from one register whose data input is tied low, since a tied enable makes the timer take the
+# gated clock as constant and the flops as unclocked. Their test enable is the scan enable that
+# most of the level's clock gates take, so the flops shift with the chains. A fix that takes a
+# spare flop ties its cluster's gate enable high.
+set spares {}
+if {$::env(SPARE_CLOCK_GATE) ne ""} {
+  set scan_enables {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {[[$inst getMaster] getName] eq $::env(SPARE_CLOCK_GATE) && [$iterm getNet] ne "NULL"} {
+      dict incr scan_enables [[buffer_root [$iterm getNet]] getName]
+    }
+  }
+  if {![dict size $scan_enables]} {
+    utl::error FLW 88 "no $::env(SPARE_CLOCK_GATE) with a test enable to share"
+  }
+  set scan_enable [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $scan_enables] 0]]
+
+  # The enable register stands beside the register on the clock's own net nearest to the
+  # clusters' centre, so that it shares that register's leaf of the tree.
+  set flop_master [lindex $::env(SPARE_CELLS) 0]
+  set enable [odb::dbInst_create $block [[ord::get_db] findMaster $flop_master] spare_clock_enable]
+  set enable_net [odb::dbNet_create $block spare_clock_enable]
+  [$enable findITerm Q] connect $enable_net
+  [$enable findITerm CLK] connect $clock_net
+  set ties {}
+  foreach {pin master tie_pin} {D sg13g2_tielo L_LO RESET_B sg13g2_tiehi L_HI} {
+    if {$pin eq "RESET_B" && $reset_net ne ""} {
+      [$enable findITerm $pin] connect $reset_net
+      continue
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_clock_enable_$master]
+    set net [odb::dbNet_create $block spare_clock_enable_$pin]
+    [$tie findITerm $tie_pin] connect $net
+    [$enable findITerm $pin] connect $net
+    lappend ties $tie
+  }
+  set centre_x [expr {[::tcl::mathop::+ {*}[lmap anchor $anchors {lindex $anchor 1}]] / [llength $anchors]}]
+  set centre_y [expr {[::tcl::mathop::+ {*}[lmap anchor $anchors {lindex $anchor 2}]] / [llength $anchors]}]
+  set nearest ""
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $enable || [$iterm getIoType] ne "INPUT" || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x $y [$inst getName]]
+    }
+  }
+  if {$nearest eq ""} {
+    set nearest [list 0 $centre_x $centre_y "the clusters' centre"]
+  }
+  lassign $nearest distance x y neighbour
+  set row [row_at $x $y]
+  place_line [concat [list $enable] $ties] $x [expr {$row eq "" ? $y : [lindex $row 1]}]
+  foreach inst [concat [list $enable] $ties] {
+    lappend spares [list $inst {*}[$inst getLocation]]
+  }
+  utl::info FLW 87 "spare clock gates enabled by spare_clock_enable beside $neighbour, test enable [$scan_enable getName] like [dict get $scan_enables [$scan_enable getName]] clock gates"
+}
+
+# CLUSTERS
+# Flops and their clock gate in the grid point's row, the other gates and the tie cells in the
+# row above it, or below it at the core's top edge. Gate inputs are tied so that their series transistors are off: NOR
+# gates high, the rest low. Each tie cell drives the kit's fanout limit at most.
 foreach anchor $anchors {
   lassign $anchor cluster x y
   set flops {}
   set gates {}
   set loads {low {} high {}}
+  set cluster_clock $clock_net
+  if {$::env(SPARE_CLOCK_GATE) ne ""} {
+    set gate [spare_cell $cluster $::env(SPARE_CLOCK_GATE) 0]
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GATE] connect $enable_net
+    [$gate findITerm SCE] connect $scan_enable
+    set cluster_clock [odb::dbNet_create $block ${cluster}_clock]
+    $cluster_clock setSigType CLOCK
+    [$gate findITerm GCLK] connect $cluster_clock
+    lappend flops $gate
+  }
   foreach {master count} $::env(SPARE_CELLS) {
     for {set index 0} {$index < $count} {incr index} {
       set inst [spare_cell $cluster $master $index]
       if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
-        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm CLK] connect $cluster_clock
         if {$reset_net eq ""} {
           dict lappend loads high [$inst findITerm RESET_B]
         } else {
