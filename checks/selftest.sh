@@ -96,6 +96,7 @@ db = odb.dbDatabase.create()
 odb.read_db(db, "build/alcor_tile/8_final.odb")
 block = db.getChip().getBlock()
 for inst in [inst for inst in block.getInsts() if inst.getName().startswith("spare_1_2_")]:
+    inst.setDoNotTouch(False)
     odb.dbInst_destroy(inst)
 odb.write_db(db, "build/checks/selftest/sparse.odb")
 PY
