@@ -13,6 +13,17 @@ if {$::env(CLOCK_PORTS) ne ""} {
   detach_macro_clocks
 }
 
+# SPARE CLOCKS
+# Each spare cluster's gated clock drives the two flops beside its gate and stays off, so it
+# gets no tree of its own: the tree builder gave each of them three buffers, 57 idle buffers
+# and 0.2 points of the tile's utilization, and the flops took the clock no earlier without.
+set spare_clocks [lmap net [[ord::get_db_block] getNets] {
+  expr {[string match spare_*_clock [$net getName]] ? [$net getName] : [continue]}
+}]
+if {[llength $spare_clocks]} {
+  set_cts_config -skip_nets $spare_clocks
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well: leaf clusters hold 8 sinks at most, and
 # the root wire is buffered at a fixed spacing so that no trunk buffer drives a whole level.
