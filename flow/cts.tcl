@@ -13,6 +13,17 @@ if {$::env(CLOCK_PORTS) ne ""} {
   detach_macro_clocks
 }
 
+# SPARE CLOCKS
+# Each spare cluster's gated clock drives the two flops beside its gate and stays off, so it
+# gets no tree of its own: the tree builder gave each of them three buffers, 57 idle buffers
+# and 0.2 points of the tile's utilization, and the flops took the clock no earlier without.
+set spare_clocks [lmap net [[ord::get_db_block] getNets] {
+  expr {[string match spare_*_clock [$net getName]] ? [$net getName] : [continue]}
+}]
+if {[llength $spare_clocks]} {
+  set_cts_config -skip_nets $spare_clocks
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well: leaf clusters hold 8 sinks at most, and
 # the root wire is buffered at a fixed spacing so that no trunk buffer drives a whole level.
@@ -31,6 +42,46 @@ detailed_placement
 # BALANCE TO THE TILES
 if {$::env(CLOCK_PORTS) ne ""} {
   balance_clocks
+}
+
+# SPARE FLOPS ON THE TREE
+# At the top, the spare flops must hang on the top registers' own branch, whose mean the
+# balance and the ECO's trim count them in, and not on a tile's or an SRAM's. A register's
+# branch is the first branch buffer above it.
+if {$::env(CLOCK_PORTS) ne ""} {
+  set registers {}
+  set spare_flops {}
+  foreach pin [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+      continue
+    }
+    set branch ""
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match clock_branch_* [$driver getName]]} {
+        set branch [$driver getName]
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {[string match spare_* [get_full_name $cell]]} {
+      dict lappend spare_flops $branch [get_full_name $cell]
+    } else {
+      dict incr registers $branch
+    }
+  }
+  set register_branch [lindex [lsort -integer -decreasing -stride 2 -index 1 $registers] 0]
+  set astray [dict remove $spare_flops $register_branch]
+  if {[dict size $astray]} {
+    utl::error FLW 99 "spare flops off the registers' branch below $register_branch: $astray"
+  }
+  utl::info FLW 89 "[llength [dict get $spare_flops $register_branch]] spare flops on the registers' branch below $register_branch, with [dict get $registers $register_branch] registers"
 }
 
 estimate_parasitics -placement
@@ -98,6 +149,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
+source flow/spare_check.tcl
 
 write_db $build/6_cts.odb
 
@@ -112,6 +164,9 @@ puts $report "[report_clock_spread]"
 puts $report "[report_clock_insertion slow]"
 puts $report "[report_clock_insertion fast]"
 puts $report "[report_utilization]"
+set spare_arrivals [lsort -real [lmap pin [get_pins spare_*_sdf*/CLK] {get_property $pin arrival_max_rise}]]
+puts $report [format "spare flops: %d, clock arrival at slow %.3f to %.3f ns" \
+  [llength $spare_arrivals] [lindex $spare_arrivals 0] [lindex $spare_arrivals end]]
 close $report
 report_clock_skew -setup -scenes slow -digits 3 > $build/reports/6_cts_skew.txt
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $build/reports/6_cts_electrical.txt
