@@ -87,7 +87,11 @@ proc register_window {clock} {
     } else {
       set earliest [expr {min($earliest, $arrival)}]
     }
-    set sample $pin
+    # The walk up the branch starts at a register on a buffered leaf, not behind a clock gate.
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set sample $pin
+    }
   }
   return [dict create earliest $earliest earliest_port $earliest_port latest $latest sample $sample]
 }
