@@ -36,7 +36,7 @@ sdc = ["constraints/alcor_suf.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flops with scan flops and stitches the top's two chains and each tile's two after placement"
+reason = "the flow replaces flops with scan flops after placement and stitches ten chains: the top's clk flops shared out over chains 0 to 8, ahead of each tile's two chains in 0 to 7, and its axil_clk flops in 9"
 
 # RESETS
 [[crossing]]
