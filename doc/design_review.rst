@@ -141,3 +141,105 @@ The gate that stops the tiles' clock while the tile bus is idle (Alcor-SUF speci
      - ``make tile_wake_test``
 
 The review found sound the first seed write and the first slot after a long idle time, stalls at every point of an event's last slots and long runs of them, compute resets in mid-event and right after the gate shuts, the I register's word while the gate is shut, and scan shift. With the first count of ten, the gated design ran the bench's twelve runs and eight random seeds with every port and every tile output equal, cycle by cycle, to a copy with the gate held open, and the four-tile run held with a count of eight.
+
+Spare cells, scan chains and port neighbours
+--------------------------------------------
+
+The changes of release 1.3 to the specification (spare cells and metal-only fixes, the shared-out scan chains, the clock window's margin and the ports against neighbours at 4.6 ns) were reviewed before they were built, by a reviewer who had only the requirements and the changed specification and worked concrete cases through it. The specification was fixed for each finding below, except where the fix column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 33 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The hold row for the ports gave the neighbour's clock but no minimum outside delay, so with the setup budget taken for hold too every port passed hold whatever its path.
+     - serious
+     - The constraints' minimum outside delays (0 ns) are named, and the check times hold on them. The neighbour's late edge at fast (1.05 x 1.91 ns) is also what the ECO repairs every functional output against.
+     - ``make port_timing``
+   * - Q2
+     - 21 tied inputs of a cluster on two tie cells put at least 11 loads on one, against the kit's fanout limit of 8, and ``dont_touch`` keeps the flow from splitting them.
+     - serious
+     - Each tie cell of a cluster drives at most 8 loads, and a cluster holds as many tie cells as that needs.
+     - sign-off electrical (fanout) on both levels
+   * - Q3
+     - A fix register at the kernel SRAM's pins, or a held value of the register crossing, must have no asynchronous clear, and a spare flop on the compute reset has one. No spare flop runs on ``axil_clk``.
+     - serious
+     - ``RESET_B`` of a spare flop sits on the cluster's high tie, like most registers of each level, and a fix that needs a reset moves it to the compute reset. A fabric-side fix moves a spare flop's clock pin to an ``axil_clk`` leaf. No spare cluster runs on ``axil_clk``.
+     - specification, section Spare cells
+   * - Q4
+     - Grid points dropped on the top's SRAMs left rows about 190 um from a cluster.
+     - minor
+     - A point on a macro moves to the row space of its square that no cluster reaches, and is dropped only where none is left. The flow measures the farthest row site.
+     - the placement stage's spare report and the routed floorplan check
+   * - Q5
+     - The spares take the tile from 52.0% to about 52.7%, and the statement of work gives 52%.
+     - minor
+     - The outline stays as it is, since the die-area goal leaves no room, and utilization is given with and without the spares. The one point of tolerance is the release's own target.
+     - the routed floorplan check
+   * - Q6
+     - The spares go in after global placement, so the flow that CI runs never sees them.
+     - minor
+     - Stated in the specification. The top's scan stage runs after the spares are in, so the chains count them.
+     - ``make scan_shift`` on both levels
+   * - Q7
+     - A tile fix could have used Metal5 or TopMetal1, which carry the grids.
+     - minor
+     - A fix uses the level's own signal layers, Metal1 to Metal4 in a tile and Metal1 to TopMetal1 in the top.
+     - specification, section Metal-only fixes
+   * - Q8
+     - A metal-only fix can't add the diodes by which the flow repairs antennas.
+     - minor
+     - A fix repairs an antenna by a jump to a higher layer near the gate.
+     - run record Spare cells
+   * - Q9
+     - The branch trim moves only the top's registers, while the tiles' sinks and the SRAMs move with routing as well.
+     - minor
+     - Not changed. The tiles and SRAMs keep their places from the tree stage, and flat timing holds every sink to the same margins.
+     - ``make flat_timing``, ``make fill_timing``
+   * - Q10
+     - "Port register" was not defined, so the ``ready`` register's window was unclear.
+     - minor
+     - A port register has a functional port in its input cone or drives one. The scan ports are left out, since they face the tester at 40 ns.
+     - ``make flat_timing``
+   * - Q11
+     - 4.6 x 0.416 is 1.915 ns, which rounds to 1.91 ns and not 1.92 ns. One figure serves both the input and the output side.
+     - minor
+     - 1.91 ns. An earlier neighbour at an input is covered by sign-off's own hold items, which count from the block's mean at fast (about 1.78 ns).
+     - ``make port_timing``, sign-off timing
+   * - Q12
+     - Choosing the spare flops' reset by count picks the tie in a tile.
+     - minor
+     - The tie is taken on purpose (finding Q3), and the specification says so.
+     - specification, section Spare cells
+   * - Q13
+     - Comparing only registers misses a clock-gate enable or an output port, and synthesized cones use cells that no cluster holds.
+     - minor
+     - Every endpoint is compared, the patch is resynthesized with the spares' cell types only, and the RTL change is kept as a patch.
+     - run record Spare cells
+   * - Q14
+     - The chains' mean is about 1,180, not 1,170, and the longest chain, not the mean, sets shift time.
+     - minor
+     - Figures corrected. The chain-end rule is stated for both levels.
+     - ``make scan_shift``
+   * - Q15
+     - 40 spare flops on the free-running clock add about 4% to a tile's clocked flops, against the 2% allowed.
+     - minor
+     - Each cluster's flops sit behind a clock gate of their own with a registered enable that is low in functional mode.
+     - sign-off power on both levels
+   * - Q16
+     - The window did not say whether it holds the derated or the nominal arrival.
+     - minor
+     - The window holds the latency midway between early and late, as the port budgets count it.
+     - ``make flat_timing``
+   * - Q17
+     - A table header named a share of the cell area where the figure was a utilization in points.
+     - minor
+     - Header corrected.
+     - specification, section Spare cells
+
+The review found sound the cluster area, the 141 um figure of a full grid, the tile's 20 clusters and their 0.7 points, the 10% bound of 1,060 to 1,296 flops, the ratio of 0.416, a port register's loss of 0.27 ns against a neighbour at 4.6 ns, the skew with its margins, a spare flop's behaviour in shift and in functional mode, and that the fix layers leave the base layers and their fill intact.
