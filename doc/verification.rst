@@ -89,6 +89,8 @@ Some cases of the interface note hang on one chosen cycle, and the register cros
 
 ``make mutant_equivalence`` proves the surviving ``tower_in`` mutants 98 and 112 and the ``kernel_table`` mutant 106 equivalent, and checks that two changed inputs of 106 fail (run record Mutants on the first passing bench).
 
+``make tower_in_release`` proves the tower input equal to its release 1.2.2 copy (``tb/formal/tower_in_release.sv``), whose next state the late port bits now only select (Alcor-SUF specification, section Ports against neighbours). A miter of both copies, every input free and reset allowed in any cycle, asserts every output and every register equal in every cycle, and ``abc pdr`` proves it without a bound in about a second. Two faulty copies, an event count that ignores ``seed_free`` and a frame held open past its last beat, must fail on ``stored`` and ``receiving``, or the target fails. CI runs it.
+
 Gaps
 ----
 
@@ -144,7 +146,7 @@ These scripts cover what ``signoff`` leaves to the project. Each has a make targ
      - Checks
      - Target
    * - floorplan check (``flow/check_floorplan.py``)
-     - utilization as the plan defines it (cells and SRAMs over the core, less the tile footprints at the top, fill left out) against 52%, channels of 25 um at most, keep-outs, pin sides, SRAM orientation, the 2.2:1 outline, scan chains on every flop, routing layers
+     - utilization as the plan defines it (cells and SRAMs over the core, less the tile footprints at the top, fill left out) against 52%, with and without the spare cells, and within one point of 52% with them; the spare cells against the placement stage's list, their area and the farthest row site from a cluster; channels of 25 um at most, keep-outs, pin sides, SRAM orientation, the 2.2:1 outline, scan chains on every flop, routing layers
      - ``make check`` on the placed design in CI, ``make check CHECK_DB=8_final.odb`` (tile) and ``CHECK_DB=9_eco.odb`` (top) on the routed one
    * - scan shift (``checks/scan_shift.py``)
      - in mode ``shift``, a random sequence through every chain at once in Verilator, with cells from the kit's Liberty and the clock gate's own model; each ``scan_out`` must give its ``scan_in`` delayed by exactly the chain's length from the flow's chain report, every flop must hold the bit of its position, and at the top chain 9 must stop when ``axil_clk`` stops
@@ -155,9 +157,14 @@ These scripts cover what ``signoff`` leaves to the project. Each has a make targ
    * - flat timing (``checks/flat_timing.py``)
      - both levels' final netlists linked flat in ``sta`` with each level's extracted parasitics from its sign-off run, joined at the tile pins; setup at slow and hold at fast in both modes, one corner a session; clock arrival (midway between early and late) at every register and SRAM clock pin, by group, against 4.1 to 4.6 ns, port registers against 4.3 to 4.6 ns, skew within 0.7 ns (0.5 ns planned)
      - ``make flat_timing``
+   * - port timing (``checks/port_timing.py``)
+     - both levels' final netlists flat in ``sta`` on the flow's parasitics, without fill and with the fill tied to VSS; every functional port of both clocks against an outside register at the neighbours' arrival (4.6 ns at slow for setup, 1.91 ns at fast for hold, mid figures with the 5% applied as to the block's own registers) with the functional constraints' budgets and uncertainty; the scan ports and resets as the constraints time them
+     - ``make port_timing``
    * - IR drop of the hierarchy and current density (``checks/ir_total.py``)
      - the top's worst drop at a tile's supply pins plus the tile's own worst drop, within 3% of the supply on each rail; each supply segment and via against the technology LEF's average current density limits. Each level's own drop against its 1.5% share is sign-off's ir check
      - ``make ir_total``
+
+Each flow stage after placement also compares the spare cells with the list that placement wrote, and stops on a missing cell or a changed master.
 
 The placed tile run reports the slow-corner setup of each loop stage (L1 to L4) apart, against the target of closing within 0.375 ns after placement.
 
