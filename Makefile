@@ -270,6 +270,12 @@ fill: $(B)/10_fill.gds $(B)/10_fill_slow.spef
 image: $(B)/10_fill.gds
 	klayout -zz -r flow/gds_image.py -rd gds=$< -rd image=$(B)/10_fill.png 2>&1 | tee $(B)/logs/10_fill_image.log
 
+# The same with the spare clusters marked, the blocks' own among them.
+spare_image: $(B)/10_fill.gds
+	klayout -zz -r flow/spare_image.py -rd gds=$< -rd spares=$(B)/4_place_spares.txt \
+	  -rd block_spares="$(foreach b,$(BLOCKS),$(b)=build/$(b)/4_place_spares.txt)" -rd image=$(B)/10_fill_spares.png \
+	  2>&1 | tee $(B)/logs/10_fill_spare_image.log
+
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, so that each view keeps its own clock-to-output. The views come from
 # the routed tile with its extracted parasitics; VIEW_SOURCE=4_place.odb gives early views
