@@ -241,8 +241,9 @@ if {$::env(SPARE_CLOCK_GATE) ne ""} {
 
 # CLUSTERS
 # Flops and their clock gate in the grid point's row, the other gates and the tie cells in the
-# row above it, or below it at the core's top edge. Gate inputs are tied so that their series transistors are off: NOR
-# gates high, the rest low. Each tie cell drives the kit's fanout limit at most.
+# row above it, or below it at the core's top edge. Gate inputs are tied so that their series
+# transistors are off: NOR gates high, the rest low. Each tie cell drives the kit's fanout
+# limit at most.
 foreach anchor $anchors {
   lassign $anchor cluster x y
   set flops {}
