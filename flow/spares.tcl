@@ -198,7 +198,7 @@ if {$::env(SPARE_CLOCK_GATE) ne ""} {
   # clusters' centre, so that it shares that register's leaf of the tree.
   set flop_master [lindex $::env(SPARE_CELLS) 0]
   set enable [odb::dbInst_create $block [[ord::get_db] findMaster $flop_master] spare_clock_enable]
-  set enable_net [odb::dbNet_create $block spare_clock_enable]
+  set enable_net [odb::dbNet_create $block spare_clock_enabled]
   [$enable findITerm Q] connect $enable_net
   [$enable findITerm CLK] connect $clock_net
   set ties {}
