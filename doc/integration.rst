@@ -422,7 +422,7 @@ Both resets are active low, asserted asynchronously and released through a synch
 Test
 ----
 
-The block is full scan with 10 chains. Every flop is on a chain, no chain mixes clocks, and each chain ends on a flop with a working reset whose inputs stay known, so ``scan_out`` is known after reset.
+The block is full scan with 10 chains. Every flop is on a chain, the spare flops included, no chain mixes clocks, and each chain ends on a flop with a working reset whose inputs stay known, so ``scan_out`` is known after reset. The top's ``clk`` flops are shared out over the nine compute chains: each of chains 0 to 7 runs through a piece of top flops near its tile and then through half of the tile.
 
 .. list-table::
    :header-rows: 1
@@ -433,22 +433,22 @@ The block is full scan with 10 chains. Every flop is on a chain, no chain mixes 
      - Holds
    * - 0, 2, 4, 6
      - ``clk``
-     - 1,065 each
-     - western half of tile 0, 1, 2, 3
+     - 1,190 each (106 + 1,084)
+     - top flops near tile 0, 1, 2, 3, then the western half of that tile
    * - 1, 3, 5, 7
      - ``clk``
-     - 1,064 each
-     - eastern half of tile 0, 1, 2, 3
+     - 1,190 each (106 + 1,084)
+     - top flops near tile 0, 1, 2, 3, then the eastern half of that tile
    * - 8
      - ``clk``
-     - 1,985
-     - the top's compute flops
+     - 1,189
+     - the rest of the top's compute flops
    * - 9
      - ``axil_clk``
      - 98
      - the top's fabric flops
 
-Lengths are those of the own scan shift script, which shifted a random sequence through all 10 chains at once on the final netlists and found each ``scan_out`` equal to its ``scan_in`` delayed by exactly the chain's length. Shift runs at 25 MHz (40 ns) on both clocks, so a load of the longest chain takes 1,985 cycles (79.4 us).
+Lengths are those of the own scan shift script, which shifted a random sequence through all 10 chains at once on the final netlists and found each ``scan_out`` equal to its ``scan_in`` delayed by exactly the chain's length. Shift runs at 25 MHz (40 ns) on both clocks, so a load of the longest chain takes 1,190 cycles (47.6 us).
 
 - ``test_mode`` = 1 for the whole of scan test. It bypasses both reset synchronizers, so ``rst_n`` and ``axil_rst_n`` reach the registers straight from the pins and must be held inactive for a shift cycle on either side of a shift.
 - ``scan_en`` = 1 shifts every chain and opens every clock gate. Capture is done with ``scan_en`` = 0.

@@ -64,7 +64,7 @@ Ports of alcor_suf
      - south
      - Metal2
      - ``clk``, ``axil_clk``
-     - Scan chains 0 to 7 run through the tiles (tile t holds chains 2t and 2t+1), chain 8 holds the top's ``clk`` flops and chain 9 its ``axil_clk`` flops
+     - Scan chains 0 to 7 run through a share of the top's ``clk`` flops and then through the tiles (tile t holds chains 2t and 2t+1), chain 8 holds the rest of the top's ``clk`` flops and chain 9 its ``axil_clk`` flops
    * - ``s_tower_tdata``
      - in
      - 64
