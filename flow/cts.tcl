@@ -24,6 +24,22 @@ if {[llength $spare_clocks]} {
   set_cts_config -skip_nets $spare_clocks
 }
 
+# SPARE CLOCK GATES OFF THE TREE
+# At the top the spare clusters' gates stand apart from the registers, and as sinks of the tree
+# they pulled a branch 870 um across the band under the tiles, whose routed delay came 0.24 ns
+# under its estimate and left window registers at 3.95 ns. They leave the clock net while the
+# tree is built, and then each takes the nearest leaf that has room.
+set spare_gates {}
+if {$::env(CLOCK_PORTS) ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_slgcp_* [$inst getName]]} {
+      set iterm [$inst findITerm CLK]
+      lappend spare_gates $inst
+      $iterm disconnect
+    }
+  }
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well: leaf clusters hold 8 sinks at most, and
 # the root wire is buffered at a fixed spacing so that no trunk buffer drives a whole level.
@@ -42,6 +58,57 @@ detailed_placement
 # BALANCE TO THE TILES
 if {$::env(CLOCK_PORTS) ne ""} {
   balance_clocks
+}
+
+# SPARE CLOCK GATES ON THE LEAVES
+# A leaf is a tree buffer that drives registers directly, and it takes a gate while it drives
+# fewer than the kit's 8 loads.
+if {[llength $spare_gates]} {
+  set clock_nets {}
+  foreach pin [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -clock_pins] {
+    dict set clock_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+  }
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {![dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves [list $inst $net]
+    }
+  }
+  foreach gate $spare_gates {
+    lassign [$gate getLocation] x y
+    set nearest ""
+    set distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf inst net
+      if {[llength [$net getITerms]] > 8} {
+        continue
+      }
+      lassign [$inst getLocation] leaf_x leaf_y
+      set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$gap < $distance} {
+        set nearest $net
+        set distance $gap
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 86 "no leaf of the tree has room for [$gate getName]"
+    }
+    [$gate findITerm CLK] connect $nearest
+  }
+  utl::info FLW 85 "[llength $spare_gates] spare clock gates on the nearest leaves with room"
 }
 
 # SPARE FLOPS ON THE TREE

@@ -87,11 +87,7 @@ proc register_window {clock} {
     } else {
       set earliest [expr {min($earliest, $arrival)}]
     }
-    # The walk up the branch starts at a register on a buffered leaf, not behind a clock gate.
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      set sample $pin
-    }
+    set sample $pin
   }
   return [dict create earliest $earliest earliest_port $earliest_port latest $latest sample $sample]
 }
@@ -129,10 +125,17 @@ proc branch_stages {sample} {
     if {[string match clock_branch_* [$inst getName]]} {
       return $stages
     }
+    # Only the run of delay stages right below the branch buffer is common to every register.
     if {[string match clock_delay_* [$inst getName]]} {
       set stages [linsert $stages 0 $inst]
+    } else {
+      set stages {}
     }
+    # A gated register's walk passes its clock gate.
     set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
     set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
   return {}
