@@ -40,6 +40,8 @@ SPARE_CLOCK := clk
 # On clk itself the 46 spare flops and the 11 buffers that they added to the register tree took
 # about 0.55 mW at the full clock rate, 1.6% of the block's power before the tiles' spares.
 SPARE_CLOCK_GATE := sg13g2_slgcp_1
+# The spare flops' clock arrives about this long after their gate's own pin at slow.
+SPARE_GATE_DELAY := 0.2
 
 # SCAN
 # The top's own chains, one a clock. Chains 0 to 7 run through a share of the clk chain's flops

@@ -60,55 +60,66 @@ if {$::env(CLOCK_PORTS) ne ""} {
   balance_clocks
 }
 
-# SPARE CLOCK GATES ON THE LEAVES
-# A leaf is a tree buffer that drives registers directly, and it takes a gate while it drives
-# fewer than the kit's 8 loads.
+# SPARE CLOCK GATES ON THE TREE
+# A gate's flops take the clock about SPARE_GATE_DELAY after the gate's own pin, so each gate
+# joins the nearest net of the registers' tree that arrives that much before the registers'
+# target, within 0.1 ns, and that drives fewer than the kit's 8 loads. On the leaves
+# themselves the spare flops came up to 4.73 ns.
 if {[llength $spare_gates]} {
+  estimate_parasitics -placement
+  set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]
+  set goal [expr {[dict get $::env(CLOCK_REGISTER_TARGETS) $::env(SPARE_CLOCK)] - $::env(SPARE_GATE_DELAY)}]
   set clock_nets {}
   foreach pin [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -clock_pins] {
-    dict set clock_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+      dict set clock_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
   }
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+  # The registers' leaves and the tree buffers above them, up to the branch buffer.
+  set candidates {}
+  set nets [dict keys $clock_nets]
+  while {[llength $nets]} {
+    set name [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $candidates $name]} {
       continue
     }
-    set net [[$inst findITerm X] getNet]
-    if {![dict exists $clock_nets [$net getName]]} {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves [list $inst $net]
+    set inst [$driver getInst]
+    set arrival [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] * $scale}]
+    dict set candidates $name [list $inst $arrival]
+    if {![string match clock_branch_* [$inst getName]]} {
+      lappend nets [[[$inst findITerm A] getNet] getName]
     }
   }
   foreach gate $spare_gates {
     lassign [$gate getLocation] x y
-    set nearest ""
-    set distance 1e18
-    foreach leaf $leaves {
-      lassign $leaf inst net
-      if {[llength [$net getITerms]] > 8} {
+    set best ""
+    set best_cost 1e18
+    dict for {name candidate} $candidates {
+      lassign $candidate inst arrival
+      set net [[ord::get_db_block] findNet $name]
+      if {[llength [$net getITerms]] > 8 || [string match clock_branch_* [$inst getName]]} {
         continue
       }
-      lassign [$inst getLocation] leaf_x leaf_y
-      set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$gap < $distance} {
-        set nearest $net
-        set distance $gap
+      lassign [$inst getLocation] driver_x driver_y
+      set miss [expr {max(abs($arrival - $goal) - 0.1, 0.0)}]
+      set cost [expr {$miss * 1e9 + abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
       }
     }
-    if {$nearest eq ""} {
-      utl::error FLW 86 "no leaf of the tree has room for [$gate getName]"
+    if {$best eq ""} {
+      utl::error FLW 86 "no net of the tree has room for [$gate getName]"
     }
-    [$gate findITerm CLK] connect $nearest
+    [$gate findITerm CLK] connect $best
   }
-  utl::info FLW 85 "[llength $spare_gates] spare clock gates on the nearest leaves with room"
+  utl::info FLW 85 "[llength $spare_gates] spare clock gates on the tree nets nearest to them that arrive [format %.2f $goal] ns within 0.1 ns"
 }
 
 # SPARE FLOPS ON THE TREE
