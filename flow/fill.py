@@ -268,7 +268,11 @@ def fill_group(options, group):
         fills = dict(zip(group, front_fill(level, own, origin)))
     else:
         fills = {group[0]: metal_fill(level, group[0], own, options, origin)}
-    return {layer: {"polygons": [[(point.x, point.y) for point in polygon.each_point_hull()] for polygon in fill.each()],
+    # Slotted fill leaves holes around wires that cross a slot's square, so each polygon goes
+    # across with its holes: its hull alone covered the wire, and LVS found the nets shorted.
+    return {layer: {"polygons": [[[(point.x, point.y) for point in polygon.each_point_hull()]] +
+                                 [[(point.x, point.y) for point in polygon.each_point_hole(hole)]
+                                  for hole in range(polygon.holes())] for polygon in fill.each()],
                     "before_pct": round(100.0 * level.density(layer, db.Region()), 2),
                     "with_fill_pct": round(100.0 * level.density(layer, fill), 2)}
             for layer, fill in fills.items()}
@@ -300,7 +304,12 @@ def main():
               "clock_cover_um": options.clock_cover, "target_pct": options.target, "layers": {}}
     for result in results:
         for layer, found in result.items():
-            fill = db.Region([db.Polygon([db.Point(*point) for point in hull]) for hull in found["polygons"]])
+            fill = db.Region()
+            for hull, *holes in found["polygons"]:
+                polygon = db.Polygon([db.Point(*point) for point in hull])
+                for hole in holes:
+                    polygon.insert_hole([db.Point(*point) for point in hole])
+                fill.insert(polygon)
             report["layers"][layer] = {"shapes": fill.count(), "fill_um2": round(fill.area() * level.dbu ** 2, 1),
                                        "before_pct": found["before_pct"], "with_fill_pct": found["with_fill_pct"]}
             level.add(layer, fill)
