@@ -551,3 +551,6 @@ $(addprefix signoff_check_,$(SIGNOFF_CHECKS)): signoff_check_%:
 
 clean:
 	rm -rf $(B)
+
+# SPARE CELL TRIAL
+include eco/spare_trial/spare_trial.mk
