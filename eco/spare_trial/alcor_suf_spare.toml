@@ -29,13 +29,13 @@ gds = "build/spare_trial/alcor_tile/10_fill.gds"
 lib = { slow = "build/spare_trial/alcor_tile/views/alcor_tile_slow.lib", typical = "build/spare_trial/alcor_tile/views/alcor_tile_typ.lib", fast = "build/spare_trial/alcor_tile/views/alcor_tile_fast.lib" }
 
 # METAL-ONLY CHANGE
-# The start is the released database with the spare clock enable's net renamed, since the
-# released netlist holds an instance and a net of the same name (start_db = "9_eco.odb" for the
-# database as released).
+# The start is the routed database with the spare clock enable's net renamed, since its
+# netlist holds an instance and a net of that name (start_db = "9_eco.odb" for the database as
+# built). The fix routes on Metal1 to Metal5 and their vias, and leaves the layers above them.
 [frozen]
 start = "build/spare_trial/start/$start_db"
 keep = ["base_layers", "placement", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia1", "TopMetal1"]
 reason = "a spare cell of the nearest cluster is rewired from its ties into the ID read path; the touched nets are routed again and the metal fill is drawn again"
 
 [[mode]]

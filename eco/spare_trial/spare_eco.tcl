@@ -214,9 +214,11 @@ write_verilog -remove_cells $::env(FILL_CELLS) $stem.v
 
 # PARASITICS AND REPORTS
 write_corner_parasitics $stem
+set paths $build/reports/$::env(SPARE_STEM)_paths.txt
+file delete $paths
 foreach load $spare_loads {
-  puts $report [report_checks -through [get_pins $load] -path_delay max -scenes slow -digits 3]
-  puts $report [report_checks -through [get_pins $load] -path_delay min -scenes fast -digits 3]
+  report_checks -through [get_pins $load] -path_delay max -scenes slow -digits 3 >> $paths
+  report_checks -through [get_pins $load] -path_delay min -scenes fast -digits 3 >> $paths
 }
 puts $report "[report_timing_summary slow]"
 puts $report "[report_timing_summary fast hold]"

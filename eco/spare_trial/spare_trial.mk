@@ -3,6 +3,8 @@
 # version field goes from 0x53550100 to 0x53550101 through spare cells of the nearest cluster.
 # Nothing is written into SPARE_BASE. The trial is not part of make signoff, CI or a release.
 SPARE_BASE ?= build
+# The top's routed database that the trial starts from, in SPARE_BASE/alcor_suf.
+SPARE_STAGE ?= 9_eco
 SPARE := build/spare_trial
 SPARE_TOP := $(SPARE)/alcor_suf
 SPARE_TILE := $(SPARE)/alcor_tile
@@ -19,16 +21,16 @@ spare_trial:
 
 # START
 # The released top as the frozen start, with the tile's views and GDS beside it.
-$(SPARE_START)/9_eco.odb:
+$(SPARE_START)/$(SPARE_STAGE).odb:
 	mkdir -p $(SPARE_START) $(SPARE_TOP)/logs $(SPARE_TOP)/reports $(SPARE_TILE)/views
-	cp $(SPARE_BASE)/alcor_suf/9_eco.odb $(SPARE_BASE)/alcor_suf/9_eco.v $(SPARE_BASE)/alcor_suf/4_place_spares.txt \
-	  $(SPARE_BASE)/alcor_suf/10_fill.gds $(SPARE_START)/
+	cp $(SPARE_BASE)/alcor_suf/$(SPARE_STAGE).odb $(SPARE_BASE)/alcor_suf/$(SPARE_STAGE).v $(SPARE_BASE)/alcor_suf/4_place_spares.txt \
+	  $(SPARE_START)/
 	cp $(SPARE_START)/4_place_spares.txt $(SPARE_TOP)/
 	cp $(SPARE_BASE)/alcor_tile/views/alcor_tile.lef $(SPARE_BASE)/alcor_tile/views/alcor_tile_*.lib \
 	  $(SPARE_BASE)/alcor_tile/views/alcor_tile_clock_latency_slow.txt $(SPARE_TILE)/views/
 	cp $(SPARE_BASE)/alcor_tile/10_fill.gds $(SPARE_TILE)/
 
-spare_trial_start: $(SPARE_START)/9_eco.odb
+spare_trial_start: $(SPARE_START)/$(SPARE_STAGE).odb
 
 # PATCHED RTL
 # The patch goes on a copy of the RTL, which is synthesized as the flow synthesizes the top.
@@ -46,19 +48,19 @@ spare_trial_synth: $(SPARE)/rtl/alcor_pkg.sv
 
 # ECO
 # The top's settings with the tile's copied views in place of its own build.
-SPARE_ENV := BUILD=$(SPARE_TOP) SPARE_START=$(SPARE_START)/9_eco.odb SPARE_RENAMED=$(SPARE_START)/9_eco_renamed.odb \
+SPARE_ENV := BUILD=$(SPARE_TOP) SPARE_START=$(SPARE_START)/$(SPARE_STAGE).odb SPARE_RENAMED=$(SPARE_START)/$(SPARE_STAGE)_renamed.odb \
   SPARE_FIX=$(SPARE_FIX) SPARE_STEM=11_spare \
   MACRO_LEFS="$(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(SPARE_TILE)/views/alcor_tile.lef" \
   BLOCK_LIBS_SLOW=$(SPARE_TILE)/views/alcor_tile_slow.lib BLOCK_LIBS_FAST=$(SPARE_TILE)/views/alcor_tile_fast.lib
 
-$(SPARE_TOP)/11_spare.odb: $(SPARE_START)/9_eco.odb eco/spare_trial/spare_eco.tcl $(SPARE_FIX)
+$(SPARE_TOP)/11_spare.odb: $(SPARE_START)/$(SPARE_STAGE).odb eco/spare_trial/spare_eco.tcl $(SPARE_FIX)
 	$(SPARE_ENV) $(OPENROAD) eco/spare_trial/spare_eco.tcl 2>&1 | tee $(SPARE_TOP)/logs/11_spare.log
 
 spare_trial_eco: $(SPARE_TOP)/11_spare.odb
 
 # GDS AND FILL
 # As the flow streams and fills the top, with the tile's copied GDS.
-$(SPARE_TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(SPARE_START)/9_eco.odb
+$(SPARE_TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(SPARE_START)/$(SPARE_STAGE).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(SPARE_TILE)/views/alcor_tile.lef \
 	  --reference-dir $(SPARE_TOP) --map-files $(PLATFORM_DIR)/sg13g2.map
@@ -87,12 +89,13 @@ spare_trial_fill: $(SPARE_TOP)/11_fill.gds
 spare_trial_signoff: $(SPARE_TOP)/11_fill.gds spare_trial_synth
 	rm -f $(SPARE)/signoff.status
 	for item in $(SPARE_CHECKS); do \
-	  signoff run $(SPARE_CONFIG) --only $$item --out $(SPARE)/signoff/$$item -j $(THREADS) \
+	  signoff run $(SPARE_CONFIG) --only $$item -D start_db=$(SPARE_STAGE)_renamed.odb --out $(SPARE)/signoff/$$item \
+	    -j $(THREADS) \
 	    > $(SPARE)/signoff_$$item.log 2>&1 || true; \
 	  tail -n 1 $(SPARE)/signoff_$$item.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(SPARE)/signoff_$$item.log || echo $$item >> $(SPARE)/signoff.status; \
 	done
-	signoff run $(SPARE_CONFIG) --only frozen -D start_db=9_eco.odb --out $(SPARE)/signoff/frozen_released -j $(THREADS) \
+	signoff run $(SPARE_CONFIG) --only frozen -D start_db=$(SPARE_STAGE).odb --out $(SPARE)/signoff/frozen_released -j $(THREADS) \
 	  > $(SPARE)/signoff_frozen_released.log 2>&1 || true
 	tail -n 1 $(SPARE)/signoff_frozen_released.log
 	grep -q '^SIGNOFF PARTIAL' $(SPARE)/signoff_frozen_released.log || echo frozen_released >> $(SPARE)/signoff.status
