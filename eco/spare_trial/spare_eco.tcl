@@ -12,17 +12,17 @@ set stem $build/$::env(SPARE_STEM)
 set report [open $build/reports/$::env(SPARE_STEM).txt w]
 
 # NAME CLASH
-# The placement stage gives the spare clock gates' enable register and its output net one
-# name, which a Verilog netlist can't hold, so sign-off can't read the netlist of the released
-# database. The net is renamed before the fix, and the renamed start is written for the frozen
-# comparison, so that the two differ by the fix alone.
+# Until commit 1539af3 the placement stage gave the spare clock gates' enable register and its
+# output net one name, which a Verilog netlist can't hold, so sign-off can't read the netlist of
+# such a database. The net is then renamed before the fix. The start is written again either
+# way, so that the frozen comparison sees the fix alone.
 set enable_net [$block findNet spare_clock_enable]
 if {$enable_net ne "NULL" && [$block findInst spare_clock_enable] ne "NULL"} {
   $enable_net rename spare_clock_enable_q
-  write_db $::env(SPARE_RENAMED)
-  puts $report "net spare_clock_enable renamed spare_clock_enable_q, start written as $::env(SPARE_RENAMED)"
+  puts $report "net spare_clock_enable renamed spare_clock_enable_q"
   utl::info FLW 126 "net spare_clock_enable renamed spare_clock_enable_q"
 }
+write_db $::env(SPARE_RENAMED)
 
 # Every cell keeps its master, name and place; a snapshot is compared at the end.
 set cells_before [dict create]
@@ -154,6 +154,7 @@ proc spare_gate {master load inputs} {
   }
   puts $report $message
   utl::info FLW 123 $message
+  return [$spare getName]
 }
 
 source $::env(SPARE_FIX)
