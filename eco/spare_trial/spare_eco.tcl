@@ -24,7 +24,7 @@ if {$enable_net ne "NULL" && [$block findInst spare_clock_enable] ne "NULL"} {
 }
 write_db $::env(SPARE_RENAMED)
 
-# Every cell keeps its master, name and place; a snapshot is compared at the end.
+# CELL SNAPSHOT
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -119,8 +119,8 @@ proc spare_gate {master load inputs} {
   lassign $nearest distance spare
   set dbu [$block getDbUnitsPerMicron]
 
-  # Rewiring
-  # The spares are dont_touch against repair, which also bars their pins from being moved; the
+  # REWIRING
+  # The spares are dont_touch against repair, which also bars their pins from being moved. The
   # mark is cleared for the rewiring and set again.
   $spare setDoNotTouch 0
   foreach iterm [$spare getITerms] {
