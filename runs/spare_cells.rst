@@ -62,12 +62,14 @@ The trial
 
 The change is ID_VALUE from 0x53550100 to 0x53550101, bit 0 of the version field from 0 to 1 (``eco/spare_trial/id_version.patch``). The patch is applied to a copy of the RTL, which the flow's synthesis script then synthesizes as the reference of the equivalence check. Synthesis of the unpatched copy gave the candidate's ``1_synth.v`` byte for byte, so the candidate's cell and net names hold for the fix.
 
-In the top's netlist, bit 0 of ``u_regs.u_compute.response_data`` loads ``_1050_`` from the AND-OR-invert ``_2473_`` (``sg13g2_a21oi_1``). Its pins A1 (``_1048_``) and A2 (``_1049_``) carry the inverted terms of the other registers, so the read value's bit 0 is the NAND of the two, and B1 blocks the load on writes. The REG_ID decode is ``_0970_``, driven by the NOR gate ``_2385_``. The cone was traced by hand from the register's D pin, and the decode net was picked out by simulating the cone's nets against ``request_address``. The fix clears A1 while the decode is high:
+In the top's netlist, bit 0 of ``u_regs.u_compute.response_data`` loads ``_1050_`` from the AND-OR-invert ``_2473_`` (``sg13g2_a21oi_1``). Its pins A1 (``_1048_``) and A2 (``_1049_``) carry the inverted terms of the other registers, so the read value's bit 0 is the NAND of the two, and B1 holds the term low unless a read loads the response. The REG_ID decode is ``_0970_``, driven by the NOR gate ``_2385_``. The cone was traced by hand from the register's D pin, and the decode net was picked out by simulating the cone's nets against ``request_address``. The fix clears A1 while the decode is high:
 
 - ``spare_2_0_mux2_0`` (cluster ``spare_2_0``, 88.0 um from the middle of the cells that it joins): A0 on ``_1048_``, S on the buffered decode, A1 left on its low tie ``spare_2_0_low_0``, and X on a new net ``spare_fix_2`` to ``_2473_/A1``.
 - ``spare_2_0_buf_0`` (10.1 um from its cells): A on ``_0970_``, and X on a new net ``spare_fix_1`` to the multiplexer's S and to ``_2480_/C1``, a load of the decode that it takes over.
 
 A first attempt took S straight from ``_0970_``. The decode then drove 9 loads against the kit's fanout limit of 8 (seen in the fixed database's net before any timing ran), so the buffer was added. The first attempt's database passed sign-off's frozen (``nets_rerouted`` 6), antenna and routing items, and was not timed.
+
+The script was first tried on the candidate's routed tile, with a spare inverter put ahead of the data input of the result register ``result.result_register.group[0].stored[0]_reg``. It routed 3 nets again in 9 minutes, and sign-off's frozen check found no cell added, removed, resized or moved, the base layers kept and ``nets_rerouted`` 3.
 
 The ECO script (``eco/spare_trial/spare_eco.tcl``) reads a copy of the routed top, starts incremental global routing, rewires the spares from ``eco/spare_trial/id_version.fix``, destroys the wires of every touched net, locks every cell, ends incremental global routing and runs detailed routing. It then checks antennas, that no cell changed master, name, place or orientation, and the spares' count (``FLW-0098``). The GDS is streamed and filled as the flow does, with ``flow/fill.py`` on every layer::
 
@@ -89,7 +91,7 @@ Two deviations from the plan of the trial:
 Sign-off
 --------
 
-The trial's configuration, ``eco/spare_trial/alcor_suf_spare.toml``, is the top's with the locked limits, the trial's files, and a ``[frozen]`` table that keeps ``base_layers``, ``placement``, ``pins`` and ``outline``. In sign-off's frozen check, ``layers`` names the layers that must stay as they were, so it names TopVia1 and TopMetal1, which the fix leaves alone. A run with every routing and via layer listed (``layers`` from Metal1 to TopMetal1) showed where the fix changed wires: Metal1 to Metal5 and Via1 to Via4, with ``spare_fix_2`` climbing to Metal5, and also the net ``_1040_`` (``_2462_/Y`` to ``_2463_/B1``, beside ``_2473_``), which the fix did not touch but the router moved on Metal2, Via2 and Metal3. That net is the seventh of ``nets_rerouted``. Each item ran on its own, at 4 threads::
+The trial's configuration, ``eco/spare_trial/alcor_suf_spare.toml``, is the top's with the locked limits, the trial's files, and a ``[frozen]`` table that keeps ``base_layers``, ``placement``, ``pins`` and ``outline``. In sign-off's frozen check, ``layers`` names the layers that must stay as they were, so it names TopVia1 and TopMetal1, which the fix leaves alone. A run with every routing and via layer listed (``layers`` from Metal1 to TopMetal1) showed where the fix changed wires: Metal1 to Metal5 and Via1 to Via4, with ``spare_fix_2`` climbing to Metal5, and also the net ``_1040_`` (``_2462_/Y`` to ``_2463_/B1``, beside ``_2473_``), which the fix did not touch but the router moved on Metal2, Via2 and Metal3. That net is the seventh of ``nets_rerouted``. The database, its GDS and the runs below come from the scripts of commit 0128f91, and later commits change only comments in them. Each item ran on its own::
 
    make spare_trial SPARE_BASE=/var/cache/alcor-rel13 SPARE_STAGE=8_final THREADS=4 SPARE_CHECKS="frozen antenna equiv lvs"
    signoff run eco/spare_trial/alcor_suf_spare.toml --only ITEM -D start_db=8_final_renamed.odb --out build/spare_trial/signoff/ITEM -j 4
