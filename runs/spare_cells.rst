@@ -144,7 +144,7 @@ The trial's configuration, ``eco/spare_trial/alcor_suf_spare.toml``, is the top'
      - ``s_axil_bresp[1]`` has no partner in the netlist, 70 window registers are undecided, and the tiles' scan inputs differ. The unchanged start against the unpatched RTL fails the same three items (74 undecided), and neither run lists ``response_data``
    * - lvs
      - FAIL, 11 of 13
-     - two shorts, ``access_pending`` with ``net5424`` and the scan enable ``net5904`` with the spare clock enable's ``net6441``, far from the fix. The start's own filled GDS (``8_fill.gds``) gives the same two shorts. The tile is not taken as clean, since no passing run of the tile stands beside it
+     - two shorts, ``access_pending`` with ``net5424`` and the scan enable ``net5904`` with the spare clock enable's ``net6441``, far from the fix. The start's own filled GDS (``8_fill.gds``) gives the same two shorts, and its GDS before fill (``8_final.gds``) none, so the flow's fill makes them. The tile is not taken as clean, since no passing run of the tile stands beside it
    * - drc
      - RESULT_DRC
      - RESULT_DRC_TEXT
@@ -162,4 +162,4 @@ What the trial shows
 - The spares serve: one buffer and one multiplexer of the nearest cluster made the change with no cell added, removed, moved or resized, and sign-off's frozen check keeps the base layers, placement, pins and outline. The equivalence check proves the fixed netlist against the patched RTL in every register.
 - The procedure as written needs three changes. The first step (a synthesis with the spares' cell types only, and a comparison of every endpoint with the old netlist) has no script, and the trial found its gates by hand. The touched nets are not the only ones routed again, because the router moves a neighbour where it needs room. A fix must also respect the kit's fanout limit on the nets that it joins, which can take a spare buffer.
 - Sign-off's ``[frozen]`` ``layers`` lists layers that must not change. A metal-only fix can freeze only the layers above its wires, and its changes show in ``nets_rerouted``.
-- The release candidate fails in places found here that the fix does not touch: the ECO stage's ``FLW-0068``, the ``spare_clock_enable`` name clash, one spare clock gate a level that is not ``FIRM``, the tiles' scan inputs in ``equiv`` and ``rtl`` at the top, ``s_axil_bresp[1]`` in ``rtl``, and two shorts in the top's filled GDS in ``lvs``, one of them on the spare clock enable. Commits on main since then change the ECO trim's walk through clock gates (ada64c3, 07ae9bb) and name the enable net apart (1539af3). The trial has not been run on them.
+- The release candidate fails in places found here that the fix does not touch: the ECO stage's ``FLW-0068``, the ``spare_clock_enable`` name clash, one spare clock gate a level that is not ``FIRM``, the tiles' scan inputs in ``equiv`` and ``rtl`` at the top, ``s_axil_bresp[1]`` in ``rtl``, and two shorts that the fill makes in the top's GDS in ``lvs``, one of them on the spare clock enable. Commits on main since then change the ECO trim's walk through clock gates (ada64c3, 07ae9bb) and name the enable net apart (1539af3). The trial has not been run on them.
