@@ -146,13 +146,14 @@ The trial's configuration, ``eco/spare_trial/alcor_suf_spare.toml``, is the top'
      - FAIL, 11 of 13
      - two shorts, ``access_pending`` with ``net5424`` and the scan enable ``net5904`` with the spare clock enable's ``net6441``, far from the fix. The start's own filled GDS (``8_fill.gds``) gives the same two shorts, and its GDS before fill (``8_final.gds``) none, so the flow's fill makes them. The tile is not taken as clean, since no passing run of the tile stands beside it
    * - drc
-     - RESULT_DRC
-     - RESULT_DRC_TEXT
+     - no verdict
+     - started at 12:54 UTC beside the other runs. The kit's extra decks on the top's filled GDS were still running at 13:35, and the run was stopped for the deadline
 
 Not run
 -------
 
 - ``bench``, ``gatesim``, ``coverage`` and ``mutants``: the locked testbench reads the ID as 0x53550100, so it fails the patched design by intent, and the trial has no bench patch.
+- ``drc``, which did not finish (above), so the fix's wires have the router's and sign-off's routing checks only, without the kit's deck.
 - ``lock``, ``design``, ``size``, ``power``, ``ir``, ``levels``, ``goals`` and ``record``, for lack of time. ``levels`` would also need a passing run of the candidate's tile, which the name clash prevents.
 - The own checks that the specification runs on a fixed level (flat timing, fill timing, port timing, scan shift, the four-state reset run).
 
