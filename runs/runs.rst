@@ -457,5 +457,35 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 253,092
      - Release 1.2.2
+   * - alcor_tile
+     - cd0fb05
+     - release 1.3 candidate, signed off in the record run; power 3.0% over release 1.2.2's
+     - +0.469
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 287,360
+     - Release 1.3 candidates
+   * - alcor_suf
+     - 94cd298
+     - release 1.3 candidate, through ``8_final``; the ECO stopped (``FLW-0068``), window registers at 3.95 ns
+     - +0.356
+     - 0
+     - -0.049
+     - 0
+     - 0
+     - not read
+     - Release 1.3 candidates
+   * - alcor_suf
+     - cd0fb05
+     - release 1.3 candidate, routed (slack of ``8_final``); the ECO's trim left the registers 0.033 ns outside the clock window
+     - +0.040
+     - 0
+     - -0.057
+     - 0
+     - 0
+     - not read
+     - Release 1.3 candidates
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

@@ -1,0 +1,124 @@
+Release 1.3 candidates
+======================
+
+Release 1.3 adds spare cells at both levels, times the ports against neighbours at 4.6 ns, trims the top registers' clock branch in fine steps and shares the top's ``clk`` flops out over the nine compute chains (specification, sections Scan, Spare cells, Metal-only fixes, Clock insertion and skew, and Ports against neighbours). Four candidates were built from clean checkouts at the Makefile's 8 threads with the driver that runs ``make signoff`` and the record and release runs beside it. None of them became the release. This record gives what each one showed, and what stands open for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Reached
+     - Stopped by
+   * - 94cd298
+     - tile through sign-off, top through ``8_final``
+     - tile sign-off failed gatesim, equiv, rtl, structure, crossings, power, ir and parasitics, since a net and an instance were both named ``spare_clock_enable``; the top's ECO stopped with ``FLW-0068``
+   * - 1539af3
+     - tile sign-off (28 items passed, only ``record`` failed)
+     - stopped by hand once 94cd298's top showed the ECO and tree faults below
+   * - 07ae9bb
+     - tile flow
+     - stopped by hand when the clock stage's experiment put the spare flops up to 4.73 ns
+   * - cd0fb05
+     - tile sign-off passed in the record run; top through the ECO and fill
+     - the ECO trim left the top's registers 0.033 ns outside the window, and the fill of that commit shorts wires (below)
+
+Tile
+----
+
+The tile of cd0fb05 is the one that the release will have unless the flow changes again. Sign-off passed it in the record run, which wrote its figures to the candidate's ``runs/signoff.csv``::
+
+   SIGNOFF PASS alcor_tile: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record   (--record)
+   figures: ... cell_area_um2=2.8736e+05 ... power_mw=4.4341 period_ns=7.5 setup_slack_ns=0.46934 hold_slack_ns=0.056315
+
+The run in ``make signoff`` failed only its record item, on the cell area (287,360 against 281,020 um2, 2% allowed) and on power (4.434 against 4.304 mW). The power item itself passes the specification's limit, but release 1.3 asks for at most 2% over release 1.2.2, and the tile is 3.0% over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group at typical (sign-off's own instance table)
+     - Release 1.2.2 (mW)
+     - cd0fb05 (mW)
+     - Change (mW)
+   * - clock tree cells and clock gates
+     - 1.271
+     - 1.386
+     - +0.115
+   * - combinational
+     - 1.598
+     - 1.604
+     - +0.006
+   * - registers
+     - 1.408
+     - 1.407
+     - -0.002
+   * - spare cells
+     -
+     - 0.011
+     - +0.011
+   * - SRAM
+     - 0.027
+     - 0.027
+     - 0
+   * - total
+     - 4.304
+     - 4.434
+     - +0.130
+
+The spare cells spend 0.011 mW, behind their clusters' gates. The tree spends 0.115 mW more, because the tile's 19 spare clock gates are sinks of its tree across the whole tile. An earlier build with the spare flops on ``clk`` itself gave 4.477 mW (+4.1%). At the top the gates leave the clock net while the tree is built and join the nearest tree net afterwards (below); the same in the tile is the next attempt.
+
+The tile's routed utilization is 52.95% with the spares and 52.15% without them, 0.05 points inside the one point allowed. Of the 0.18 points that the function's own cells gained against release 1.2.2, the spares' gated clocks and the repair around them are most. The farthest row site lies 148.6 um from a cluster.
+
+Top
+---
+
+Spare clock gates on the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 94cd298 the top's 23 spare clock gates were sinks of the tree. The tree builder put in 261 early-leaf stages (release 1.2.2: 154) and drew a branch from a trunk buffer at x = 1,864 um to leaves at x = 672 um through a ``sg13g2_buf_16`` that its long-wire repair added (``RSZ-0047``). Once routed, that branch came 0.24 ns under its estimate, and the window's vertical group 8 came to 3.95 ns, with the latest register at 4.61 ns::
+
+   [INFO FLW-0049] clk: 261 stages ahead of early registers, latest register at 2.577 ns   (94cd298)
+   [INFO FLW-0049] clk: 69 stages ahead of early registers, latest register at 2.313 ns    (gates off the tree)
+
+With the gates off the net while the tree is built (07ae9bb), no long wire came in. Joined to the nearest leaf afterwards, the spare flops came up to 4.73 ns on placement estimates, since a leaf arrives late and the gate adds about 0.2 ns. Joined to the nearest tree net that arrives 0.2 ns before the registers' target of 4.33 ns (cd0fb05), the spare flops came to 4.23 to 4.49 ns and every register to 4.17 to 4.57 ns on placement estimates::
+
+   [INFO FLW-0085] 23 spare clock gates on the tree nets nearest to them that arrive 4.13 ns within 0.1 ns
+   [INFO FLW-0089] 47 spare flops on the registers' branch below clock_branch_0, with 1990 registers
+
+Branch trim
+~~~~~~~~~~~
+
+The ECO's trim times each delay stage of the top registers' branch taken out or swapped for another buffer, and takes the set of edits that leaves the largest smallest margin to the window. On release 1.2.2's routed database it took out one stage and swapped one to ``sg13g2_buf_16``, for -0.080 ns against -0.072 ns expected. Flat timing of that ECO put the top's registers at 4.179 to 4.521 ns without fill, and the latest at 4.553 ns with the fill tied to VSS (+0.047 ns under the ceiling).
+
+In 94cd298 the trim stopped with ``FLW-0068``: its walk up from a register followed buffer inputs only, and the register was a spare flop behind its cluster's gate. The walk now passes clock gates and keeps only the run of delay stages right below the branch buffer. In cd0fb05 the trim swapped two stages::
+
+   [INFO FLW-0069] clk: top registers 4.066 to 4.526 ns without fill, latest 4.561 ns with the fill tied to VSS; 2 edits of the branch's 8 stages for 0.036 ns (0.036 ns expected), smallest margin to the window -0.033 ns
+
+Once routed, the top's registers spread over 0.46 ns without fill and 0.50 ns to the latest with the fill tied to VSS, against 0.34 ns in release 1.2.2, and the earliest port register lay 0.069 ns under the port floor before the trim. The window of 4.1 to 4.6 ns (4.3 ns for port registers) then has no room for a shift that keeps 0.03 ns at every edge, and the trim's best leaves -0.033 ns. Which registers came early, and why routing spread them, was not found in this session.
+
+Fill
+~~~~
+
+A sign-off run of LVS on the filled GDS of 94cd298's routed top found two shorts, and the same GDS before fill none. Fourteen Metal2 fill shapes of the top's own cell lay on wires. The fill script builds slotted fill in worker processes and sent each polygon back as its hull, so a hole that the fill left around a wire crossing a slot's square was filled in. Commit 6350deb sends the holes as well; on the same GDS no fill shape then touches a wire of Metal1 to Metal5. The fill of earlier releases went through the same code, and their LVS runs passed.
+
+Scan chains
+~~~~~~~~~~~
+
+The top's scan stage shared the ``clk`` flops out ahead of the tiles (94cd298, the same in cd0fb05)::
+
+   scan chain 0: 1190 flops (106 in alcor_suf, 1084 in u_tile0)
+   ...
+   scan chain 7: 1190 flops (106 in alcor_suf, 1084 in u_tile3)
+   scan chain 8: 1189 flops (1189 in alcor_suf)
+   scan chain 9: 98 flops (98 in alcor_suf)
+
+The longest compute chain is 1.0001 times the mean of 1,189.9, against 1.705 in release 1.2.2. A trial of the spare cells' metal-only fix on 94cd298's top (run record Spare cells) ran sign-off's equiv, which then found the tiles' 8 scan inputs different from the synthesized netlist, where they come straight from the ports. The sign-off configuration names only ``scan_in*`` and ``scan_out*`` as rewired, and the tiles' scan inputs are to be named too.
+
+Ports
+~~~~~
+
+The port check (``make port_timing``) on release 1.2.2's build, before the tower input's change, found the tower stream's setup at -0.088 ns (-0.157 ns with the fill tied to VSS), and hold at the result stream's and the AXI4-Lite outputs up to -0.095 ns, against neighbours at 4.6 ns (1.91 ns at fast). The ECO now repairs hold at every functional output against the neighbours' late edge at fast. On release 1.2.2's routed database with the new ECO, the check found every output's hold met (+0.056 ns result stream, +0.028 ns AXI4-Lite with the fill tied to VSS), and the tower setup still at -0.035 ns (-0.103 ns with fill), since that database keeps the old tower input. The tower input's change takes ``s_tower_tvalid`` to ``ready_reg`` from 13 cells to 6 in the synthesized top (1.30 to 0.67 ns unloaded at slow), and its release proof holds every register equal to release 1.2.2's. The port check has not run on a build with both.
+
+Not run
+-------
+
+The top's sign-off, the own checks and the hand-off on any candidate, and the tile's power with its spare gates off the tree.

@@ -6,7 +6,7 @@ Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes 
 
 ## Targets and results
 
-Release 1.2.2 is commit 0133e5c (tag `v1.2.2`). Every figure below comes from its release run: a clean checkout built with `make signoff` (which makes the hand-off views) at 8 threads, and `signoff run --release` and `--record` at both levels (run record Release 1.2.2). It is release 1.2.1 (commit 659d8e2, tag `v1.2.1`, run record Release 1.2.1) with the ECO's register branch trim, which takes out the first delay stage of the top registers' clock branch where, with the fill tied to VSS, the latest register lies above 4.57 ns (run record Clock ceiling and tile pin diodes). Release 1.2 is commit f7ed80d (tag `v1.2`, run record Release 1.2), release 1.1 commit 77eec95 (tag `v1.1`, run record Release 1.1), and release 1.0 commit b877af8 (tag `v1.0`).
+Release 1.2.2 is commit 0133e5c (tag `v1.2.2`), and it is still the latest release: the work toward release 1.3 on `main` (section Release 1.3 in progress) has not yet given a release. Every figure below comes from release 1.2.2's release run: a clean checkout built with `make signoff` (which makes the hand-off views) at 8 threads, and `signoff run --release` and `--record` at both levels (run record Release 1.2.2). It is release 1.2.1 (commit 659d8e2, tag `v1.2.1`, run record Release 1.2.1) with the ECO's register branch trim, which takes out the first delay stage of the top registers' clock branch where, with the fill tied to VSS, the latest register lies above 4.57 ns (run record Clock ceiling and tile pin diodes). Release 1.2 is commit f7ed80d (tag `v1.2`, run record Release 1.2), release 1.1 commit 77eec95 (tag `v1.1`, run record Release 1.1), and release 1.0 commit b877af8 (tag `v1.0`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,6 +30,25 @@ Release 1.2.2 is commit 0133e5c (tag `v1.2.2`). Every figure below comes from it
 | Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 9,947 in the top (synthesized) | synthesis |
 
 ## Status
+
+### Release 1.3 in progress
+
+`main` carries the changes of release 1.3, whose build is not yet signed off. Four candidates were built from clean checkouts, and none of them is a release (run record Release 1.3 candidates).
+
+- Spare cells at both levels for metal-only fixes: clusters on a 200 um grid, each with two scan flops behind a clock gate of the cluster, two each of NAND2, NOR2 and inverter, a 2:1 mux, an AND-OR-invert, an XOR2, a buffer and its own ties, kept through every stage and counted at each (specification, sections Spare cells and Metal-only fixes). In commit cd0fb05's build the tile holds 19 clusters (307 cells, 5,180 um2, the farthest row 148.6 um from a cluster, utilization 52.95% with them and 52.15% without), and the top 23 (371 cells). A metal-only change of the ID register's version field on a routed top, through a spare mux and buffer, passed sign-off's frozen item with no cell added, removed or moved (run record Spare cells; not part of any release, `make spare_trial`).
+- The ports timed against neighbours at 4.6 ns (1.91 ns at fast) by a new own check, `make port_timing`, in `make signoff` and `make selftest`; the integration constraints count from those figures, and the ECO repairs hold at every functional output against them. The tower input's next state is prepared from registers and only selected by the late port bits (`s_tower_tvalid` to `ready_reg` 13 cells to 6 in the synthesized top), proved equal to release 1.2.2's in every register by `make tower_in_release`, which CI runs.
+- The ECO's branch trim swaps or takes out single delay stages, in steps of 0.01 to 0.1 ns, for the largest margin to the clock window.
+- The top's `clk` flops shared out over the nine compute chains: the longest is 1,190 flops against a mean of 1,189.9 (release 1.2.2: 1,990 against 1,167.3).
+- The specification's changes were reviewed before they were built, findings Q1 to Q17 in the design review.
+
+What stands between `main` and release 1.3:
+
+- The top's registers spread over about 0.5 ns once routed with the spares, against 0.34 ns in release 1.2.2, so the trim found no shift that keeps every register inside the window: -0.033 ns at the port registers' floor in cd0fb05's build. The cause is not yet found.
+- The fill script covered wires with slotted fill (two LVS shorts on the top's filled GDS of commit 94cd298). Commit 6350deb fixes it, and no build has used it yet.
+- Sign-off's equiv compares the tiles' scan inputs, which the shared-out chains rewire, and the sign-off configuration does not yet name them as rewired.
+- The tile's sign-off power is 4.434 mW, 3.0% over release 1.2.2's 4.30 mW against the 2% allowed: its tree reaches the 19 spare clock gates across the tile (+0.115 mW). The top takes its gates off the tree, and the tile does not yet.
+
+### Release 1.2.2
 
 Release 1.2.2 is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS, in `make signoff`, with the release bars and in the record runs, and sign-off's `lock` check passes on the locked bench. Every own check passes, at both ends of the fill bracket where it times: the clock ceiling with the fill tied to VSS, missed by up to 0.013 ns in release 1.2.1, now holds with +0.102 ns. Against release 1.1 at typical, idle power fell from 29.35 to 13.72 mW, sign-off's workload power from 45.99 to 33.65 mW (tile 7.29 to 4.30 mW) and the top's IR drop from 0.168% to 0.089%. Power at the accept rate fell only from 68.70 to 66.93 mW, against the 20% asked; that target is missed and listed.
 
@@ -65,18 +84,19 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, unit tests, the tile clock gate test, the mutant equivalence proofs, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile and top flows through placement, `signoff run --early` on both placed levels, and the floorplan check |
+| `bash .ci/run` | the test command: model tests, unit tests, the tile clock gate test, the mutant equivalence proofs, the tower input's release proof, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile and top flows through placement, `signoff run --early` on both placed levels, and the floorplan check |
 | `python3 -m pytest model/test_model.py` | model tests |
 | `python3 model/make_cases.py` | writes the vectors in `tests/cases/` |
 | `make LEVEL=alcor_tile gds views` | tile from RTL to filled GDS, LEF and Liberty per corner, in `build/alcor_tile/` |
 | `make LEVEL=alcor_suf gds fill` | top from RTL through the ECO to filled GDS and the fill's parasitics, with the tile's views made first (`VIEW_SOURCE=4_place.odb` takes views of the placed tile) |
 | `make LEVEL=alcor_tile check` | floorplan and scan targets on the placed design (`CHECK_DB=8_final.odb`, or `9_eco.odb` at the top, for the routed one) |
 | `signoff run signoff/alcor_tile.toml` | sign-off of a level, the tile before the top |
-| `make scan_shift`, `make reset_x`, `make flat_timing`, `make fill_timing`, `make ir_total`, `make power_corners`, `make strict_antenna`, `make density`, `make selftest` | the own checks, after both levels' sign-off runs |
+| `make scan_shift`, `make reset_x`, `make flat_timing`, `make fill_timing`, `make port_timing`, `make ir_total`, `make power_corners`, `make strict_antenna`, `make density`, `make selftest` | the own checks, after both levels' sign-off runs |
 | `make decap_capacitance` | the kit's decap cells' capacitance by AC simulation |
-| `make LEVEL=alcor_suf image` | a picture of a level's filled GDS |
+| `make LEVEL=alcor_suf image`, `make LEVEL=alcor_suf spare_image` | a picture of a level's filled GDS, and the same with the spare clusters marked |
+| `make spare_trial SPARE_BASE=DIR` | the metal-only trial on a copy of a routed top (run record Spare cells), outside `make signoff` and CI |
 | `make handoff`, `make handoff_check` | the views for the chip in `build/handoff/`, and their check |
-| `make unit_tests`, `make mutant_equivalence` | unit-level tests and the equivalence proofs of two mutant survivors |
+| `make unit_tests`, `make mutant_equivalence`, `make tower_in_release` | unit-level tests, the equivalence proofs of the mutant survivors, and the proof of the tower input against release 1.2.2's |
 | `make tile_wake_test` | four tiles behind the tile clock gate against four on `clk`, and the gate's schedule, under random bus words, stalls and resets |
 | `make power_points`, `make power_points_cts` | power at the sustained workload, the accept rate and idle, by group and by unit, with the peak, on the final netlists or on the clock-tree databases |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), and every own check, four at a time with their logs in `build/signoff_logs/`; it fails unless each gives a pass |
