@@ -33,10 +33,10 @@ name = "shift"
 sdc = ["constraints/alcor_suf.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flops with scan flops after placement and stitches ten chains: the top's clk flops shared out over chains 0 to 8, ahead of each tile's two chains in 0 to 7, and its axil_clk flops in 9"
+reason = "the flow replaces flops with scan flops after placement and stitches ten chains: the top's clk flops shared out over chains 0 to 8, ahead of each tile's two chains in 0 to 7, and its axil_clk flops in 9. A tile's scan inputs then come from the top's flops, not from the ports, and feed only the scan data of its chains' first flops, which scan_en = 0 deselects, so they are held in the comparison"
 
 # RESETS
 [[crossing]]
