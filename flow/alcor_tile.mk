@@ -45,7 +45,7 @@ SPARE_CLOCK := clk
 # workload's activity that tree and the flops took about 4% of the tile's power. Behind a
 # clock gate per cluster, held off, they cost that gate's clock pin.
 SPARE_CLOCK_GATE := sg13g2_slgcp_1
-SPARE_GATE_DELAY :=
+SPARE_GATE_DELAY := 0.2
 
 # SCAN
 SCAN_BAND_ROWS := 4

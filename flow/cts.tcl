@@ -25,12 +25,12 @@ if {[llength $spare_clocks]} {
 }
 
 # SPARE CLOCK GATES OFF THE TREE
-# At the top the spare clusters' gates stand apart from the registers, and as sinks of the tree
-# they pulled a branch 870 um across the band under the tiles, whose routed delay came 0.24 ns
-# under its estimate and left window registers at 3.95 ns. They leave the clock net while the
-# tree is built, and then each takes the nearest leaf that has room.
+# The spare clusters' gates stand apart from the registers. As sinks of the tree at the top they
+# pulled a branch 870 um across the band under the tiles, whose routed delay came 0.24 ns under
+# its estimate and left window registers at 3.95 ns, and in a tile they took 0.115 mW more of
+# the tree. They leave the clock net while the tree is built and join it afterwards.
 set spare_gates {}
-if {$::env(CLOCK_PORTS) ne ""} {
+if {$::env(SPARE_CLOCK_GATE) ne ""} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_*_slgcp_* [$inst getName]]} {
       set iterm [$inst findITerm CLK]
@@ -68,15 +68,27 @@ if {$::env(CLOCK_PORTS) ne ""} {
 if {[llength $spare_gates]} {
   estimate_parasitics -placement
   set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]
-  set goal [expr {[dict get $::env(CLOCK_REGISTER_TARGETS) $::env(SPARE_CLOCK)] - $::env(SPARE_GATE_DELAY)}]
   set clock_nets {}
+  set total 0.0
+  set count 0
   foreach pin [all_registers -clock [get_clocks $::env(SPARE_CLOCK)] -clock_pins] {
     if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
       dict set clock_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+      set total [expr {$total + [get_property $pin arrival_max_rise] * $scale}]
+      incr count
     }
   }
-  # The registers' leaves and the tree buffers above them, up to the branch buffer.
+  # The registers' target where the level balances to one, else their mean.
+  if {[dict exists $::env(CLOCK_REGISTER_TARGETS) $::env(SPARE_CLOCK)]} {
+    set target [dict get $::env(CLOCK_REGISTER_TARGETS) $::env(SPARE_CLOCK)]
+  } else {
+    set target [expr {$total / $count}]
+  }
+  set goal [expr {$target - $::env(SPARE_GATE_DELAY)}]
+  # The registers' leaves and the tree buffers above them, up to the branch buffer. A net
+  # behind another clock gate is no candidate: its enable would stop the spare flops' clock.
   set candidates {}
+  set gated {}
   set nets [dict keys $clock_nets]
   while {[llength $nets]} {
     set name [lindex $nets 0]
@@ -96,6 +108,21 @@ if {[llength $spare_gates]} {
       lappend nets [[[$inst findITerm A] getNet] getName]
     }
   }
+  dict for {name candidate} $candidates {
+    set net [[ord::get_db_block] findNet $name]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match clock_branch_* [$driver getName]]} {
+        break
+      }
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        dict set gated $name 1
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set candidates [dict filter $candidates script {name candidate} {expr {![dict exists $gated $name]}}]
   foreach gate $spare_gates {
     lassign [$gate getLocation] x y
     set best ""

@@ -93,7 +93,9 @@ In 94cd298 the trim stopped with ``FLW-0068``: its walk up from a register follo
 
    [INFO FLW-0069] clk: top registers 4.066 to 4.526 ns without fill, latest 4.561 ns with the fill tied to VSS; 2 edits of the branch's 8 stages for 0.036 ns (0.036 ns expected), smallest margin to the window -0.033 ns
 
-Once routed, the top's registers spread over 0.46 ns without fill and 0.50 ns to the latest with the fill tied to VSS, against 0.34 ns in release 1.2.2, and the earliest port register lay 0.069 ns under the port floor before the trim. The window of 4.1 to 4.6 ns (4.3 ns for port registers) then has no room for a shift that keeps 0.03 ns at every edge, and the trim's best leaves -0.033 ns. Which registers came early, and why routing spread them, was not found in this session.
+Once routed, the top's registers spread over 0.46 ns without fill and 0.50 ns to the latest with the fill tied to VSS, against 0.34 ns in release 1.2.2, and the earliest port register lay 0.069 ns under the port floor before the trim. The window of 4.1 to 4.6 ns (4.3 ns for port registers) then has no room for a shift that keeps 0.03 ns at every edge, and the trim's best leaves -0.033 ns. The earliest registers are the window's vertical groups 8 and 9, behind their clock gates, at 4.066 to 4.14 ns once routed against 4.17 ns on the tree stage's estimate, and a pair of spare flops at 4.118 ns. Why routing moved those gated groups earlier was not found in this session. Raising the floor of the tree stage's early-leaf padding (``CLOCK_REGISTER_SPREAD``, 0.27 ns) is the next attempt.
+
+Of cd0fb05's 23 spare clock gates, 14 joined a net behind one of the window's clock gates, since the nearest tree net of the right arrival was a gated one. The spares still shift and still sit still in functional mode, but a fix that took such a flop would find its clock stopped by an unrelated enable. The clock stage now takes only nets that no other clock gate drives.
 
 Fill
 ~~~~
@@ -111,7 +113,12 @@ The top's scan stage shared the ``clk`` flops out ahead of the tiles (94cd298, t
    scan chain 8: 1189 flops (1189 in alcor_suf)
    scan chain 9: 98 flops (98 in alcor_suf)
 
-The longest compute chain is 1.0001 times the mean of 1,189.9, against 1.705 in release 1.2.2. A trial of the spare cells' metal-only fix on 94cd298's top (run record Spare cells) ran sign-off's equiv, which then found the tiles' 8 scan inputs different from the synthesized netlist, where they come straight from the ports. The sign-off configuration names only ``scan_in*`` and ``scan_out*`` as rewired, and the tiles' scan inputs are to be named too.
+The longest compute chain is 1.0001 times the mean of 1,189.9, against 1.705 in release 1.2.2. A trial of the spare cells' metal-only fix on 94cd298's top (run record Spare cells) ran sign-off's equiv, which then found the tiles' 8 scan inputs different from the synthesized netlist, where they come straight from the ports. The sign-off configuration named only ``scan_in*`` and ``scan_out*`` as rewired. A tile's scan inputs feed only the scan data of its chains' first flops, which ``scan_en`` = 0 deselects, so the configuration now holds them in the functional comparison as well. On cd0fb05's top, ``signoff run --only equiv`` failed before the change and passed after it::
+
+   FAIL  equiv        5 of 6 items passed, 12 s
+         fail macros: 8 of 1390 macro inputs differ from the synthesised netlist: u_tile3/scan_in[0], u_tile3/scan_in[1], ...
+   PASS  equiv        6 of 6 items passed, 8 s
+         note: compared only with scan_en = 0, u_tile*/scan_in* = 0
 
 Ports
 ~~~~~

@@ -45,7 +45,8 @@ What stands between `main` and release 1.3:
 
 - The top's registers spread over about 0.5 ns once routed with the spares, against 0.34 ns in release 1.2.2, so the trim found no shift that keeps every register inside the window: -0.033 ns at the port registers' floor in cd0fb05's build. The cause is not yet found.
 - The fill script covered wires with slotted fill (two LVS shorts on the top's filled GDS of commit 94cd298). Commit 6350deb fixes it, and no build has used it yet.
-- Sign-off's equiv compares the tiles' scan inputs, which the shared-out chains rewire, and the sign-off configuration does not yet name them as rewired.
+- Sign-off's equiv compared the tiles' scan inputs, which the shared-out chains rewire. The configuration now holds them in the functional comparison, and `--only equiv` passes on cd0fb05's top; no full run has used it.
+- 14 of the top's 23 spare clock gates joined nets behind the window's clock gates. The clock stage now takes only ungated nets, and no build has used it yet.
 - The tile's sign-off power is 4.434 mW, 3.0% over release 1.2.2's 4.30 mW against the 2% allowed: its tree reaches the 19 spare clock gates across the tile (+0.115 mW). The top takes its gates off the tree, and the tile does not yet.
 
 ### Release 1.2.2
