@@ -431,7 +431,7 @@ Both levels carry spare cells, so that a fault found after the base layers are f
 
 A cluster covers about 270 um2 with its ties and its clock gate. The gates' inputs are tied through the cluster's own tie cells, at most 8 loads a tie cell as the kit's fanout limit asks, so that their series transistors are off (NOR gates high, the others low), and their outputs are open. The flops take ``D`` from a low tie of the cluster, and ``RESET_B`` from a high tie, like most registers of each level (99% of a tile's and 72% of the top's ``clk`` registers have no reset). A fix that needs a register with reset moves ``RESET_B`` to the compute reset. The spare flops are on ``clk``. A fix on the fabric side, about 100 flops beside ``regs``, moves a spare flop's clock pin to a nearby ``axil_clk`` leaf.
 
-Each cluster's two flops take the clock through a clock gate of the cluster (``sg13g2_slgcp_1``), like the level's gated registers, so they hold still in functional mode. On the free-running clock, 38 spare flops raised a tile's workload power by about 4%, half of it in the tree that reached them. The gates' enable comes from one register of the level whose data input is tied low, which resets the enable within a cycle. A tied enable would make the timer take the gated clock as constant and the spare flops as unclocked. The gates' test enable is ``scan_en``, so the spare flops shift with the chains. A fix that takes a spare flop moves its cluster's gate enable to the high tie. In a tile the gates are sinks of the tile's tree like every clock gate. At the top they stand apart from the registers, and as sinks they pulled a branch 870 um across the band under the tiles, so they leave the clock net while the tree is built and then join the nearest tree net that arrives about 0.2 ns, a gate's delay, before the registers' target. The spare flops count as clock sinks and lie inside the insertion window below. They are on the scan chains, so a fix that uses one keeps it testable and needs no change to the chains, and they never end a chain, because a fix changes their data input.
+Each cluster's two flops take the clock through a clock gate of the cluster (``sg13g2_slgcp_1``), like the level's gated registers, so they hold still in functional mode. On the free-running clock, 38 spare flops raised a tile's workload power by about 4%, half of it in the tree that reached them. The gates' enable comes from one register of the level whose data input is tied low, which resets the enable within a cycle. A tied enable would make the timer take the gated clock as constant and the spare flops as unclocked. The gates' test enable is ``scan_en``, so the spare flops shift with the chains. A fix that takes a spare flop moves its cluster's gate enable to the high tie. The gates stand apart from the registers. As sinks of the tree they pulled a branch 870 um across the band under the tiles at the top and took 0.115 mW more of a tile's tree, so they leave the clock net while the tree is built. Each then joins the nearest net of the tree that no other clock gate drives and that arrives about 0.2 ns, a gate's delay, before the registers' target (at the top) or mean (in a tile). The spare flops count as clock sinks and lie inside the insertion window below. They are on the scan chains, so a fix that uses one keeps it testable and needs no change to the chains, and they never end a chain, because a fix changes their data input.
 
 The flow puts the clusters in after global placement, keeps the spare gates and ties from every repair, fill and ECO stage (they are marked ``dont_touch``), and checks their count at every later stage. The floorplan's rule sizes the core from the function's cells as before, and the spares come on top of the 52%. The outline stays as it is, since the die-area goal of 3.73 mm2 leaves no room for the 0.5 to 0.7 points that the spares take. Each level's utilization is given with and without them and stays within one point of 52% with them. The spares may raise sign-off's workload power by at most 2%.
 
