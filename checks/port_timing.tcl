@@ -166,6 +166,10 @@ foreach line [split $annotation \n] {
   incr listed
   set pin [get_pins -quiet $name]
   set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
+  # A spare cell's open output has no net at all, which the timer names NULL.
+  if {$net eq "NULL"} {
+    set net {}
+  }
   set loads [expr {[llength $pin] ? 0 : 1}]
   if {[llength $net]} {
     incr loads [llength [get_pins -quiet -of_objects $net -filter "direction != output"]]

@@ -62,6 +62,10 @@ foreach line [split $annotation \n] {
   set pin [get_pins -quiet $name]
   set loads [expr {[llength $pin] ? 0 : 1}]
   set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
+  # A spare cell's open output has no net at all, which the timer names NULL.
+  if {$net eq "NULL"} {
+    set net {}
+  }
   if {[llength $net]} {
     foreach other [get_pins -quiet -of_objects $net] {
       if {[get_property $other direction] ne "output"} {
