@@ -93,7 +93,31 @@ In 94cd298 the trim stopped with ``FLW-0068``: its walk up from a register follo
 
    [INFO FLW-0069] clk: top registers 4.066 to 4.526 ns without fill, latest 4.561 ns with the fill tied to VSS; 2 edits of the branch's 8 stages for 0.036 ns (0.036 ns expected), smallest margin to the window -0.033 ns
 
-Once routed, the top's registers spread over 0.46 ns without fill and 0.50 ns to the latest with the fill tied to VSS, against 0.34 ns in release 1.2.2, and the earliest port register lay 0.069 ns under the port floor before the trim. The window of 4.1 to 4.6 ns (4.3 ns for port registers) then has no room for a shift that keeps 0.03 ns at every edge, and the trim's best leaves -0.033 ns. The earliest registers are the window's vertical groups 8 and 9, behind their clock gates, at 4.066 to 4.14 ns once routed against 4.17 ns on the tree stage's estimate, and a pair of spare flops at 4.118 ns. Why routing moved those gated groups earlier was not found in this session. Raising the floor of the tree stage's early-leaf padding (``CLOCK_REGISTER_SPREAD``, 0.27 ns) is the next attempt.
+Once routed, the top's registers spread over 0.46 ns without fill and 0.50 ns to the latest with the fill tied to VSS, against 0.34 ns in release 1.2.2. The window of 4.1 to 4.6 ns then has no room for a shift that keeps 0.03 ns at every edge, and the trim's best by its own estimate leaves -0.033 ns. Flat timing of cd0fb05's ECO database (own flat script on the flow's parasitics, outside ``make signoff``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` sinks at slow, flat
+     - Without fill
+     - Fill tied to VSS
+   * - top registers
+     - 4.115 to 4.575 ns
+     - 4.145 to 4.609 ns
+   * - port registers
+     - 4.397 to 4.575 ns
+     - 4.425 to 4.609 ns
+   * - margin above the floors, other sinks and port registers
+     - +0.015, +0.097 ns
+     - +0.045, +0.125 ns
+   * - margin under the ceiling
+     - +0.025 ns
+     - -0.009 ns, 8 sinks over (``u_result_out/skid_valid_reg`` and ``skid_data[*]_reg`` at 4.608 ns)
+   * - skew
+     - 0.460 ns
+     - 0.464 ns
+
+The window is kept without fill but not with the fill tied to VSS, and neither end keeps the 0.03 ns that release 1.3 asks. The earliest registers are the window's vertical groups 8 and 9, behind their clock gates, at 4.066 to 4.14 ns once routed against 4.17 ns on the tree stage's estimate, and a pair of spare flops at 4.118 ns. Why routing moved those gated groups earlier was not found in this session. Raising the floor of the tree stage's early-leaf padding (``CLOCK_REGISTER_SPREAD``, 0.27 ns) is the next attempt.
 
 Of cd0fb05's 23 spare clock gates, 14 joined a net behind one of the window's clock gates, since the nearest tree net of the right arrival was a gated one. The spares still shift and still sit still in functional mode, but a fix that took such a flop would find its clock stopped by an unrelated enable. The clock stage now takes only nets that no other clock gate drives.
 
@@ -123,9 +147,30 @@ The longest compute chain is 1.0001 times the mean of 1,189.9, against 1.705 in 
 Ports
 ~~~~~
 
-The port check (``make port_timing``) on release 1.2.2's build, before the tower input's change, found the tower stream's setup at -0.088 ns (-0.157 ns with the fill tied to VSS), and hold at the result stream's and the AXI4-Lite outputs up to -0.095 ns, against neighbours at 4.6 ns (1.91 ns at fast). The ECO now repairs hold at every functional output against the neighbours' late edge at fast. On release 1.2.2's routed database with the new ECO, the check found every output's hold met (+0.056 ns result stream, +0.028 ns AXI4-Lite with the fill tied to VSS), and the tower setup still at -0.035 ns (-0.103 ns with fill), since that database keeps the old tower input. The tower input's change takes ``s_tower_tvalid`` to ``ready_reg`` from 13 cells to 6 in the synthesized top (1.30 to 0.67 ns unloaded at slow), and its release proof holds every register equal to release 1.2.2's. The port check has not run on a build with both.
+The port check (``make port_timing``) on release 1.2.2's build, before the tower input's change, found the tower stream's setup at -0.088 ns (-0.157 ns with the fill tied to VSS), and hold at the result stream's and the AXI4-Lite outputs up to -0.095 ns, against neighbours at 4.6 ns (1.91 ns at fast). The ECO now repairs hold at every functional output against the neighbours' late edge at fast. On release 1.2.2's routed database with the new ECO, the check found every output's hold met (+0.056 ns result stream, +0.028 ns AXI4-Lite with the fill tied to VSS), and the tower setup still at -0.035 ns (-0.103 ns with fill), since that database keeps the old tower input. The tower input's change takes ``s_tower_tvalid`` to ``ready_reg`` from 13 cells to 6 in the synthesized top (1.30 to 0.67 ns unloaded at slow), and its release proof holds every register equal to release 1.2.2's. On cd0fb05's build, which has both, the port check failed at first on its own script: a spare cell's open output has no net, which the timer names NULL, and the check stops on every warning that it does not know (7,883 of them). With the script taking such an output as a driver without loads (commit on main), every port passes against the neighbours::
+
+   Worst path of each interface, without fill / fill tied to VSS
+     tower stream   setup +0.292 / +0.208 ns  s_tower_tvalid -> u_regs.u_compute.response_data[31]_reg/D
+     tower stream   hold  +0.077 / +0.097 ns  u_tower_in.ready_reg/Q -> s_tower_tready
+     result stream  setup +0.137 / +0.033 ns  m_result_tready -> u_result_out/skid_data[29]_reg/D
+     result stream  hold  +0.051 / +0.064 ns  u_result_out/m_result_tdata[29]_reg/Q -> m_result_tdata[29]
+     AXI4-Lite      setup +5.273 / +5.263 ns  s_axil_wvalid -> u_regs.u_fabric.state[0]_reg/D
+     AXI4-Lite      hold  +0.039 / +0.044 ns  u_regs.u_fabric.s_axil_rdata[14]_reg/Q -> s_axil_rdata[14]
+   PORT TIMING PASS
+
+``s_tower_tvalid`` to ``u_tower_in.ready_reg`` is no longer the tower stream's worst path. The flat, power and hand-off checks have the same code and the same fix.
+
+Top sign-off
+~~~~~~~~~~~~
+
+The top's sign-off run in cd0fb05's ``make signoff`` failed three items, each on a cause above:
+
+- ``equiv`` and ``rtl``: the tiles' 8 scan inputs (and, in ``rtl``, ``s_axil_bresp[1]`` and 81 window registers left undecided). With the tiles' scan inputs held, ``--only equiv`` passes 6 of 6 and ``--only rtl`` 6 of 6 on the same database.
+- ``lvs``: the two fill shorts (``access_pending`` with ``net5424``, and the scan enable ``net5904`` with ``net6227``).
+
+Lock, design, bench, coverage, gatesim, structure, crossings, placement, macros, grid, routing, antenna, power, ir, parasitics, electrical, sdc, constrained and exceptions passed in that run.
 
 Not run
 -------
 
-The top's sign-off, the own checks and the hand-off on any candidate, and the tile's power with its spare gates off the tree.
+The own checks in ``make signoff`` and the hand-off on any candidate (cd0fb05's were still running when this record was written), the top's DRC and timing items of cd0fb05's sign-off run for the same reason, and any build with the fill fix, the ungated spare gate nets, the tile's spare gates off the tree or the new equiv configuration.
