@@ -64,7 +64,13 @@ The run in ``make signoff`` failed only its record item, on the cell area (287,3
      - 4.434
      - +0.130
 
-The spare cells spend 0.011 mW, behind their clusters' gates. The tree spends 0.115 mW more, because the tile's 19 spare clock gates are sinks of its tree across the whole tile. An earlier build with the spare flops on ``clk`` itself gave 4.477 mW (+4.1%). At the top the gates leave the clock net while the tree is built and join the nearest tree net afterwards (below); the same in the tile is the next attempt.
+The spare cells spend 0.011 mW, behind their clusters' gates. The tree spends 0.115 mW more, because the tile's 19 spare clock gates are sinks of its tree across the whole tile. An earlier build with the spare flops on ``clk`` itself gave 4.477 mW (+4.1%). At the top the gates leave the clock net while the tree is built and join the nearest tree net afterwards (below). The same in the tile was tried on cd0fb05's placed tile with main's clock stage (the gates joined the ungated nets that arrive 0.2 ns before the registers' mean of 1.64 ns behind the tile's clock pin), routed through ``8_final`` at 6 threads outside a clean checkout::
+
+   [INFO FLW-0085] 19 spare clock gates on the tree nets nearest to them that arrive 1.44 ns within 0.1 ns
+   PASS  power        3 of 3 items passed, 168 s
+   figures: power_mw=4.3562
+
+That is 1.2% over release 1.2.2's 4.304 mW, inside the 2% allowed, and utilization 52.9%. The tile's own final report of that build gives hold at fast -0.013 ns on one endpoint, which the tile's flow, without an ECO stage, leaves; sign-off's slack item would fail it. It was not run further.
 
 The tile's routed utilization is 52.95% with the spares and 52.15% without them, 0.05 points inside the one point allowed. Of the 0.18 points that the function's own cells gained against release 1.2.2, the spares' gated clocks and the repair around them are most. The farthest row site lies 148.6 um from a cluster.
 

@@ -48,7 +48,7 @@ What stands between `main` and release 1.3:
 - The fill script covered wires with slotted fill (two LVS shorts on the top's filled GDS of commit 94cd298). Commit 6350deb fixes it, and no build has used it yet.
 - Sign-off's equiv compared the tiles' scan inputs, which the shared-out chains rewire. The configuration now holds them in the functional comparison, and `--only equiv` passes on cd0fb05's top; no full run has used it.
 - 14 of the top's 23 spare clock gates joined nets behind the window's clock gates. The clock stage now takes only ungated nets, and no build has used it yet.
-- The tile's sign-off power is 4.434 mW, 3.0% over release 1.2.2's 4.30 mW against the 2% allowed: its tree reaches the 19 spare clock gates across the tile (+0.115 mW). The top takes its gates off the tree, and the tile does not yet.
+- The tile's sign-off power is 4.434 mW, 3.0% over release 1.2.2's 4.30 mW against the 2% allowed: its tree reaches the 19 spare clock gates across the tile (+0.115 mW). With the gates off the tile's tree as at the top (now on `main`), a trial routing of the tile gave 4.356 mW (+1.2%), and one hold miss of -0.013 ns at fast in the tile's own final report.
 
 ### Release 1.2.2
 
