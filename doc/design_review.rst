@@ -184,8 +184,8 @@ The changes of release 1.3 to the specification (spare cells and metal-only fixe
    * - Q6
      - The spares go in after global placement, so the flow that CI runs never sees them.
      - minor
-     - Stated in the specification. The top's scan stage runs after the spares are in, so the chains count them.
-     - ``make scan_shift`` on both levels
+     - The spares go in inside the placement stage, which CI runs, and the top's scan stage runs after them, so the chains count them.
+     - CI's flow through placement, ``make scan_shift`` on both levels
    * - Q7
      - A tile fix could have used Metal5 or TopMetal1, which carry the grids.
      - minor

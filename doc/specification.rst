@@ -451,7 +451,7 @@ The flow puts the clusters in after global placement, keeps the spare gates and 
      - about 7,500 um2
      - about 0.8 points
 
-The counts and areas of a build are in the floorplan check's report and in the run record of each release. The spares go in after global placement, so the flow that CI runs, which ends there, does not see them.
+The counts and areas of a build are in the floorplan check's report and in the run record of each release. The spares go in after global placement, inside the placement stage, so the flow that CI runs through placement has them.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
