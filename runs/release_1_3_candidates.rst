@@ -174,7 +174,13 @@ The top's sign-off run in cd0fb05's ``make signoff`` failed three items, each on
 - ``equiv`` and ``rtl``: the tiles' 8 scan inputs (and, in ``rtl``, ``s_axil_bresp[1]`` and 81 window registers left undecided). With the tiles' scan inputs held, ``--only equiv`` passes 6 of 6 and ``--only rtl`` 6 of 6 on the same database.
 - ``lvs``: the two fill shorts (``access_pending`` with ``net5424``, and the scan enable ``net5904`` with ``net6227``).
 
-Lock, design, bench, coverage, gatesim, structure, crossings, placement, macros, grid, routing, antenna, power, ir, parasitics, electrical, sdc, constrained and exceptions passed in that run.
+It also failed ``levels``, since the tile's own run in ``make signoff`` had failed its record item, and ``record``, on the cell area (258,490 against 253,090 um2) and on power (34.453 against 33.652 mW, 2.4% over release 1.2.2 against the 2% allowed, most of it the four tiles' trees). Every other item passed: lock, design, size, bench, coverage, mutants, gatesim, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, corners, parasitics, slack (setup +0.401 ns, hold +0.052 ns), clocks, electrical, sdc, constrained, exceptions and goals::
+
+   SIGNOFF FAIL alcor_suf (not signed off): 26 passed; failed: equiv, rtl, lvs, levels, record; not applicable: frozen, rebuilt, faults
+
+The fill fix was tried on the same ECO database: ``flow/fill.py`` of commit 6350deb on cd0fb05's ``9_eco.gds``, and sign-off's LVS on that GDS::
+
+   PASS  lvs          12 of 12 items passed, 510 s
 
 Not run
 -------

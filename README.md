@@ -45,7 +45,8 @@ What stands between `main` and release 1.3:
 
 - The top's registers spread over about 0.5 ns once routed with the spares, against 0.34 ns in release 1.2.2, with the window's vertical groups 8 and 9 earliest. In cd0fb05's build the clock window holds without fill (+0.015 ns above the floor, +0.025 ns under the ceiling) but not with the fill tied to VSS (8 sinks 0.009 ns over 4.6 ns), short of the 0.03 ns that release 1.3 asks at every edge. The cause of the spread is not yet found.
 - In that build every port meets its budget against the neighbours at 4.6 ns (`make port_timing`, tower stream setup +0.292 ns, +0.208 ns with the fill tied to VSS), once the check takes a spare cell's open output as a driver without loads, and the tile passes sign-off with and without the release bars.
-- The fill script covered wires with slotted fill (two LVS shorts on the top's filled GDS of commit 94cd298). Commit 6350deb fixes it, and no build has used it yet.
+- The fill script covered wires with slotted fill (two LVS shorts on the top's filled GDS of commits 94cd298 and cd0fb05). Commit 6350deb fixes it: on cd0fb05's ECO database, sign-off's LVS passes with its fill. No full build has used it yet.
+- Sign-off's workload power of the block is 34.453 mW in cd0fb05's top run, 2.4% over release 1.2.2's 33.65 mW, most of it the four tiles' trees (below). The top's sign-off run otherwise passed every item but equiv, rtl and lvs, whose causes are fixed on `main`, and levels and record, which follow from the tile's record item.
 - Sign-off's equiv compared the tiles' scan inputs, which the shared-out chains rewire. The configuration now holds them in the functional comparison, and `--only equiv` passes on cd0fb05's top; no full run has used it.
 - 14 of the top's 23 spare clock gates joined nets behind the window's clock gates. The clock stage now takes only ungated nets, and no build has used it yet.
 - The tile's sign-off power is 4.434 mW, 3.0% over release 1.2.2's 4.30 mW against the 2% allowed: its tree reaches the 19 spare clock gates across the tile (+0.115 mW). With the gates off the tile's tree as at the top (now on `main`), a trial routing of the tile gave 4.356 mW (+1.2%), and one hold miss of -0.013 ns at fast in the tile's own final report.
