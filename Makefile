@@ -164,11 +164,11 @@ $(B)/6_cts.odb: $(B)/.stamp/6_cts
 # ROUTING
 # Global routing is judged on its own before the long detailed routing starts.
 ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
-export GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION
+export GRT_LAYER_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS DRT_END_ITERATION GRT_HOLD_MARGIN
 
 $(B)/.stamp/7_global_route: $(B)/6_cts.odb $(BLOCK_ANTENNA_PINS) FORCE
 	@$(STAMP) $@ flow/global_route.tcl flow/block_antennas.tcl $(COMMON) $(B)/6_cts.odb $(BLOCK_ANTENNA_PINS) \
-	  $(call VARS,$(ROUTE_SETTINGS))
+	  $(call VARS,$(ROUTE_SETTINGS)) $(call VARS,GRT_HOLD_MARGIN)
 
 $(B)/7_global_route.odb: $(B)/.stamp/7_global_route
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log

@@ -114,6 +114,8 @@ ANTENNA_MARGIN := 10
 # sites. They go in before detailed routing, which then keeps Metal1 clear of their plates.
 FILL_CELLS := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 DRT_END_ITERATION := 64
+# None on global-route parasitics: the ECO stage repairs hold on the routed database.
+GRT_HOLD_MARGIN :=
 
 # ECO
 # Misses left after routing are repaired on the routed database with these margins.

@@ -93,6 +93,9 @@ ANTENNA_MARGIN := 10
 # sites. They go in before detailed routing, which then keeps Metal1 clear of their plates.
 FILL_CELLS := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 DRT_END_ITERATION := 64
+# Hold repaired once more on global-route parasitics, since the tile has no ECO stage: the
+# margin covers the 0.04 ns that detailed routing took from a scan input's hold.
+GRT_HOLD_MARGIN := 0.07
 
 # ECO
 # None: the routed tile meets its targets. The top's make calls this level with its own

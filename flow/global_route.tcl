@@ -18,6 +18,20 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/7_congestion.rpt -verbose
 
+# HOLD ON GLOBAL-ROUTE PARASITICS
+# A level without an ECO stage repairs hold once more here, with a margin for detailed routing
+# (GRT_HOLD_MARGIN). On the tile with its spare clock gates off the tree, scan_in[0] to
+# pins.i_seed_data[0]_reg had +0.101 ns at fast after the clock stage's repair, +0.028 ns on
+# global-route parasitics and -0.013 ns routed; at a margin of 0.07 ns, 11 hold buffers went in
+# and the routed hold came to +0.032 ns. The level with an ECO stage leaves this empty.
+if {$::env(GRT_HOLD_MARGIN) ne ""} {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/7_congestion_hold.rpt
+}
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $build/reports/7_global_route_antennas.txt
@@ -32,8 +46,8 @@ source flow/spare_check.tcl
 write_db $build/7_global_route.odb
 
 # REPORTS
-# Timing from global-route parasitics reads pessimistic on this kit, so it guides the decision
-# to route in detail and is not repaired here.
+# Timing from global-route parasitics guides the decision to route in detail. Setup is not
+# repaired here, since global-route parasitics read it pessimistic on this kit.
 estimate_parasitics -global_routing
 set report [open $build/reports/7_global_route.txt w]
 puts $report "[report_timing_summary slow]"
