@@ -129,6 +129,11 @@ ECO_CLOCK_TARGET := 4.42
 # the ceiling with the fill tied to VSS, with a stage's removal or a swap among these buffers.
 ECO_REGISTER_WINDOW := clk 4.10 4.30 4.60
 ECO_TRIM_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Ahead of it, the buffers nearest the registers that bind the window swap among the same
+# buffers, up to ECO_LEAF_DEPTH above each such register and ECO_LEAF_ROUNDS swaps in all, to
+# narrow the registers' spread.
+ECO_LEAF_ROUNDS := 40
+ECO_LEAF_DEPTH := 3
 # Outputs whose hold is repaired against the neighbours' clock, by clock. The scan outputs face
 # the tester and keep the constraints' own figures.
 ECO_NEIGHBOUR_OUTPUTS := clk {s_tower_tready m_result_tdata* m_result_tvalid m_result_tlast} \

@@ -92,9 +92,23 @@ proc register_window {clock} {
   return [dict create earliest $earliest earliest_port $earliest_port latest $latest sample $sample]
 }
 
+proc register_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+      dict set arrivals [get_full_name $pin] \
+        [expr {[get_property $pin arrival_max_rise] * (0.95 / 1.05 + 1.0) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
 set unfilled [dict create]
+set unfilled_arrivals [dict create]
 foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
   dict set unfilled $clock [register_window $clock]
+  dict set unfilled_arrivals $clock [register_arrivals $clock]
 }
 
 # FILL BOUND
@@ -147,10 +161,275 @@ proc window_margin {window unfilled shift floor port_floor ceiling} {
                     [dict get $unfilled earliest] + $shift - $floor)}]
 }
 
+# LEAF TRIM
+# The branch trim below moves every top register alike, so it can't narrow their spread: on
+# the commit cd0fb05 build the registers lay 0.46 ns apart without fill, and with the fill tied
+# to VSS the latest came 0.035 ns later, which left no room for 0.03 ns at both edges of the
+# 0.5 ns window. Here the stages nearest the registers that bind the window change: up to
+# ECO_LEAF_DEPTH buffers above the earliest register (against its floor, without fill) and
+# above the latest (against the ceiling, with the fill tied to VSS), passing clock gates. Each
+# may take another buffer of ECO_TRIM_BUFFERS, timed on every top register and undone, and a
+# delay stage may go, counted as its own delay taken from every register below it, like the
+# branch trim's removals. The edit that most widens the room that the branch trim can share
+# (the ceiling's margin plus the floor's) is kept where it widens it by a picosecond or more
+# and a swap adds no slew or load miss; the search goes on for at most ECO_LEAF_ROUNDS edits,
+# and the removals are made at its end. A register's arrival without fill is taken as its
+# arrival with the fill tied to VSS less the difference that the routed wires gave it before
+# the trim. Stages whose cone reaches a macro's or a tile's clock pin, and the branch's common
+# stages, are left alone.
+proc cone_reaches_block {inst depth} {
+  if {$depth <= 0} {
+    return 0
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      return 1
+    }
+    if {([$load findITerm X] ne "NULL" || [$load findITerm GCLK] ne "NULL") &&
+        [cone_reaches_block $load [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The registers below a stage, by their database names.
+proc cone_registers {inst} {
+  set registers {}
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[$load findITerm X] ne "NULL" || [$load findITerm GCLK] ne "NULL"} {
+      lappend registers {*}[cone_registers $load]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [$load getName]
+    }
+  }
+  return $registers
+}
+
+proc leaf_stages {pin depth} {
+  set stages {}
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  while {$net ne "NULL" && [llength $stages] < $depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    # A clock gate stays as it is, and the walk goes on above it.
+    if {[$inst findITerm GATE] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$inst findITerm X] eq "NULL" ||
+        [lsearch -exact $::env(ECO_TRIM_BUFFERS) [[$inst getMaster] getName]] < 0 ||
+        [string match clock_branch_* [$inst getName]]} {
+      break
+    }
+    lappend stages $inst
+    set net [$input getNet]
+  }
+  return $stages
+}
+
+# Margins of the top registers: the ceiling on their arrival with the fill tied to VSS, the
+# floors without fill, less the removals so far (shift, by database name) and a trial's.
+proc window_room {clock floor port_floor ceiling shift {trial_shift 0.0} {trial_registers {}}} {
+  set ceiling_margin 1e9
+  set floor_margin 1e9
+  set ceiling_pin ""
+  set floor_pin ""
+  set latest 0.0
+  set earliest 1e9
+  set earliest_port 1e9
+  set delta [dict get $::fill_delta $clock]
+  set trial [dict create]
+  foreach name $trial_registers {
+    dict set trial $name 1
+  }
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $delta $name]} {
+      continue
+    }
+    set db_name [dict get $::register_db_names $name]
+    set filled [expr {[get_property $pin arrival_max_rise] * (0.95 / 1.05 + 1.0) / 2.0}]
+    if {[dict exists $shift $db_name]} {
+      set filled [expr {$filled + [dict get $shift $db_name]}]
+    }
+    if {[dict exists $trial $db_name]} {
+      set filled [expr {$filled + $trial_shift}]
+    }
+    set unfilled [expr {$filled - [dict get $delta $name]}]
+    set port [dict exists $::port_register_set [get_full_name [get_cells -of_objects $pin]]]
+    set low [expr {$port ? $port_floor : $floor}]
+    if {$ceiling - $filled < $ceiling_margin} {
+      set ceiling_margin [expr {$ceiling - $filled}]
+      set ceiling_pin $name
+    }
+    if {$unfilled - $low < $floor_margin} {
+      set floor_margin [expr {$unfilled - $low}]
+      set floor_pin $name
+    }
+    set latest [expr {max($latest, $filled)}]
+    if {$port} {
+      set earliest_port [expr {min($earliest_port, $unfilled)}]
+    } else {
+      set earliest [expr {min($earliest, $unfilled)}]
+    }
+  }
+  return [list [expr {$ceiling_margin + $floor_margin}] $ceiling_margin $floor_margin $ceiling_pin $floor_pin \
+            $latest $earliest $earliest_port]
+}
+
+set fill_delta [dict create]
+set leaf_latest [dict create]
+set leaf_report [open $build/reports/9_eco_leaves.txt w]
+foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
+  set filled [register_arrivals $clock]
+  set delta [dict create]
+  dict for {name arrival} [dict get $unfilled_arrivals $clock] {
+    dict set delta $name [expr {[dict get $filled $name] - $arrival}]
+  }
+  dict set fill_delta $clock $delta
+  if {$::env(ECO_LEAF_ROUNDS) eq ""} {
+    continue
+  }
+  set register_db_names [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set register_db_names [get_full_name $pin] [[[sta::sta_to_db_pin $pin] getInst] getName]
+  }
+  set common [branch_stages [dict get [dict get $unfilled $clock] sample]]
+  set slew_misses [sta::max_slew_violation_count]
+  set load_misses [sta::max_capacitance_violation_count]
+  set refused {}
+  set removed {}
+  set shift [dict create]
+  lassign [window_room $clock $floor $port_floor $ceiling $shift] room ceiling_margin floor_margin ceiling_pin floor_pin
+  puts $leaf_report [format "%s: before, ceiling margin %.3f ns at %s with the fill tied to VSS, floor margin %.3f ns at %s without fill" \
+    $clock $ceiling_margin $ceiling_pin $floor_margin $floor_pin]
+  for {set round 0} {$round < $::env(ECO_LEAF_ROUNDS)} {incr round} {
+    set best ""
+    set best_room [expr {$room + 0.001}]
+    set candidates {}
+    foreach pin [list $ceiling_pin $floor_pin] {
+      foreach stage [leaf_stages $pin $::env(ECO_LEAF_DEPTH)] {
+        if {$stage ni $candidates && $stage ni $common && $stage ni $removed &&
+            ![cone_reaches_block $stage 8]} {
+          lappend candidates $stage
+        }
+      }
+    }
+    foreach stage $candidates {
+      set name [$stage getName]
+      set master [[$stage getMaster] getName]
+      set choices [lsearch -all -inline -not -exact $::env(ECO_TRIM_BUFFERS) $master]
+      if {[string match clock_delay_* $name]} {
+        lappend choices remove
+      }
+      foreach choice $choices {
+        if {[list $name $choice] in $refused} {
+          continue
+        }
+        if {$choice eq "remove"} {
+          set delay [expr {([get_property [get_pins $name/X] arrival_max_rise] -
+                            [get_property [get_pins $name/A] arrival_max_rise]) *
+                           (0.95 / 1.05 + 1.0) / 2.0}]
+          set trial [lindex [window_room $clock $floor $port_floor $ceiling $shift [expr {-$delay}] [cone_registers $stage]] 0]
+        } else {
+          replace_cell [get_cells $name] $choice
+          set trial [lindex [window_room $clock $floor $port_floor $ceiling $shift] 0]
+          replace_cell [get_cells $name] $master
+        }
+        if {$trial >= $best_room} {
+          set best_room $trial
+          set best [list $stage $name $master $choice]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best stage name master choice
+    set cell [get_cells $name]
+    if {$choice eq "remove"} {
+      set delay [expr {([get_property [get_pins $name/X] arrival_max_rise] -
+                        [get_property [get_pins $name/A] arrival_max_rise]) * (0.95 / 1.05 + 1.0) / 2.0}]
+      foreach register [cone_registers $stage] {
+        dict set shift $register [expr {([dict exists $shift $register] ? [dict get $shift $register] : 0.0) - $delay}]
+      }
+      lappend removed $stage
+    } else {
+      replace_cell $cell $choice
+      if {[sta::max_slew_violation_count] > $slew_misses ||
+          [sta::max_capacitance_violation_count] > $load_misses} {
+        replace_cell $cell $master
+        lappend refused [list $name $choice]
+        puts $leaf_report "$clock refused $name $master -> $choice: slew or load miss"
+        continue
+      }
+    }
+    lassign [window_room $clock $floor $port_floor $ceiling $shift] room ceiling_margin floor_margin ceiling_pin floor_pin
+    puts $leaf_report [format "%s edit %s %s -> %s: ceiling margin %.3f ns, floor margin %.3f ns, room %.3f ns" \
+      $clock $name $master $choice $ceiling_margin $floor_margin $room]
+  }
+  lassign [window_room $clock $floor $port_floor $ceiling $shift] room ceiling_margin floor_margin ceiling_pin floor_pin \
+    latest earliest earliest_port
+  puts $leaf_report [format "%s: after, ceiling margin %.3f ns at %s, floor margin %.3f ns at %s, room %.3f ns" \
+    $clock $ceiling_margin $ceiling_pin $floor_margin $floor_pin $room]
+  utl::info FLW 75 [format "%s: leaf trim, %d edits, ceiling margin %.3f ns with the fill tied to VSS and floor margin %.3f ns without fill" \
+    $clock [expr {$round}] $ceiling_margin $floor_margin]
+
+  # The branch trim counts from these figures, since the removals' registers keep their
+  # routed wires only in part until the nets are routed again.
+  dict set unfilled $clock earliest $earliest
+  dict set unfilled $clock earliest_port $earliest_port
+  dict set leaf_latest $clock $latest
+  foreach stage $removed {
+    set source [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    lappend trimmed $source
+  }
+}
+close $leaf_report
+
 set scale [expr {(0.95 / 1.05 + 1.0) / 2.0}]
 set trim_report [open $build/reports/9_eco_trim.txt w]
 foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
   set window [register_window $clock]
+  if {[dict exists $leaf_latest $clock]} {
+    dict set window latest [dict get $leaf_latest $clock]
+  }
   set sample [dict get $window sample]
   set stages [branch_stages $sample]
   if {![llength $stages]} {
@@ -236,7 +515,7 @@ foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
   }
   set after [register_window $clock]
   set shift [expr {[dict get $after latest] - [dict get $window latest]}]
-  set margin [window_margin $after [dict get $unfilled $clock] $shift $floor $port_floor $ceiling]
+  set margin [window_margin $window [dict get $unfilled $clock] $shift $floor $port_floor $ceiling]
   set message [format "%s: top registers %.3f to %.3f ns without fill, latest %.3f ns with the fill tied to VSS; %d edits of the branch's %d stages for %.3f ns (%.3f ns expected), smallest margin to the window %.3f ns" \
     $clock [dict get $unfilled $clock earliest] [dict get $unfilled $clock latest] [dict get $window latest] \
     [llength $best_edits] [llength $stages] $shift [expr {$best_shift / 1000.0}] $margin]
