@@ -182,6 +182,46 @@ The fill fix was tried on the same ECO database: ``flow/fill.py`` of commit 6350
 
    PASS  lvs          12 of 12 items passed, 510 s
 
+Tile hold and the top's window
+------------------------------
+
+Two flow changes followed cd0fb05, each tried on stage restarts outside a clean checkout.
+
+The tile with its spare gates off the tree kept one hold miss at fast, ``scan_in[0]`` through ``scan_in_buffer_0`` to ``pins.i_seed_data[0]_reg``: +0.101 ns after the clock stage's repair, +0.028 ns on global-route parasitics and -0.013 ns routed. The tile has no ECO stage, so commit 747a70a repairs hold once more on global-route parasitics with a margin of 0.07 ns (``GRT_HOLD_MARGIN``). From the same clock-stage database, routed at 8 threads and again at 4, it put in 11 hold buffers, and the final report gave::
+
+   setup at slow: worst slack 0.521 ns, total negative slack 0.000 ns, 0 failing endpoints
+   hold at slow: worst slack 0.190 ns, total negative slack 0.000 ns, 0 failing endpoints
+   hold at fast: worst slack 0.032 ns, total negative slack 0.000 ns, 0 failing endpoints
+   utilization 52.9% (cells 286993 um2, SRAMs 57521 um2, core less tiles 651382 um2)
+
+Sign-off on that tile (``signoff run signoff/alcor_tile.toml``, 4 threads) passed every item but ``record``, on the cell area (286,990 against the recorded 281,020 um2, 2% allowed)::
+
+   figures: ... cell_area_um2=2.8699e+05 ... power_mw=4.3561 period_ns=7.5 setup_slack_ns=0.52115 hold_slack_ns=0.034119 ...
+   SIGNOFF FAIL alcor_tile (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
+
+Its power, 4.356 mW, is 1.2% over release 1.2.2's 4.304 mW.
+
+At the top, main's clock stage (the spare gates on ungated nets) was run on cd0fb05's scanned top with cd0fb05's tile views, and routed at 8 threads. The registers still spread as before: on the ECO's estimate, the latest (``u_sequencer/stored_set[25]_reg``, behind three padding stages ``clock_delay_5986``, ``clock_delay_5985`` and ``clock_delay_6217`` and the leaf ``clkbuf_leaf_56_clk_regs``) lay 0.043 ns over the ceiling with the fill tied to VSS, and the earliest (``u_window/u_vertical.group[9]``, two buffers below its clock gate) 0.009 ns above the floor without fill. The branch trim moves every register alike and can't narrow that, so commit f5f2a0b adds a leaf trim ahead of it (specification, section Clock insertion and skew). In 13 edits it took out three padding stages and changed the size of ten buffers::
+
+   clk: before, ceiling margin -0.043 ns at u_sequencer/stored_set[25]_reg/CLK with the fill tied to VSS, floor margin 0.009 ns at u_window/u_vertical.group[9].stored[76]_reg/CLK without fill
+   clk edit clkbuf_leaf_7_clk sg13g2_buf_8 -> sg13g2_buf_4: ceiling margin -0.043 ns, floor margin 0.079 ns, room 0.036 ns
+   clk edit clock_delay_5985 sg13g2_buf_2 -> remove: ceiling margin 0.004 ns, floor margin 0.079 ns, room 0.084 ns
+   ...
+   clk: after, ceiling margin 0.017 ns at u_kernel_table.seed_free_reg/CLK, floor margin 0.105 ns at u_window/g_tile[0].g_column[0].u_entry.group[2].stored[20]_reg/CLK, room 0.123 ns
+   clk: top registers 4.205 to 4.622 ns without fill, latest 4.583 ns with the fill tied to VSS; 3 edits of the branch's 8 stages for -0.074 ns (-0.044 ns expected), smallest margin to the window 0.031 ns
+
+The branch trim's figures after its edits are the timer's on wires that the ECO has not yet routed again. On the ECO's routed database, with the fill of the same commit, the flat checks gave (clk; ``make fill_timing`` for the fill tied to VSS, and the flat check on the ECO's own parasitics without fill)::
+
+                          without fill           with the fill tied to VSS
+   top registers          4.158 to 4.517 ns      4.174 to 4.535 ns
+   port registers         4.352 to 4.517 ns      4.384 to 4.535 ns
+   skew                   0.361 ns               0.361 ns
+   other sinks' margins   +0.058 floor, +0.082 ceiling    +0.074 floor, +0.065 ceiling
+   port registers'        +0.052 floor, +0.083 ceiling    +0.084 floor, +0.065 ceiling
+   FLAT TIMING PASS, FILL TIMING PASS
+
+Every sink then lies at least 0.052 ns inside its window at both ends of the fill bracket. That top used cd0fb05's tiles, so it is a trial of the flow and not a candidate.
+
 Not run
 -------
 
