@@ -16,15 +16,15 @@ alcor_suf,timed_endpoints,11298
 alcor_suf,wire_length_um,1.06246e+06
 alcor_tile,bench_cycles_per_event,64
 alcor_tile,bench_latency_cycles,217
-alcor_tile,cell_area_um2,281023
+alcor_tile,cell_area_um2,286993
 alcor_tile,core_area_um2,651382
 alcor_tile,die_area_um2,665785
 alcor_tile,excepted_endpoints,0
 alcor_tile,exceptions,2
-alcor_tile,hold_slack_ns,0.044203
+alcor_tile,hold_slack_ns,0.034119
 alcor_tile,period_ns,7.5
-alcor_tile,power_mw,4.30402
-alcor_tile,setup_slack_ns,0.555603
+alcor_tile,power_mw,4.35606
+alcor_tile,setup_slack_ns,0.521152
 alcor_tile,synth_cells,13285
-alcor_tile,timed_endpoints,9260
-alcor_tile,wire_length_um,814458
+alcor_tile,timed_endpoints,9376
+alcor_tile,wire_length_um,827798
