@@ -139,6 +139,10 @@ ECO_LEAF_DEPTH := 3
 ECO_NEIGHBOUR_OUTPUTS := clk {s_tower_tready m_result_tdata* m_result_tvalid m_result_tlast} \
   axil_clk {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}
 ECO_NEIGHBOUR_HOLD_UNCERTAINTY := 0.05
+# Inputs whose setup is repaired against the neighbours' clock, by clock, with the budget that
+# the constraints give them.
+ECO_NEIGHBOUR_INPUTS := clk 3.75 {s_tower_tdata* s_tower_tvalid s_tower_tlast} clk 3.4 {m_result_tready} \
+  axil_clk 6.0 {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}
 ECO_LOAD_SHARE := 0.90
 ECO_LOAD_BUFFER := sg13g2_buf_8
 

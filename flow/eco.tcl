@@ -553,6 +553,33 @@ foreach {clock ports} $::env(ECO_NEIGHBOUR_OUTPUTS) {
     $clock [llength $outputs] [expr {1.05 * $neighbour_fast}]]
 }
 
+# An input's data leaves the neighbour's register at NEIGHBOUR_ARRIVAL at slow, later than the
+# registers' mean that the constraints count from, so each functional input in
+# ECO_NEIGHBOUR_INPUTS (clock, the constraints' budget, ports) takes, for setup, the budget plus
+# the neighbour's late arrival at slow less that of the constraints' reference register. Its
+# delay stays counted from that register, so that each corner keeps its own clock: an ideal
+# clock at the slow figure would have put every input about 0.5 ns late at fast. At fast the
+# slow offset is pessimistic, where setup has nanoseconds to spare. On a routed top of commit
+# f5f2a0b the port check found s_tower_tlast to u_tower_in.row[2]_reg 0.112 ns short with the
+# fill tied to VSS, behind a sg13g2_nor2_1 driving 54 fF, which the repair below did not see
+# against the registers' mean.
+set neighbour_slow [dict get [string map {= " "} $::env(NEIGHBOUR_ARRIVAL)] slow]
+foreach {clock budget ports} $::env(ECO_NEIGHBOUR_INPUTS) {
+  set inputs [get_ports $ports]
+  if {[llength $inputs] == 0} {
+    utl::error FLW 76 "$clock: no input matches $ports"
+  }
+  set reference [at_mean_arrival $clock]
+  set pin [lindex $reference [expr {[lsearch -exact $reference -reference_pin] + 1}]]
+  if {[lsearch -exact $reference -reference_pin] < 0} {
+    utl::error FLW 78 "$clock: the constraints' reference has no register pin"
+  }
+  set offset [expr {1.05 * $neighbour_slow - [get_property $pin arrival_max_rise]}]
+  set_input_delay {*}$reference -max [expr {$budget + $offset}] $inputs
+  utl::info FLW 77 [format "%s: %d inputs arrive from the neighbours' late edge at slow, %.3f ns after %s, with %.2f ns" \
+    $clock [llength $inputs] $offset [get_full_name $pin] $budget]
+}
+
 # REPAIR
 # Routing took the clock stage's margins away: hold at the SRAMs' address pins, whose branches
 # come late at the fast corner, and setup on a few long paths. Load and slew are not repaired
