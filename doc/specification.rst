@@ -526,7 +526,7 @@ The port budgets are met against the neighbours that the chip will have, not onl
      - 1.91 ns
      - 0.05 ns uncertainty, 5% on-chip variation, the constraints' minimum outside delays (0 ns)
 
-Each port keeps the budget of the constraints (for example 3.75 ns outside for the tower stream). A path from a late port input reaches a register through few gates, so the tower input's ``ready`` takes its next value from values prepared in the registers' own cycle and only selects between them with ``s_tower_tvalid`` and ``s_tower_tlast``. Sign-off's own port items still count from the mean of the level's registers, and both must pass.
+Each port keeps the budget of the constraints (for example 3.75 ns outside for the tower stream). A path from a late port input reaches a register through few gates, so the tower input's ``ready`` takes its next value from values prepared in the registers' own cycle and only selects between them with ``s_tower_tvalid`` and ``s_tower_tlast``. Sign-off's own port items still count from the mean of the level's registers, and both must pass. The layout flow's last repair on the routed top times the functional inputs' setup and the functional outputs' hold against the same neighbours, so that it repairs the paths that the port check judges.
 
 Latency
 ~~~~~~~
