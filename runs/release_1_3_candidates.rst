@@ -222,6 +222,17 @@ The branch trim's figures after its edits are the timer's on wires that the ECO 
 
 Every sink then lies at least 0.052 ns inside its window at both ends of the fill bracket. That top used cd0fb05's tiles, so it is a trial of the flow and not a candidate.
 
+The port check (``make port_timing``) on that ECO database failed the tower and result streams' setup against the neighbours at 4.6 ns: ``s_tower_tlast`` to ``u_tower_in.row[2]_reg`` at -0.024 ns without fill and -0.112 ns with the fill tied to VSS, and ``m_result_tready`` to ``u_result_out/skid_data[26]_reg`` at -0.025 ns with fill. The branch trim had moved the port registers 0.074 ns earlier with the rest, and the ``s_tower_tlast`` path holds a hold delay cell from the clock stage (``sg13g2_dlygate4sd3_1``, 0.67 ns) ahead of a ``sg13g2_nor2_1`` that drives 54 fF at 0.70 ns slew. The ECO's setup repair counted the inputs from the registers' mean, as sign-off's constraints do, and saw +0.3 ns there. Commit 512aece gives the functional inputs a second setup bound in the ECO, the neighbour's late arrival at slow (1.05 x 4.6 ns) plus the port's budget, counted from the constraints' reference register so that each corner keeps its clock. A first version on a separate ideal clock at 4.83 ns put every input about 0.5 ns late at the fast corner too (WNS -0.638 ns, 200 endpoints), and the repair stopped in ``RSZ-0074`` while it rebuffered on global routes. With the reference register the repair saw -0.138 ns and ended at +0.114 ns with 3 resized cells and a pin swap, and the port check passed::
+
+   Worst path of each interface       without fill / fill tied to VSS
+     tower stream   setup +0.200 / +0.140 ns
+     tower stream   hold  +0.142 / +0.165 ns
+     result stream  setup +0.218 / +0.142 ns
+     result stream  hold  +0.037 / +0.052 ns
+     AXI4-Lite      setup +5.269 / +5.255 ns
+     AXI4-Lite      hold  +0.043 / +0.047 ns
+   PORT TIMING PASS
+
 Not run
 -------
 
