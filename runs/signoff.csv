@@ -1,19 +1,19 @@
 name,figure,value
 alcor_suf,bench_cycles_per_event,64
 alcor_suf,bench_latency_cycles,217
-alcor_suf,cell_area_um2,253092
+alcor_suf,cell_area_um2,260013
 alcor_suf,core_area_um2,3.65782e+06
 alcor_suf,die_area_um2,3.72827e+06
 alcor_suf,excepted_endpoints,2136
 alcor_suf,exceptions,16
-alcor_suf,hold_slack_ns,0.028331
+alcor_suf,hold_slack_ns,0.047777
 alcor_suf,max_delays_ns,47.5
 alcor_suf,period_ns,7.5
-alcor_suf,power_mw,33.6523
-alcor_suf,setup_slack_ns,0.252403
-alcor_suf,synth_cells,9947
-alcor_suf,timed_endpoints,11298
-alcor_suf,wire_length_um,1.06246e+06
+alcor_suf,power_mw,34.2807
+alcor_suf,setup_slack_ns,0.201319
+alcor_suf,synth_cells,10027
+alcor_suf,timed_endpoints,11438
+alcor_suf,wire_length_um,1.08624e+06
 alcor_tile,bench_cycles_per_event,64
 alcor_tile,bench_latency_cycles,217
 alcor_tile,cell_area_um2,286993
