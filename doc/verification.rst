@@ -255,7 +255,7 @@ The wall times on this machine scatter by up to 50% between repeats. Instruction
 
 So the saving is about 16 to 20%, which gives an estimate of about 32 s on a quiet machine. That is still short of a margin that a loaded machine can't eat. The remaining time is the design's evaluation over simulated time that the stimulus needs, and the bench can't make it cheaper without fewer accesses. The kernel loads make up about a third of all simulated time, and test=reset_transfer about 40%.
 
-In release 1.1's runs (run record Release 1.1), sign-off timed the twelve runs at 49 s in the tile's run of ``make signoff``, 56 s in the top's and 51 s in each release run, each on a machine shared with other runs. Each run then printed its note that runs over 40 s make gatesim and mutants slow; it is a note, not a failed item. In release 1.2's six runs (run record Release 1.2) sign-off timed them at 27.2 to 31.5 s, and no run printed the note; nor did any of release 1.2.1's six (run record Release 1.2.1). In release 1.2.2's six (run record Release 1.2.2) sign-off timed them at 29.1 to 41.6 s, and the tile's release run, which ran beside the top's flow, took 41.6 s and printed the note.
+In release 1.1's runs (run record Release 1.1), sign-off timed the twelve runs at 49 s in the tile's run of ``make signoff``, 56 s in the top's and 51 s in each release run, each on a machine shared with other runs. Each run then printed its note that runs over 40 s make gatesim and mutants slow; it is a note, not a failed item. In release 1.2's six runs (run record Release 1.2) sign-off timed them at 27.2 to 31.5 s, and no run printed the note; nor did any of release 1.2.1's six (run record Release 1.2.1). In release 1.2.2's six (run record Release 1.2.2) sign-off timed them at 29.1 to 41.6 s, and the tile's release run, which ran beside the top's flow, took 41.6 s and printed the note. In release 1.3's six (run record Release 1.3) sign-off timed them at 27.4 to 32.7 s, and no run printed the note.
 
 The bench was run against a fault. On a copy of the RTL whose ``regs_compute`` answers a kernel access with the error term of an unmapped offset only, test=ksets and test=registers print BENCH FAIL (a kernel write to a set in use answered OKAY, and KACCESS with ``wstrb[1:0]`` not 11 answered OKAY) and no BENCH PASS.
 

@@ -233,6 +233,11 @@ The port check (``make port_timing``) on that ECO database failed the tower and 
      AXI4-Lite      hold  +0.043 / +0.047 ns
    PORT TIMING PASS
 
+Release
+-------
+
+Release 1.3 was built from commit deb638a, which holds both flow changes above and the record runs' figures of those trial builds (run record Release 1.3). Its tile's final netlist is byte for byte that of the tile trial above.
+
 Not run
 -------
 

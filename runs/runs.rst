@@ -487,5 +487,25 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - not read
      - Release 1.3 candidates
+   * - alcor_tile
+     - deb638a
+     - release 1.3, signed off; hold repaired on global-route parasitics, spare gates off the tree
+     - +0.521
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 286,993
+     - Release 1.3
+   * - alcor_suf
+     - deb638a
+     - release 1.3, signed off; every port met against the neighbours; the tiles' sinks up to 0.179 ns over the clock window's ceiling (flat)
+     - +0.201
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 260,013
+     - Release 1.3
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.

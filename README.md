@@ -2,82 +2,67 @@
 
 Alcor-SUF is the shower-unfolding block of a calorimeter trigger ASIC. It takes the tower energies of one 4 (eta) x 16 (phi) trigger region on a 64-bit AXI4-Stream, forms each seed's 3x3 sum, runs four Gauss-Seidel sweeps of a cell-sharing kernel over the 64 seeds in four identical tiles, and returns the unfolded energies on a 32-bit AXI4-Stream. Configuration and the kernel table sit behind AXI4-Lite on a separate fabric clock. The block is hardened in IHP SG13G2 at a 7.5 ns compute clock as two levels, `alcor_tile` (four instances) and the top `alcor_suf`, with seven SRAMs.
 
-![Filled top level of release 1.2.2, commit 0133e5c: four tiles along the north edge, the kernel and result SRAMs along the south edge](runs/alcor_suf_fill.png)
+![Filled top level of release 1.3, commit deb638a: four tiles along the north edge, the kernel and result SRAMs along the south edge](runs/alcor_suf_fill.png)
+
+The spare clusters are marked in `runs/alcor_suf_fill_spares.png` (the top's own and the tiles') and `runs/alcor_tile_fill_spares.png`.
 
 ## Targets and results
 
-Release 1.2.2 is commit 0133e5c (tag `v1.2.2`), and it is still the latest release: the work toward release 1.3 on `main` (section Release 1.3 in progress) has not yet given a release. Every figure below comes from release 1.2.2's release run: a clean checkout built with `make signoff` (which makes the hand-off views) at 8 threads, and `signoff run --release` and `--record` at both levels (run record Release 1.2.2). It is release 1.2.1 (commit 659d8e2, tag `v1.2.1`, run record Release 1.2.1) with the ECO's register branch trim, which takes out the first delay stage of the top registers' clock branch where, with the fill tied to VSS, the latest register lies above 4.57 ns (run record Clock ceiling and tile pin diodes). Release 1.2 is commit f7ed80d (tag `v1.2`, run record Release 1.2), release 1.1 commit 77eec95 (tag `v1.1`, run record Release 1.1), and release 1.0 commit b877af8 (tag `v1.0`).
+Release 1.3 is commit deb638a (tag `v1.3`). Every figure below comes from its release run: a clean checkout built with `make signoff` (which makes the hand-off views) at 8 threads, and `signoff run --release` and `--record` at both levels (run record Release 1.3). Both levels give SIGNOFF PASS in all three runs. Two own checks fail on it, `make flat_timing` and `make fill_timing`, on the clock window inside the tiles (section Status). Release 1.2.2 is commit 0133e5c (tag `v1.2.2`, run record Release 1.2.2), release 1.2.1 commit 659d8e2, release 1.2 commit f7ed80d, release 1.1 commit 77eec95 and release 1.0 commit b877af8, each tagged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 64 cycles per event | 64 | bench test=workload |
 | Latency, last input beat to first result beat | at most 280 cycles | 217 | bench test=latency |
-| Setup at 7.5 ns, slow corner | met | tile +0.556 ns, top +0.252 ns (top on the tile's views), flat +0.172 ns; with the fill tied to VSS tile +0.266, top +0.150, flat +0.080 ns | sign-off; flat timing; `make fill_timing` |
-| Hold, fast corner | met | tile +0.044 ns, top +0.028 ns, flat +0.028 ns; with the fill tied to VSS +0.046, +0.052 and +0.052 ns | sign-off; flat timing; `make fill_timing` |
-| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns | without fill every sink 4.123 to 4.482 ns, port registers 4.316 to 4.467 ns; with the fill tied to VSS every sink 4.156 to 4.498 ns, port registers 4.338 to 4.498 ns. Smallest margins: +0.016 ns above the port registers' floor and +0.023 ns above the other sinks' floor (without fill), +0.102 ns under the ceiling (with fill) | flat timing; `make fill_timing` |
-| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.359 ns flat on `clk` (0.341 ns with the fill tied to VSS); 0.150 ns inside a tile | flat timing |
-| Utilization | 52% per level | tile 51.97%, top 51.92% (routed, decap and filler cells not counted) | floorplan check on the routed databases |
+| Setup at 7.5 ns, slow corner | met | tile +0.521 ns, top +0.201 ns (top on the tile's views), flat +0.201 ns; with the fill tied to VSS tile +0.261, top +0.153, flat +0.163 ns | sign-off; flat timing; `make fill_timing` |
+| Hold, fast corner | met | tile +0.034 ns, top +0.048 ns, flat +0.041 ns; with the fill tied to VSS +0.044, +0.056 and +0.056 ns | sign-off; flat timing; `make fill_timing` |
+| Ports against neighbours at 4.6 ns (1.91 ns at fast) | every port's budget met | every port met at both ends of the fill bracket; worst: tower stream setup +0.184 ns, result stream setup +0.115 ns and hold +0.034 ns, AXI4-Lite hold +0.029 ns | `make port_timing` |
+| Clock insertion, slow corner | every flop and SRAM 4.1 to 4.6 ns, port registers 4.3 to 4.6 ns, each at least 0.03 ns inside at both ends of the fill bracket | **missed in the tiles**: 264 tile sinks above 4.6 ns without fill (up to 4.779 ns), 302 with the fill tied to VSS (up to 4.811 ns), the tiles' spare flops and some of their ungated registers. The top's own registers and the SRAMs: without fill 4.145 to 4.540 ns, port registers 4.344 to 4.494 ns; with fill 4.177 to 4.548 ns, port registers 4.387 to 4.528 ns; margins of the top's registers at least +0.044 ns | flat timing; `make fill_timing` |
+| Clock skew | at most 0.7 ns (0.5 ns planned) | 0.634 ns flat on `clk` (over the planned 0.5 ns, set by the tiles' late sinks); 0.467 ns inside a tile (sign-off) | flat timing; sign-off clocks |
+| Utilization | 52% per level, within one point with the spare cells | with the spare cells tile 52.89%, top 52.62%; without them 52.09% and 51.99% (routed, decap and filler cells not counted) | floorplan check on the routed databases |
+| Spare cells | clusters within about 150 um of every standard cell | tile 19 clusters, 307 cells, 5,180 um2, farthest row site 148.6 um; top 23 clusters, 371 cells, 6,254 um2, farthest 143.8 um | floorplan check |
+| Scan | no compute chain over 10% above the compute chains' mean | chains 0 to 7 1,190 flops, chain 8 1,189 (mean 1,189.9), chain 9 98; shift passes through every chain | `make scan_shift` |
 | Die area | at most 3,730,000 um2 | 3,728,265 um2 | sign-off goals |
 | Outline | about 2.2:1, tiles in a row on the north edge, channels at most 25 um | die 2,858.88 x 1,304.10 um (2.19:1), tile 690.72 x 963.90 um, channels 24.96 um | floorplan check |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.032%, top 0.089% (worst at (1,451.8, 170.7) um), a tile's worst point through the top at most 0.039% | sign-off ir; `make ir_total` |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.036%, top 0.085% (worst VDD point at (1,434.3, 267.8) um), a tile's worst point through the top at most 0.043% | sign-off ir; `make ir_total` |
 | DRC, LVS, antennas | clean | clean at both levels on the filled GDS (sign-off); the kit's antenna deck with diodes credited only where joined finds no shape above its rule on the top's filled GDS | sign-off; `make strict_antenna` |
 | Density | the kit's rules | no rule broken on either level's own layers | `make density` |
-| Power in the workload | no higher than release 1.1's (7.29 mW tile, 45.99 mW block) | 33.65 mW at typical (tile 4.30 mW), 27.76 mW flat at slow; the testbench's workload run, which loads the kernel table for most of its length | sign-off power; `make power_corners` |
-| Power, sustained workload, steady part | none set | 114.36 mW at typical, 95.02 mW at slow; highest event interval 127.9 mW (106.6 mA at 1.2 V), highest cycle 143.6 mW (119.7 mA) | `make power_points` |
-| Power at the accept rate (events 1 us apart on average) | at least 20% under release 1.1's 68.70 mW, so at most 54.96 mW | 66.93 mW at typical, 2.6% under (missed); 55.29 mW at slow | `make power_points` |
-| Power when idle | at most 20% of the sustained workload's | 13.72 mW at typical, 12.0% (11.07 mW at slow) | `make power_points` |
-| Decoupling | none set | 785 pF a tile, 4,068 pF in the block | `make decap_capacitance` and the routed databases' cell counts |
-| Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 9,947 in the top (synthesized) | synthesis |
+| Power in the workload | no higher than release 1.1's (7.29 mW tile, 45.99 mW block), and at most 2% over release 1.2.2's (4.30 mW tile, 33.65 mW block) | 34.28 mW at typical (+1.9%), tile 4.356 mW (+1.2%); 28.27 mW flat at slow | sign-off power; `make power_corners` |
+| Power, sustained workload, steady part | none set | 115.57 mW at typical, 96.04 mW at slow; highest event interval 128.9 mW (107.4 mA at 1.2 V), highest cycle 144.6 mW (120.5 mA) | `make power_points` |
+| Power at the accept rate (events 1 us apart on average) | at least 20% under release 1.1's 68.70 mW, so at most 54.96 mW | 68.03 mW at typical, 1.0% under (missed; release 1.2.2: 66.93 mW); 56.21 mW at slow | `make power_points` |
+| Power when idle | at most 20% of the sustained workload's | 14.12 mW at typical, 12.2% (11.39 mW at slow) | `make power_points` |
+| Decoupling | none set | 768 pF a tile, 3,981 pF in the block | `make decap_capacitance` and the routed databases' cell counts |
+| Cells | about 17,000 per tile, 11,000 in the top | 13,285 per tile, 10,027 in the top (synthesized) | synthesis |
 
 ## Status
 
-### Release 1.3 in progress
+### Release 1.3
 
-`main` carries the changes of release 1.3, whose build is not yet signed off. Four candidates were built from clean checkouts, and none of them is a release (run record Release 1.3 candidates).
+Release 1.3 is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` (29 items) and `alcor_suf` (31 items) on the filled GDS, in `make signoff`, with the release bars and in the record runs, and sign-off's `lock` check passes on the locked bench. Against release 1.2.2 it adds:
 
-- Spare cells at both levels for metal-only fixes: clusters on a 200 um grid, each with two scan flops behind a clock gate of the cluster, two each of NAND2, NOR2 and inverter, a 2:1 mux, an AND-OR-invert, an XOR2, a buffer and its own ties, kept through every stage and counted at each (specification, sections Spare cells and Metal-only fixes). In commit cd0fb05's build the tile holds 19 clusters (307 cells, 5,180 um2, the farthest row 148.6 um from a cluster, utilization 52.95% with them and 52.15% without), and the top 23 (371 cells). A metal-only change of the ID register's version field on a routed top, through a spare mux and buffer, passed sign-off's frozen item with no cell added, removed or moved (run record Spare cells; not part of any release, `make spare_trial`).
-- The ports timed against neighbours at 4.6 ns (1.91 ns at fast) by a new own check, `make port_timing`, in `make signoff` and `make selftest`; the integration constraints count from those figures, and the ECO repairs hold at every functional output against them. The tower input's next state is prepared from registers and only selected by the late port bits (`s_tower_tvalid` to `ready_reg` 13 cells to 6 in the synthesized top), proved equal to release 1.2.2's in every register by `make tower_in_release`, which CI runs.
-- The ECO's branch trim swaps or takes out single delay stages, in steps of 0.01 to 0.1 ns, for the largest margin to the clock window.
-- The top's `clk` flops shared out over the nine compute chains: the longest is 1,190 flops against a mean of 1,189.9 (release 1.2.2: 1,990 against 1,167.3).
-- The specification's changes were reviewed before they were built, findings Q1 to Q17 in the design review.
+- Spare cells at both levels for metal-only fixes: clusters on a 200 um grid, each with two scan flops behind a clock gate of the cluster, two each of NAND2, NOR2 and inverter, a 2:1 mux, an AND-OR-invert, an XOR2, a buffer and its own ties, kept through every stage and counted at each (specification, sections Spare cells and Metal-only fixes). A metal-only change of the ID register's version field through a spare mux and buffer, on a routed top of candidate 94cd298, passed sign-off's `frozen` item with `base_layers` kept and no cell added, removed or moved (run record Spare cells; `make spare_trial`, not part of the release).
+- An own check of every port against the neighbours that the chip will have, at 4.6 ns at slow and 1.91 ns at fast (`make port_timing`, in `make signoff` and `make selftest`). It passes at both ends of the fill bracket. The integration constraints count from the neighbours' figures. The ECO repairs hold at every functional output and setup at every functional input against the neighbours. The tower input prepares `ready`'s next state from registers and selects it by the late port bits, proved equal to release 1.2.2's in every register (`make tower_in_release`, in CI).
+- A clock trim on the routed top in fine steps: a leaf trim that swaps or removes the stages nearest the registers that bind the window, then the branch trim that centres the top's registers in it. The top's own registers keep at least +0.044 ns at every edge at both ends of the fill bracket (release 1.2.2: +0.016 ns).
+- The top's `clk` flops shared out over the nine compute chains: the longest holds 1,190 flops against a mean of 1,189.9 (release 1.2.2: 1,990 against 1,167.3).
+- The tile repairs hold once more on global-route parasitics, since it has no ECO stage.
+- The specification's changes were reviewed before they were built (design review, findings Q1 to Q17).
 
-What stands between `main` and release 1.3:
-
-- The top's registers spread over about 0.5 ns once routed with the spares, against 0.34 ns in release 1.2.2, with the window's vertical groups 8 and 9 earliest. In cd0fb05's build the clock window holds without fill (+0.015 ns above the floor, +0.025 ns under the ceiling) but not with the fill tied to VSS (8 sinks 0.009 ns over 4.6 ns), short of the 0.03 ns that release 1.3 asks at every edge. The cause of the spread is not yet found.
-- In that build every port meets its budget against the neighbours at 4.6 ns (`make port_timing`, tower stream setup +0.292 ns, +0.208 ns with the fill tied to VSS), once the check takes a spare cell's open output as a driver without loads, and the tile passes sign-off with and without the release bars.
-- The fill script covered wires with slotted fill (two LVS shorts on the top's filled GDS of commits 94cd298 and cd0fb05). Commit 6350deb fixes it: on cd0fb05's ECO database, sign-off's LVS passes with its fill. No full build has used it yet.
-- Sign-off's workload power of the block is 34.453 mW in cd0fb05's top run, 2.4% over release 1.2.2's 33.65 mW, most of it the four tiles' trees (below). The top's sign-off run otherwise passed every item but equiv, rtl and lvs, whose causes are fixed on `main`, and levels and record, which follow from the tile's record item.
-- Sign-off's equiv compared the tiles' scan inputs, which the shared-out chains rewire. The configuration now holds them in the functional comparison, and `--only equiv` passes on cd0fb05's top; no full run has used it.
-- 14 of the top's 23 spare clock gates joined nets behind the window's clock gates. The clock stage now takes only ungated nets, and no build has used it yet.
-- The tile's sign-off power is 4.434 mW, 3.0% over release 1.2.2's 4.30 mW against the 2% allowed: its tree reaches the 19 spare clock gates across the tile (+0.115 mW). With the gates off the tile's tree as at the top (now on `main`), a trial routing of the tile gave 4.356 mW (+1.2%), and one hold miss of -0.013 ns at fast in the tile's own final report.
-
-### Release 1.2.2
-
-Release 1.2.2 is signed off at both levels: `signoff run` gives SIGNOFF PASS for `alcor_tile` and for `alcor_suf` on the filled GDS, in `make signoff`, with the release bars and in the record runs, and sign-off's `lock` check passes on the locked bench. Every own check passes, at both ends of the fill bracket where it times: the clock ceiling with the fill tied to VSS, missed by up to 0.013 ns in release 1.2.1, now holds with +0.102 ns. Against release 1.1 at typical, idle power fell from 29.35 to 13.72 mW, sign-off's workload power from 45.99 to 33.65 mW (tile 7.29 to 4.30 mW) and the top's IR drop from 0.168% to 0.089%. Power at the accept rate fell only from 68.70 to 66.93 mW, against the 20% asked; that target is missed and listed.
-
-Closed:
-- The specification, the interface note, the integration notes, the review table and the test plan, in `doc/`.
-- The reference model with its tests, and the vectors in `tests/cases/`.
-- The full RTL of both levels, frozen at commit 7ac8dd5 for release 1.1 and changed since only by the top's tile clock gate (`rtl/tile_wake.sv`), and a top-level testbench whose twelve runs pass bit-exact against the model. Sign-off's bench, coverage and mutant checks pass at both levels, and CI runs them.
-- Unit tests of the register, tower-input, sequencer and kernel-table units for the coincidences that the bench can't place from the ports, a test of the tile clock gate against four free-running tiles, and formal proofs that three surviving mutants are equivalent (`make unit_tests`, `make tile_wake_test`, `make mutant_equivalence`, all in CI).
-- `alcor_tile` from RTL to filled GDS with its abstract (with each pin's antenna figures) and its timing views, one corner a session, the slow and typical views on the fill tied to VSS and the fast view without it, each with the clock slew that the top delivers, and beside them the mean latency of the tile's registers behind its clock pin.
-- `alcor_suf` from RTL to filled GDS at the specification's utilization: scan chains one per clock, each ending on a flop whose value stays known after reset, a clock tree that balances each tile on its registers' mean latency and ends the top registers' branch in a trim stage, a diode beside each tile pin whose own diode the tile joins above a gate, TopMetal1 straps placed from the outline, routing on Metal1 to TopMetal1, and a scripted ECO on the routed database that trims the top registers' clock branch and repairs setup on its own fill tied to VSS.
-- Decap cells in every gap of four sites or more, placed before detailed routing, and the kit's fill at both levels.
-- The hand-off views (`make handoff`: filled GDS, abstract, Liberty per corner, netlists, SPEF, integration constraints) and their check against the interface note, the layout and flat timing on the same parasitics (`make handoff_check`).
-- Power at the sustained workload, the accept rate and idle, by group and by unit, with the peak (`make power_points`, run records Power by unit, Release 1.2, Release 1.2.1 and Release 1.2.2).
-- The own checks, all passing in release 1.2.2: scan shift through all 10 chains, the four-state reset run on the RTL, the synthesized and the final netlists, flat setup, hold and clock insertion without fill and with the fill tied to VSS, the hierarchy's IR drop and current density, average power flat at typical and slow, power at the three operating points, the routed floorplan check at both levels, the kit's density deck on both levels' filled GDS, and the kit's antenna deck with diodes credited only where joined on the top's filled GDS. Each own check is seen to fail on a bad input by `make selftest`.
+Own checks in release 1.3's `make signoff`: port timing, scan shift (both levels), the four-state reset runs, IR total, power corners, power points, the routed floorplan checks (both levels), density (both levels), the strict antenna deck and the hand-off check (HANDOFF CHECK PASS) pass, and `make selftest` gives 0 wrong verdicts. Flat timing and fill timing fail, on the clock window inside the tiles alone. `make signoff` therefore ends with `failed: fill_timing flat`.
 
 Open (also in `signoff/pending` where it is a row):
-- Power at the accept rate: 66.93 mW in release 1.2.2 against the 54.96 mW that 20% under release 1.1 asks. An event keeps the tiles busy for about 250 cycles and the events come 133 cycles apart on average, so the tile clock gate rarely closes. The tiles' clock tree, about half of it the three buffers behind each group gate, their repair buffers and their data paths at a quarter of their slots set the figure. Five attempts are recorded in the run record Power by unit.
-- The clock floors' margins are thin: without fill the earliest port registers (`u_tower_in.row[0]_reg`, `row[1]_reg`) lie +0.016 ns above 4.3 ns and the earliest other register +0.023 ns above 4.1 ns, while the ceiling keeps +0.102 ns with the fill tied to VSS. The ECO's trim takes out a whole stage of 0.115 ns where the ceiling asked for about 0.03 ns; a trim in steps of about 0.016 ns could share the margin, and has not been written (run record Release 1.2.2, section Open).
-- The trim moved the top's registers 0.116 ns earlier, so their mean, from which the port budgets count, fell from 4.392 to 4.276 ns. A chip that balances the link and readout blocks to 4.6 ns, as the specification plans, launches 0.324 ns after that mean. The top's worst setup path in sign-off, from `s_tower_tvalid` to `u_tower_in.ready_reg`, has +0.252 ns, so against such a neighbour it would miss by about 0.07 ns (by the same reasoning release 1.2.1 kept +0.033 ns). The integration notes ask the chip to balance its neighbours to the mean or to time the ports on the delivered views; no chip-level timing with neighbours at 4.6 ns has been run.
-- Sign-off's antenna check reads each tile as its abstract. The abstract gives every pin the gate and diffusion area on its net, so the check judges the top's wire into each tile, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it on those nets (a 'tool:' row, tried again in release 1.2.2's runs).
-- The bench's twelve runs took 29.1 to 41.6 s in release 1.2.2's six sign-off runs; the tile's release run, beside the top's flow, took 41.6 s and printed sign-off's note that runs over 40 s make gatesim and mutants slow (Alcor-SUF verification, section Bench run time). A loaded machine eats the margin.
+- Clock window in the tiles (`clock_window` row): `make flat_timing` and `make fill_timing` fail. 135 of the tiles' 156 spare flops and spare clock enable registers, and 129 of their ungated registers (`pins`, `control`, `exchange`), lie above the 4.6 ns ceiling: up to 4.779 ns without fill and 4.811 ns with the fill tied to VSS. Setup and hold pass flat at both ends of the bracket. The tile's spare clock gates join its ungated tree nets after the tree is built. The gates and their wires take 0.4 to 0.7 ns where 0.2 ns was planned, and their loads make the ungated registers on those nets up to 0.11 ns later. Candidate cd0fb05's tile, with the gates as sinks of its tree, kept the window but spent 3.0% more power than release 1.2.2. The flat skew, 0.634 ns, is over the planned 0.5 ns and under the 0.7 ns limit.
+- Power at the accept rate: 68.03 mW at typical against the 54.96 mW that 20% under release 1.1 asks (`power_accept` row). It is 1.1 mW over release 1.2.2's 66.93 mW, 1.0 mW of it in the clock network (27.32 against 26.28 mW; run record Release 1.3, section Power). As before, the tiles' clock trees, repair buffers and data paths at a quarter of their slots set most of it (run record Power by unit).
+- The specification's metal-only procedure names a restricted resynthesis and a comparison of every endpoint. The trial found its gates by hand, and no script does either yet.
+- Sign-off's antenna check reads each tile as its abstract, so it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. `make strict_antenna` stands in for it (a 'tool:' row, tried again in release 1.3's runs).
+- The bench's twelve runs took 27.4 to 32.7 s in release 1.3's six sign-off runs, under sign-off's 40 s note, but release 1.2.2's took up to 41.6 s on a loaded machine (Alcor-SUF verification, section Bench run time).
+- Weakness found by reasoning: `make selftest`'s fill-timing case plants a setup miss in the tile's report and runs on the release build, whose flat clock window already fails, so on release 1.3's build its FAIL does not show that the planted miss was caught.
 - Mutant 25 (the tile gate's reset term inverted) survives sign-off's draw; `make tile_wake_test` fails on it.
 - The outer tiles' unused exchange inputs are tied in the band under the tiles and not beside their pins, because the strip beside those pins holds no rows. The tile's diode at each input protects them.
 - The mutant survivors argued equivalent in the run record Mutants on the first passing bench, apart from 98, 106 and 112, which are proved. The proofs of 106 and 112 assume environments that rest on reasoning (a reset spans a clock edge; an event is delivered before a seed is freed). Sign-off's own proof of 106 can run out of time and leave it a survivor.
 - Fill timing is a bracket: no extractor here takes floating fill, so the fill is timed tied to VSS, an upper bound. The decap droop figure is an estimate. Peak power is measured per event interval and per cycle at typical, and the current given is that power over 1.2 V; no transient or dynamic IR analysis was run. Power leaves out glitches, since the workload's activity comes from a run without cell delays.
 - The release bars leave out the kit's extra DRC rules on a level of over 10,000 cells, which `make signoff` runs.
+
+Closed before release 1.3, and still holding: the specification, interface note, integration notes, review table and test plan in `doc/`; the reference model and its vectors; the full RTL and the top-level testbench, bit-exact against the model in twelve runs; the unit tests, the tile clock gate test and the mutant equivalence proofs; both levels from RTL to filled GDS with the tile's abstract and timing views; decap and fill at both levels; the hand-off views and their check (run records Release 1.2.2 and earlier).
 
 ## Tools
 
@@ -104,7 +89,7 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow's
 | `make power_points`, `make power_points_cts` | power at the sustained workload, the accept rate and idle, by group and by unit, with the peak, on the final netlists or on the clock-tree databases |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), and every own check, four at a time with their logs in `build/signoff_logs/`; it fails unless each gives a pass |
 
-Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. Release 1.2.2's clean-checkout `make signoff` took 141 minutes at these 8 threads on a machine of 15 cores and 48 GB, with the release and record runs beside it and nothing else (run record Release 1.2.2, section Run time): 17 minutes for the tile's flow, 40 for the top's flow with the tile's sign-off run beside it, 26 for the top's sign-off run, 46 for the own checks four at a time and 12 for the hand-off check and `make selftest`. No run on an idle machine has been timed.
+Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. `THREADS` is fixed at 8 in the Makefile, the count that the figures above come from, since placement and repair repeat exactly only at a fixed count. Release 1.3's clean-checkout `make signoff` took 151 minutes at these 8 threads on a machine of 15 cores and 48 GB, with the release and record runs beside it and nothing else (run record Release 1.3). No run on an idle machine has been timed.
 
 ## Layout
 
