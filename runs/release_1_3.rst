@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit deb638a. Against release 1.2.2 (commit 0133e5c) it adds spare cells at both levels for metal-only fixes, times every port against the neighbours that the chip will have, keeps every clock sink at least 0.03 ns inside its window at both ends of the fill bracket, and shares the top's ``clk`` flops out over the nine compute chains (specification, sections Scan, Spare cells, Metal-only fixes, Clock insertion and skew, and Ports against neighbours). The function, the bench and the locked limits are those of release 1.2.2. The one RTL change is the tower input's ``ready`` path, whose registers are proved equal to release 1.2.2's (``make tower_in_release``). The run record Release 1.3 candidates gives the builds that led here.
+Release 1.3 is commit deb638a. Against release 1.2.2 (commit 0133e5c) it adds spare cells at both levels for metal-only fixes, times every port against the neighbours that the chip will have, trims the top's clock in fine steps so that its registers keep at least 0.03 ns inside their window at both ends of the fill bracket (met at the top, missed inside the tiles: section Clock window), and shares the top's ``clk`` flops out over the nine compute chains (specification, sections Scan, Spare cells, Metal-only fixes, Clock insertion and skew, and Ports against neighbours). The function, the bench and the locked limits are those of release 1.2.2. The one RTL change is the tower input's ``ready`` path, whose registers are proved equal to release 1.2.2's (``make tower_in_release``). The run record Release 1.3 candidates gives the builds that led here.
 
 The commit was cloned into an empty folder, and the following ran at the Makefile's 8 threads, the tile's record and release runs beside the top's flow and the top's record and release runs beside the own checks::
 
