@@ -522,7 +522,7 @@ The link and readout blocks on the same root are balanced to 4.6 ns, so the 4.6 
    * - top's own registers
      - delayed to match the tiles
 
-The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget. Every sink is kept at least 0.03 ns inside its window at both ends of the fill bracket. The window holds the propagated latency midway between its early and late figures, as the port budgets count it. A port register is one with a functional port in its input cone or one that drives a functional port, the tower input's ``ready`` among them. The scan ports are not counted, since they face the tester at the 40 ns shift clock, where a register's place in the window costs nothing that matters. Routing moves the top's registers by up to about 0.1 ns from the tree stage's estimate, so the ECO trims the top registers' own branch on the routed database: each delay stage of that branch can go (about 0.1 ns) or take another buffer size (0.01 to 0.05 ns), and the set of edits that centres the registers in their window is taken. Ahead of that trim, the buffers nearest the registers that bind the window (up to three above each, passing clock gates) may take another buffer size, and a delay stage among them may go, where that narrows the spread of the top's registers, so that the branch trim has room for the margin at both edges; a buffer whose cone reaches a tile's or an SRAM's clock pin keeps its size. Port registers may sit late in their window where a port path needs it. The tiles' sinks and the SRAMs keep the places that the tree stage gives them, and the flat timing check holds them to the same margins.
+The spread of 4.1 to 4.6 ns bounds the skew at 0.5 ns, 0.2 ns inside the 0.7 ns limit. A port register loses at most 0.3 ns of its budget. Every sink is kept at least 0.03 ns inside its window at both ends of the fill bracket. The window holds the propagated latency midway between its early and late figures, as the port budgets count it. A port register is one with a functional port in its input cone or one that drives a functional port, the tower input's ``ready`` among them. The scan ports are not counted, since they face the tester at the 40 ns shift clock, where a register's place in the window costs nothing that matters. Routing moves the top's registers by up to about 0.1 ns from the tree stage's estimate, so the ECO trims the top registers' own branch on the routed database: each delay stage of that branch can go (about 0.1 ns) or take another buffer size (0.01 to 0.05 ns), and the set of edits that centres the registers in their window is taken. Ahead of that trim, the buffers nearest the registers that bind the window (up to three above each, passing clock gates) may take another buffer size, and a delay stage among them may go, where that narrows the spread of the top's registers, so that the branch trim has room for the margin at both edges; a buffer whose cone reaches a tile's or an SRAM's clock pin keeps its size. Port registers may sit late in their window where a port path needs it. Routing moves the tiles' clock pins apart too, by up to about 0.07 ns, so the ECO also trims each tile's own branch, below the last buffer that the tiles share: each of its delay stages can go or take another buffer size, and the set of edits that brings the tile's mean nearest the flow's target (about 4.38 ns in the flat timing) is taken. A tile's mean there is its clock pin's arrival plus the mean latency behind the pin that the tile's slow view gives. The SRAMs keep the places that the tree stage gives them, and the flat timing check holds the tiles' sinks and the SRAMs to the same margins.
 
 Ports against neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~

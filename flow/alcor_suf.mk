@@ -128,6 +128,11 @@ ECO_HOLD_MARGIN := 0.05
 ECO_SETUP_MARGIN := 0.10
 # The tree stage's own target: a stage comes out only where routing left the mean later.
 ECO_CLOCK_TARGET := 4.42
+# Each tile's own branch is trimmed to bring the tile's mean to ECO_TILE_TARGET: its clock pin's
+# arrival plus the mean latency that the tile's slow view gives. The specification plans the
+# tiles' means at about 4.37 ns in the flat timing, which on the routed top of commit 8b84e98
+# read each tile 0.019 ns under this measure, so 4.40 here stands for about 4.38 ns there.
+ECO_TILE_TARGET := 4.40
 # The top registers' window for the branch trim: floor, port registers' floor and ceiling, as
 # the specification gives them. The trim centres the registers in it, floors without fill and
 # the ceiling with the fill tied to VSS, with a stage's removal or a swap among these buffers.

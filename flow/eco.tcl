@@ -35,6 +35,43 @@ proc register_mean {clock} {
   return [expr {$total / $count * (0.95 / 1.05 + 1.0) / 2.0}]
 }
 
+# A delay stage goes: its loads move to its input's net, which is returned.
+proc remove_stage {stage} {
+  set source [[$stage findITerm A] getNet]
+  set output [[$stage findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+  return $source
+}
+
+# Fewest edits for each summed shift, stage by stage. Each option is {stage master choices},
+# each choice {shift edit} with the shift in picoseconds.
+proc fewest_edits {options} {
+  set reach [dict create 0 {}]
+  foreach option $options {
+    lassign $option stage master choices
+    set next [dict create]
+    dict for {sum edits} $reach {
+      foreach choice $choices {
+        lassign $choice shift edit
+        set total [expr {$sum + $shift}]
+        set chosen [expr {$edit eq "keep" ? $edits : [concat $edits [list [list $stage $edit]]]}]
+        if {![dict exists $next $total] || [llength $chosen] < [llength [dict get $next $total]]} {
+          dict set next $total $chosen
+        }
+      }
+    }
+    set reach $next
+  }
+  return $reach
+}
+
 set clock_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set clock_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -50,25 +87,157 @@ foreach {port clock} $::env(CLOCK_PORTS) {
   set step [expr {[get_property [get_pins [$first getName]/X] arrival_max_rise] -
                   [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
   if {$mean - $::env(ECO_CLOCK_TARGET) > $step / 2} {
-    set output [[$first findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        $iterm disconnect
-        $iterm connect $port_net
-      }
-    }
-    odb::dbInst_destroy $first
-    odb::dbNet_destroy $output
-    lappend trimmed $port_net
+    lappend trimmed [remove_stage $first]
     utl::info FLW 64 "$clock: registers at [format %.3f $mean] ns, one common stage of [format %.3f $step] ns taken out"
   }
 }
 
+source flow/clock_balance.tcl
+source flow/antennas.tcl
+
+# TILE BRANCH TRIM
+# The tree stage balances each tile's branch on placement estimates, to within half a delay
+# stage, and routing moves the tiles apart: on the routed top of commit 8b84e98 the tiles' clock
+# pins lay 0.065 ns apart at slow, which left the latest tile's last sinks 0.018 ns under the
+# window's ceiling with the fill tied to VSS. Each tile's own delay stages, between the last
+# buffer that its branch shares and the branch's last buffer, can go, counted as their own
+# delay, or take another buffer of ECO_TRIM_BUFFERS, timed on the tile's clock pin on the routed
+# wires without fill and undone. The set of edits that brings the tile's mean nearest
+# ECO_TILE_TARGET wins, and of sets within a picosecond of it the one with the fewest edits.
+# A tile's mean is its clock pin's arrival, midway between early and late, plus the mean
+# latency behind the pin that the tile's slow view gives. A set whose swaps add a slew or load
+# miss is refused, and the tile then takes removals alone.
+proc tile_clock_pins {clock} {
+  return [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    expr {[get_property [get_cells -of_objects $pin] ref_name] in $::env(BLOCKS) ? $pin : [continue]}
+  }]
+}
+
+# A net's loads other than antenna diodes.
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? $iterm : [continue]}
+  }]
+}
+
+# The delay stages that drive this pin alone, walking up until a net with other loads.
+proc own_delay_stages {pin} {
+  set stages {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [llength [clock_loads $net]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$inst findITerm X] eq "NULL"} {
+      break
+    }
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend stages $inst
+    }
+    set net [$input getNet]
+  }
+  return $stages
+}
+
+proc tile_mean {pin offset} {
+  return [expr {[get_property $pin arrival_max_rise] * (0.95 / 1.05 + 1.0) / 2.0 + $offset}]
+}
+
+set tile_report [open $build/reports/9_eco_tiles.txt w]
+set tile_offset [expr {[llength $::env(BLOCKS)] ? [tile_latency] : 0.0}]
+puts $tile_report [format "tile registers a mean of %.3f ns behind the clock pin at slow (the tile's slow view); target %.3f ns" \
+  $tile_offset $::env(ECO_TILE_TARGET)]
+foreach {port clock} $::env(CLOCK_PORTS) {
+  foreach pin [tile_clock_pins $clock] {
+    set name [get_full_name $pin]
+    set base [tile_mean $pin $tile_offset]
+    set stages [own_delay_stages $pin]
+    if {![llength $stages]} {
+      utl::error FLW 100 "$name: no delay stage of its own on the tile's branch"
+    }
+    set goal [expr {round(($::env(ECO_TILE_TARGET) - $base) * 1000)}]
+    set slew_misses [sta::max_slew_violation_count]
+    set load_misses [sta::max_capacitance_violation_count]
+    set options {}
+    set removals {}
+    foreach stage $stages {
+      set stage_name [$stage getName]
+      set master [[$stage getMaster] getName]
+      set delay [expr {([get_property [get_pins $stage_name/X] arrival_max_rise] -
+                        [get_property [get_pins $stage_name/A] arrival_max_rise]) * (0.95 / 1.05 + 1.0) / 2.0}]
+      set remove [list [expr {-round($delay * 1000)}] remove]
+      set choices [list [list 0 keep] $remove]
+      foreach buffer $::env(ECO_TRIM_BUFFERS) {
+        if {$buffer eq $master} {
+          continue
+        }
+        replace_cell [get_cells $stage_name] $buffer
+        set shift [expr {[tile_mean $pin $tile_offset] - $base}]
+        replace_cell [get_cells $stage_name] $master
+        lappend choices [list [expr {round($shift * 1000)}] $buffer]
+      }
+      lappend options [list $stage $master $choices]
+      lappend removals [list $stage $master [list [list 0 keep] $remove]]
+      puts $tile_report "$clock $name $stage_name $master [join [lmap choice $choices {join $choice :}]]"
+    }
+    foreach {kind choices} [list "removals and swaps" $options "removals alone" $removals] {
+      set reach [fewest_edits $choices]
+      set best_error 1e9
+      dict for {sum edits} $reach {
+        set best_error [expr {min($best_error, abs($sum - $goal))}]
+      }
+      set best_edits {}
+      set best_shift 0
+      set best_count -1
+      dict for {sum edits} $reach {
+        if {abs($sum - $goal) <= $best_error + 1 && ($best_count < 0 || [llength $edits] < $best_count)} {
+          set best_edits $edits
+          set best_shift $sum
+          set best_count [llength $edits]
+        }
+      }
+      # Swaps are made and checked first; removals wait until the set stands.
+      set swapped {}
+      foreach edit $best_edits {
+        lassign $edit stage change
+        if {$change ne "remove"} {
+          lappend swapped [list $stage [[$stage getMaster] getName]]
+          replace_cell [get_cells [$stage getName]] $change
+        }
+      }
+      if {[sta::max_slew_violation_count] > $slew_misses ||
+          [sta::max_capacitance_violation_count] > $load_misses} {
+        foreach swap $swapped {
+          lassign $swap stage master
+          replace_cell [get_cells [$stage getName]] $master
+        }
+        puts $tile_report "$clock $name: the set of $kind adds a slew or load miss and is refused"
+        continue
+      }
+      break
+    }
+    foreach edit $best_edits {
+      lassign $edit stage change
+      puts $tile_report "$clock $name edit [$stage getName] $change"
+      if {$change eq "remove"} {
+        lappend trimmed [remove_stage $stage]
+      }
+    }
+    set message [format "%s: tile mean %.3f ns, %d edits of its %d own stages for %.3f ns (goal %.3f ns), %.3f ns expected" \
+      $name $base [llength $best_edits] [llength $stages] [expr {$best_shift / 1000.0}] [expr {$goal / 1000.0}] \
+      [expr {$base + $best_shift / 1000.0}]]
+    puts $tile_report $message
+    utl::info FLW 84 $message
+  }
+}
+close $tile_report
+
 # REGISTER WINDOW
 # The top registers' clock arrivals, midway between early and late, on the routed wires
 # without fill. The branch trim below keeps these against the floors of ECO_REGISTER_WINDOW.
-source flow/clock_balance.tcl
-source flow/antennas.tcl
 set ::port_register_set [port_registers]
 
 proc register_window {clock} {
@@ -126,8 +295,8 @@ read_spef -corner slow $build/8_fill_slow.spef
 # swap is timed on the fill tied to VSS and undone, a removal counts as the stage's own delay,
 # and the set of edits whose summed shift leaves the largest smallest margin to the window's
 # edges wins: the ceiling with the fill tied to VSS, and both floors without fill. Of sets
-# within a picosecond of each other the one with the fewest edits is taken. The tiles and SRAMs
-# keep their branches.
+# within a picosecond of each other the one with the fewest edits is taken. The SRAMs keep their
+# branches, and the tiles' branches are trimmed above.
 proc branch_stages {sample} {
   set stages {}
   set net [[sta::sta_to_db_pin $sample] getNet]
@@ -409,17 +578,7 @@ foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
   dict set unfilled $clock earliest_port $earliest_port
   dict set leaf_latest $clock $latest
   foreach stage $removed {
-    set source [[$stage findITerm A] getNet]
-    set output [[$stage findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        $iterm disconnect
-        $iterm connect $source
-      }
-    }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
-    lappend trimmed $source
+    lappend trimmed [remove_stage $stage]
   }
 }
 close $leaf_report
@@ -460,23 +619,7 @@ foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
     puts $trim_report "$clock $name $master [join [lmap choice $choices {join $choice :}]]"
   }
 
-  # Fewest edits for each summed shift, stage by stage.
-  set reach [dict create 0 {}]
-  foreach option $options {
-    lassign $option stage master choices
-    set next [dict create]
-    dict for {sum edits} $reach {
-      foreach choice $choices {
-        lassign $choice shift edit
-        set total [expr {$sum + $shift}]
-        set chosen [expr {$edit eq "keep" ? $edits : [concat $edits [list [list $stage $edit]]]}]
-        if {![dict exists $next $total] || [llength $chosen] < [llength [dict get $next $total]]} {
-          dict set next $total $chosen
-        }
-      }
-    }
-    set reach $next
-  }
+  set reach [fewest_edits $options]
   set best_margin -1e9
   dict for {sum edits} $reach {
     set margin [window_margin $window [dict get $unfilled $clock] [expr {$sum / 1000.0}] $floor $port_floor $ceiling]
@@ -498,17 +641,7 @@ foreach {clock floor port_floor ceiling} $::env(ECO_REGISTER_WINDOW) {
     lassign $edit stage change
     set name [$stage getName]
     if {$change eq "remove"} {
-      set source [[$stage findITerm A] getNet]
-      set output [[$stage findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-          $iterm disconnect
-          $iterm connect $source
-        }
-      }
-      odb::dbInst_destroy $stage
-      odb::dbNet_destroy $output
-      lappend trimmed $source
+      lappend trimmed [remove_stage $stage]
     } else {
       replace_cell [get_cells $name] $change
     }

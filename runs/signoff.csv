@@ -1,7 +1,7 @@
 name,figure,value
 alcor_suf,bench_cycles_per_event,64
 alcor_suf,bench_latency_cycles,217
-alcor_suf,cell_area_um2,260555
+alcor_suf,cell_area_um2,260597
 alcor_suf,core_area_um2,3.65782e+06
 alcor_suf,die_area_um2,3.72827e+06
 alcor_suf,excepted_endpoints,1826
@@ -9,11 +9,11 @@ alcor_suf,exceptions,16
 alcor_suf,hold_slack_ns,0.054302
 alcor_suf,max_delays_ns,47.5
 alcor_suf,period_ns,7.5
-alcor_suf,power_mw,33.9916
-alcor_suf,setup_slack_ns,0.29484
+alcor_suf,power_mw,33.9983
+alcor_suf,setup_slack_ns,0.294877
 alcor_suf,synth_cells,9950
 alcor_suf,timed_endpoints,11221
-alcor_suf,wire_length_um,1.09496e+06
+alcor_suf,wire_length_um,1.09501e+06
 alcor_tile,bench_cycles_per_event,64
 alcor_tile,bench_latency_cycles,217
 alcor_tile,cell_area_um2,286811
