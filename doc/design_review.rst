@@ -199,7 +199,7 @@ The changes of release 1.3 to the specification (spare cells and metal-only fixe
    * - Q9
      - The branch trim moves only the top's registers, while the tiles' sinks and the SRAMs move with routing as well.
      - minor
-     - Not changed. The tiles and SRAMs keep their places from the tree stage, and flat timing holds every sink to the same margins.
+     - The ECO also trims each tile's own branch to a common tile mean (specification, section Clock insertion and skew). The SRAMs keep their places from the tree stage, and flat timing holds every sink to the same margins.
      - ``make flat_timing``, ``make fill_timing``
    * - Q10
      - "Port register" was not defined, so the ``ready`` register's window was unclear.

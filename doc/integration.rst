@@ -3,7 +3,7 @@ Alcor-SUF integration
 
 Alcor-SUF is delivered as one hard macro, ``alcor_suf``, in IHP SG13G2. It holds four ``alcor_tile`` instances along its north edge and the kernel and result SRAMs along its south edge, runs on a 7.5 ns compute clock and a 14.99 ns fabric clock, and takes one 1.2 V supply. These notes give what the chip needs to place, power, clock, constrain and test it. What the ports do is in the interface note (Alcor-SUF interface), and the design itself in the specification (Alcor-SUF specification).
 
-Unless a table names another source, every figure comes from the release run of commit 8b84e98 (release 1.4): a clean checkout built with ``make signoff``, which makes the hand-off views and runs the project's own checks, and ``signoff run --release`` at both levels (run record Release 1.4). Both levels give SIGNOFF PASS in both runs (tile 29 items, top 31, ``record`` included), and every step of ``make signoff`` passes, the project's own checks included. One figure misses the specification all the same. With the fill tied to VSS, tile 0's latest clock sinks lie 0.018 ns under the insertion ceiling, inside the window but short of the 0.03 ns margin that the specification keeps at both ends of the fill bracket (section Clocking). Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract.
+Unless a table names another source, every figure comes from the release run of commit 8001a51 (release 1.4.1): a clean checkout built with ``make signoff``, which makes the hand-off views and runs the project's own checks, and ``signoff run --release`` at both levels (run record Release 1.4.1). Both levels give SIGNOFF PASS in both runs (tile 29 items, top 31, ``record`` included), and every step of ``make signoff`` passes, the project's own checks included. Positions come from the delivered abstract and the routed top's database. Figures marked as estimates rest on a tile abstract.
 
 Placement
 ---------
@@ -108,16 +108,16 @@ The specification's static IR-drop limit is 3% per rail. The specification share
      - 19.27% of the technology LEF's average limit, on a Metal1 pin of the top's VDD rail
      - own IR script
    * - average power, sustained workload, typical corner (1.2 V, 25 C)
-     - 33.99 mW for the whole block, 4.33 mW per tile
+     - 34.00 mW for the whole block, 4.33 mW per tile
      - sign-off power, test=workload, mode ``func``
    * - the same, flat, typical corner
-     - 33.90 mW: top logic 16.31 mW, each tile 4.29 mW without its SRAM, the seven SRAMs 0.45 mW
+     - 33.91 mW: top logic 16.32 mW, each tile 4.29 mW without its SRAM, the seven SRAMs 0.45 mW
      - own power script (``make power_corners``)
    * - average power, sustained workload, slow corner (1.08 V, 125 C)
-     - 28.03 mW: top logic 13.31 mW, each tile 3.58 mW without its SRAM, the seven SRAMs 0.38 mW
+     - 28.03 mW: top logic 13.32 mW, each tile 3.58 mW without its SRAM, the seven SRAMs 0.38 mW
      - own power script (``make power_corners``)
    * - average current per rail
-     - about 28 mA at typical (33.99 mW / 1.2 V), about 26 mA at slow (28.03 mW / 1.08 V)
+     - about 28 mA at typical (34.00 mW / 1.2 V), about 26 mA at slow (28.03 mW / 1.08 V)
      - derived from the power figures
    * - peak current, sustained workload, typical
      - 106.9 mA over the highest event interval of 64 cycles (128.3 mW), 120.0 mA over the highest cycle (144.0 mW); average power over 1.2 V, no transient analysis
@@ -127,7 +127,7 @@ The top's IR figures are estimates, because the top's analysis draws each tile's
 
 Sign-off measures power at the typical corner, and the top's run counts each of the four tiles at the 4.33 mW of the tile's own run. ``make power_corners`` measures it at typical and at slow on both levels' final netlists timed flat, with the flow's SPEF of each level joined at the tile pins, the kit's cell and SRAM views of the corner, and the activity of sign-off's workload runs on every pin, the clock trees' pins at their clock's rate. The tile's run samples tile 0, and the other three tiles take its activity inside. Both measurements take the activity of the sustained workload (one event per 64 cycles) from a run without cell delays, so glitch power is left out. The flat figure at typical lies 0.27% under sign-off's. Power at slow is lower than at typical because switching and internal power fall with the lower supply, while leakage rises only from 0.02 to 0.09 mW. No peak current or dynamic IR drop was analysed.
 
-Sign-off's workload run loads the kernel table for most of its 146 us, so its average lies far under the block's steady work. ``make power_points`` runs the final netlists at three operating points and checks every result against the model. At typical, the sustained workload draws 114.92 mW, events at the detector's accept rate (1 us apart on average) 67.48 mW, and the idle block with both clocks running 13.96 mW, since the top stops the tiles' clock while the tile bus is idle (release 1.1: 114.32, 68.70 and 29.35 mW; run records Power by unit and Release 1.3). The block's supply current then steps within a cycle when the first beat of an event arrives after an idle time, by up to about 84 mA (11.6 mA idle against 95.8 mA in the sustained workload), which the chip's grid and decoupling must carry.
+Sign-off's workload run loads the kernel table for most of its 146 us, so its average lies far under the block's steady work. ``make power_points`` runs the final netlists at three operating points and checks every result against the model. At typical, the sustained workload draws 114.95 mW, events at the detector's accept rate (1 us apart on average) 67.50 mW, and the idle block with both clocks running 13.96 mW, since the top stops the tiles' clock while the tile bus is idle (release 1.1: 114.32, 68.70 and 29.35 mW; run records Power by unit and Release 1.3). The block's supply current then steps within a cycle when the first beat of an event arrives after an idle time, by up to about 84 mA (11.6 mA idle against 95.8 mA in the sustained workload), which the chip's grid and decoupling must carry.
 
 Every gap of four sites or more in the rows holds one of the kit's decap cells, and the narrower gaps hold plain filler cells. The decap cells go in before detailed routing, which keeps the router's Metal1 clear of their plates. An AC simulation of the kit's netlists at typical gives 35.5 fF between ``VDD`` and ``VSS`` for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` (``make decap_capacitance``). That simulation was run before release 1.1 (run record Decap cells and fill) and not repeated in the release run, since it depends on the kit alone. The charge that a level draws in one 7.5 ns cycle of the sustained workload is its sign-off power over 1.2 V times the period:
 
@@ -147,15 +147,15 @@ Every gap of four sites or more in the rows holds one of the kit's decap cells, 
      - 27.1 pC
      - 35 mV (2.9%)
    * - ``alcor_suf``, own cells
-     - 23,938 ``decap_8``, 3,173 ``decap_4``
-     - 907 pF
+     - 23,935 ``decap_8``, 3,171 ``decap_4``
+     - 906 pF
      - 16.68 mW
-     - 104.2 pC
+     - 104.3 pC
      - 115 mV (9.6%)
    * - ``alcor_suf`` with its four tiles
      - 
      - 3,981 pF
-     - 33.99 mW
+     - 34.00 mW
      - 212.5 pC
      - 53 mV (4.4%)
 
@@ -196,7 +196,7 @@ The kit's density deck on each level's filled GDS (``make density``) breaks no r
    * - Metal3
      - 35 to 60%
      - 39.45% / 37.51%
-     - 38.78% / 34.71%
+     - 38.79% / 34.71%
    * - Metal4
      - 35 to 60%
      - 40.65% / 37.57%
@@ -214,7 +214,7 @@ The kit's density deck on each level's filled GDS (``make density``) breaks no r
      - 0%, the chip's
      - 0%, the chip's
 
-Sign-off's extraction leaves fill out, and no extractor here takes floating fill, so timing is bracketed. Sign-off times the routed wires alone. ``make fill_timing`` times both levels and both levels flat with the delivered fill tied to VSS, an upper bound, and both ends must pass. In release 1.4 setup and hold pass at both ends and every clock sink lies inside its window at both, but with the fill tied to VSS the latest sinks come within 0.018 ns of the ceiling, short of the specification's 0.03 ns margin (section Clocking):
+Sign-off's extraction leaves fill out, and no extractor here takes floating fill, so timing is bracketed. Sign-off times the routed wires alone. ``make fill_timing`` times both levels and both levels flat with the delivered fill tied to VSS, an upper bound, and both ends must pass. In release 1.4.1 setup and hold pass at both ends, and every clock sink lies at least the specification's 0.03 ns inside its window at both (section Clocking):
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +229,8 @@ Sign-off's extraction leaves fill out, and no extractor here takes floating fill
      - +0.024 / +0.054 / +0.054
      - +0.044 / +0.068 / +0.068
    * - ``clk`` insertion at slow, flat, every sink (ns)
-     - 4.151 to 4.564
-     - 4.169 to 4.582
+     - 4.151 to 4.534
+     - 4.169 to 4.565
    * - The top's own registers and the SRAMs (ns)
      - 4.151 to 4.485
      - 4.169 to 4.518
@@ -238,14 +238,14 @@ Sign-off's extraction leaves fill out, and no extractor here takes floating fill
      - 4.376 to 4.534
      - 4.404 to 4.565
    * - The tiles' means (ns)
-     - 4.381 to 4.445
-     - 4.407 to 4.465
+     - 4.381 to 4.403
+     - 4.398 to 4.422
    * - Margin above the port registers' floor / above the other sinks' floor / under the ceiling (ns)
-     - +0.076 / +0.051 / +0.036
-     - +0.104 / +0.069 / +0.018 (missed)
+     - +0.076 / +0.051 / +0.066
+     - +0.104 / +0.069 / +0.035
    * - ``clk`` skew at slow, flat (ns)
-     - 0.413
-     - 0.413
+     - 0.383
+     - 0.396
 
 The delivered SPEF and timing views take the end that is pessimistic for each corner: slow and typical the fill tied to VSS, fast the routed wires alone. The tile's views, on which the top was built and signed off, are written the same way. The top's ECO repaired setup on its routed database's own fill tied to VSS and hold without fill.
 
@@ -265,18 +265,18 @@ Clocking
      - south, x = 1,351.20
      - 7.5 ns
      - 10,682 clock pins of flops and SRAMs (13 SRAM pins), tiles included
-     - 4.151 / 4.387 / 4.564 (port registers 4.376 / 4.451 / 4.534)
-     - 1.751 / 1.844 / 1.917 (port registers 1.850 / 1.873 / 1.906)
+     - 4.151 / 4.374 / 4.534 (port registers 4.376 / 4.451 / 4.534)
+     - 1.751 / 1.837 / 1.906 (port registers 1.850 / 1.873 / 1.906)
    * - ``axil_clk``
      - south, x = 173.28
      - 14.99 ns
      - 98 flops
-     - 4.449 / 4.457 / 4.467
-     - 1.867 / 1.870 / 1.874
+     - 4.448 / 4.457 / 4.468
+     - 1.867 / 1.870 / 1.875
 
-Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.413 ns at slow, under the specification's 0.7 ns and its planned 0.5 ns, and 0.166 ns at fast. Every sink lies inside the window of 4.1 to 4.6 ns at slow, and every port register above its floor of 4.3 ns, at both ends of the fill bracket. The tile's final stage holds every clock sink within -0.16 to +0.14 ns of the sinks' mean at slow (specification, section Spare cells), and in release 1.4 its sinks lie within -0.068 to +0.121 ns. Setup and hold pass flat with these arrivals, and the delivered views carry them. Sign-off's worst clock slew at typical is 109.3 ps in the top and 94.5 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
+Insertion is the arrival at each clock pin from the block's clock port, midway between its early and late arrival, in the flat timing of both levels' final netlists with their extracted parasitics (own flat timing script). The skew over all ``clk`` sinks is 0.383 ns at slow, under the specification's 0.7 ns and its planned 0.5 ns, and 0.156 ns at fast. Every sink lies inside the window of 4.1 to 4.6 ns at slow, and every port register above its floor of 4.3 ns, at both ends of the fill bracket. The tile's final stage holds every clock sink within -0.16 to +0.14 ns of the sinks' mean at slow (specification, section Spare cells), and in release 1.4.1 its sinks lie within -0.068 to +0.121 ns. Setup and hold pass flat with these arrivals, and the delivered views carry them. Sign-off's worst clock slew at typical is 109.3 ps in the top and 94.5 ps in a tile, against 150 ps. Each clock enters at its own root buffer beside its pin. The block has no clock mux, divider or PLL, and both clocks are driven from the chip's tree, in test as in function.
 
-Release 1.4 misses the specification's margin at the fill end of the bracket. The specification keeps every sink at least 0.03 ns inside its window at both ends (specification, section Clock insertion and skew). Without fill the smallest margin is 0.036 ns, under the ceiling. With the fill tied to VSS, tile 0's latest sinks (``u_tile0/exchange.west_received_reg`` and ``west_out_valid_reg``) arrive at 4.582 ns, only 0.018 ns under the ceiling. The top's tree brings tile 0's clock later than the other tiles'. Without fill the tiles' means lie 4.381 to 4.445 ns, tile 0's the latest, where the specification plans about 4.37 ns within about 0.04 ns. The flat timing check of the release commit held each sink only inside its window, so ``make fill_timing`` passed in the release run. The check now holds the margin as well, and it fails on this release.
+The specification keeps every sink at least 0.03 ns inside its window at both ends of the fill bracket (specification, section Clock insertion and skew), and the flat timing check holds that margin. The smallest margin is 0.051 ns without fill, above the floor of the sinks outside the port registers. With the fill tied to VSS it is 0.035 ns, under the ceiling at the port registers, and the other sinks keep 0.060 ns there. The top's ECO trims each tile's own clock branch on the routed database to bring the four tiles' means together. Without fill they lie 4.381 to 4.403 ns, where the specification plans about 4.37 ns within about 0.04 ns.
 
 The registers on the other side of the ports hang on the chip's roots as well. The specification plans the link and readout blocks on the ``clk`` root and the register bus master on the fabric's root at 4.6 ns at slow, and the budgets of the tower stream, the result stream and AXI4-Lite count from those registers. At fast such a register takes the clock at 1.91 ns. We derive that figure from this block's own tree in release 1.2.2, whose registers' mean arrival was 1.780 ns at fast against 4.276 ns at slow, and take a tree balanced to 4.6 ns at slow to keep the same ratio (4.6 x 1.780 / 4.276 = 1.91 ns). The chip balances the neighbours to these figures and not to the block. A tester, not a neighbour, drives the scan ports and the resets, so they count from the mean arrival at the block's own registers, as in sign-off:
 
@@ -304,11 +304,11 @@ The registers on the other side of the ports hang on the chip's roots as well. T
      - 4.422 ns
      - 1.858 ns
 
-The means are those of the top's own registers (2,037 on ``clk`` with the spare flops, 98 on ``axil_clk``) as the hand-off measures them in flat timing of release 1.4's final netlists with their extracted parasitics, and as the delivered constraints write them.
+The means are those of the top's own registers (2,037 on ``clk`` with the spare flops, 98 on ``axil_clk``) as the hand-off measures them in flat timing of release 1.4.1's final netlists with their extracted parasitics, and as the delivered constraints write them.
 
 The neighbours' figures lie midway between the early and late arrival, as the block's own insertion is measured, so the 5% on-chip variation applies to them. A neighbour launches late and captures early for setup, and the other way round for hold: it launches at 4.83 ns and captures at 4.37 ns at slow, and launches at 1.814 ns and captures at 2.006 ns at fast. The delivered constraints and the own port timing check read the figures the same way. Note that sign-off's own port items take the reference register's arrival on the data path's side, late for setup and early for hold. At an input that is the same reading, but at an output sign-off captures 10% of the arrival later for setup and earlier for hold than the reading above (about 0.19 ns at fast).
 
-The own port timing check (``make port_timing``) times every port flat on both levels' final netlists with the flow's SPEF, at both ends of the fill bracket, setup at slow and hold at fast, with the budgets, derates and uncertainty of the functional constraints, the streams and AXI4-Lite against the neighbours above. Each release's run of the check gives its figures. In release 1.4 every port meets its budget at both ends (PORT TIMING PASS, no failing endpoint). The worst path of each interface:
+The own port timing check (``make port_timing``) times every port flat on both levels' final netlists with the flow's SPEF, at both ends of the fill bracket, setup at slow and hold at fast, with the budgets, derates and uncertainty of the functional constraints, the streams and AXI4-Lite against the neighbours above. Each release's run of the check gives its figures. In release 1.4.1 every port meets its budget at both ends (PORT TIMING PASS, no failing endpoint). The worst path of each interface:
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +330,8 @@ The own port timing check (``make port_timing``) times every port flat on both l
      - ``u_tower_in.ready_reg`` to ``s_tower_tready``
    * - result stream
      - setup
-     - +0.340
-     - +0.227
+     - +0.342
+     - +0.228
      - ``m_result_tready`` to ``u_result_out/skid_data[26]_reg``
    * - result stream
      - hold
@@ -340,38 +340,38 @@ The own port timing check (``make port_timing``) times every port flat on both l
      - ``u_result_out/m_result_tdata[11]_reg`` to ``m_result_tdata[11]``
    * - AXI4-Lite
      - setup
-     - +5.731
-     - +5.721
+     - +5.724
+     - +5.714
      - ``s_axil_wvalid`` to ``u_regs.u_fabric.access_write_reg``
    * - AXI4-Lite
      - hold
-     - +0.046
-     - +0.052
-     - ``u_regs.u_fabric.s_axil_rdata[4]_reg`` to ``s_axil_rdata[4]``
+     - +0.055
+     - +0.059
+     - ``u_regs.u_fabric.s_axil_rdata[4]_reg`` to ``s_axil_rdata[4]`` (with fill ``u_regs.u_fabric.s_axil_rdata[7]_reg`` to ``s_axil_rdata[7]``)
    * - scan chains 0 to 8
      - setup
-     - +1.249
-     - +1.101
+     - +1.237
+     - +1.087
      - ``u_tile2/control.f_valid_reg`` to ``scan_out[5]`` (with fill ``u_tile3/exchange.west_received_reg`` to ``scan_out[6]``)
    * - scan chains 0 to 8
      - hold
-     - +0.143
-     - +0.166
-     - ``scan_in[2]`` to ``u_window/u_vertical.group[3].stored[24]_reg``
+     - +0.136
+     - +0.155
+     - ``scan_in[2]`` to ``u_window/u_vertical.group[3].stored[24]_reg`` (with fill ``scan_in[8]`` to ``u_regs.u_compute.events[21]_reg``)
    * - scan chain 9
      - setup
-     - +5.607
-     - +5.593
+     - +5.613
+     - +5.599
      - ``scan_in[9]`` to ``u_regs.u_fabric.request_address[10]_reg``
    * - scan chain 9
      - hold
      - +0.143
-     - +0.143
+     - +0.144
      - ``u_fabric_reset.second_stage_reg`` to ``scan_out[9]``
    * - resets
      - setup
-     - +2.049
-     - +1.990
+     - +2.063
+     - +2.004
      - ``rst_n`` to ``u_compute_reset_fabric.first_stage_reg``
 
 Two AXI4-Lite outputs, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, are driven by tie cells and have no path. The outputs' hold is tight because a neighbour captures at 2.006 ns at fast, later than the block's own registers, and the block's ECO repairs every functional output's hold against that edge. The ECO also repairs every functional input's setup against the neighbours' late arrival at slow. Release 1.2.2's build fails the same check (tower stream setup -0.088 ns, result stream and AXI4-Lite hold down to -0.085 and -0.082 ns), since it was closed with its budgets counted from the block's own mean.
@@ -546,14 +546,13 @@ The block was signed off with 5% on-chip variation. A chip that times the block 
 
 The tile's own views, on which the top's sign-off times the tiles, are written the same way as the block's: without the tile's port drivers and loads, with each data input at its driver's slew. The tile's clock pin takes the slew that the top's last branch buffer gives it (0.108 ns at slow, 0.067 ns at typical and 0.042 ns at fast on release 1.0's routed top), since a view holds one clock tree latency whatever the slew. The view's clock tree path arcs give the latency of the tile's earliest and latest register (1.381 and 1.563 ns in the slow view, on the fill tied to VSS), not their mean, so the tile's views are written with a file of their own that holds the mean latency of the tile's registers behind its clock pin, at slow on the routed wires without fill: 1.441 ns. The top's tree balances each tile on that mean, since the top balances its own registers on wires without fill too. The tile's abstract gives every signal pin the gate and diffusion area on its net, so sign-off's antenna check at the top judges the wire that the top brings to a tile pin.
 
-``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, the GDS as the one that sign-off read, with the four tiles merged equal to the tile's own GDS and nothing on TopMetal2, the SPEF at slow at 1.12 of the typical capacitance and at fast under 0.88 of it, since the fast SPEF leaves the fill out, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.025 ns of flat timing of the netlists with the SPEF, both without on-chip variation. In release 1.4's ``make signoff`` it passes every item (HANDOFF CHECK PASS). The largest difference in port slack is 0.024 ns, in setup at slow on ``rst_n``, against the 0.025 ns allowed, and in hold 0.015 ns at slow on ``s_tower_tlast``. The views' clock insertion equals flat timing's to within the 0.0001 ns that the check prints. The check notes that 128 labels inside the tile's SRAM differ from the tile's GDS, because the merge takes the kit's SRAM cell of the same name.
+``make handoff_check`` checks the views against each other and against the design: every view present, the LEF's pins against the netlist's ports and against the port table of the interface note (direction, width, edge, layer), supply pins on TopMetal1 only, obstructions over the whole outline and nothing above TopMetal1, antenna figures on every pin, the GDS as the one that sign-off read, with the four tiles merged equal to the tile's own GDS and nothing on TopMetal2, the SPEF at slow at 1.12 of the typical capacitance and at fast under 0.88 of it, since the fast SPEF leaves the fill out, the physical netlists linked with every supply pin connected, and at each corner the setup and hold slack from and to every port and the clock insertion of each view within 0.025 ns of flat timing of the netlists with the SPEF, both without on-chip variation. In release 1.4.1's ``make signoff`` it passes every item (HANDOFF CHECK PASS). The largest difference in port slack is 0.024 ns, in setup at slow on ``rst_n``, against the 0.025 ns allowed, and in hold 0.015 ns at slow on ``s_tower_tlast``. The views' clock insertion equals flat timing's to within the 0.0001 ns that the check prints. The check notes that 128 labels inside the tile's SRAM differ from the tile's GDS, because the merge takes the kit's SRAM cell of the same name.
 
 Open at release
 ---------------
 
-- The clock insertion margin at the fill end. With the fill tied to VSS, tile 0's latest clock sinks lie 0.018 ns under the 4.6 ns ceiling at slow, against the specification's 0.03 ns (0.036 ns without fill), because the top's tree brings tile 0's clock later than the other tiles' (section Clocking). The release commit's flat timing check held each sink only inside its window, so ``make fill_timing`` passed in the release run. The check now holds the margin and fails on this release.
-- Power at the detector's accept rate, 67.48 mW at typical, is 1.8% under release 1.1's 68.70 mW, against the 20% asked (section Power).
-- Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS and stands in for it. The tile's views list the pins whose diode the tile joins above a gate, and the top puts a diode of its own beside each of them. The router's own check can read a net just under the rule that the deck reads just over it, so every routed net within 10% of the rule gets a diode beside every gate that it drives, after routing at both levels and after the top's ECO. In release 1.4 that took 2 nets in the tile, 2 at the top's routing and 2 in its ECO, and the deck finds no shape above its rule on the merged GDS.
+- Power at the detector's accept rate, 67.50 mW at typical, is 1.7% under release 1.1's 68.70 mW, against the 20% asked (section Power).
+- Sign-off's antenna check reads each tile as its abstract. It judges the top's wire against the gate and diffusion area that the abstract gives every pin, but it can't count the tile's own wire behind a pin or see where in the tile a diode is joined. The kit's antenna deck with diodes credited only where joined (``make strict_antenna``) runs on the top's merged GDS and stands in for it. The tile's views list the pins whose diode the tile joins above a gate, and the top puts a diode of its own beside each of them. The router's own check can read a net just under the rule that the deck reads just over it, so every routed net within 10% of the rule gets a diode beside every gate that it drives, after routing at both levels and after the top's ECO. In release 1.4.1 that took 2 nets in the tile, 2 at the top's routing and 1 in its ECO, and the deck finds no shape above its rule on the merged GDS.
 - The cases that the verification note lists as reached only at unit level or not at all (Alcor-SUF verification, section Gaps), and the mutant survivors argued equivalent in the run record Mutants on the first passing bench.
 - The fill's effect on timing is bracketed, with the fill tied to VSS as the upper end, since no extractor here takes floating fill. The decap droop figure is an estimate from above.
 - Not measured: dynamic IR drop. Peak current is the windowed average power over 1.2 V.

@@ -547,5 +547,35 @@ Each row is one flow run that decided something. Slack is at the slow corner for
      - 0
      - 260,555
      - Release 1.4
+   * - alcor_suf
+     - dd4d7b2
+     - trial: the ECO's tile branch trim on the routed top of commit 8b84e98; tiles' means 4.381 to 4.403 ns without fill, every sink at least 0.051 ns (0.035 ns with the fill tied to VSS) inside its window
+     - +0.295
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 260,597
+     - Tile clock balance
+   * - alcor_tile
+     - 8001a51
+     - release 1.4.1, signed off; layout as in release 1.4
+     - +0.473
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 286,811
+     - Release 1.4.1
+   * - alcor_suf
+     - 8001a51
+     - release 1.4.1, signed off; tiles' clock branches trimmed in the ECO, the specification's clock margin met at both ends of the fill bracket
+     - +0.295
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 260,597
+     - Release 1.4.1
 
 Bench runs that decided something are in Kernel write cut by a compute reset and Mutants on the first passing bench.
